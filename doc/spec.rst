@@ -1,0 +1,590 @@
+==========================================
+GIMPO-DET detector bank: specification
+==========================================
+
+1 Function
+==========
+
+The detector bank ``gimpo_det`` takes envelope samples from the FFT front end,
+decimates them per bin, runs the CISPR 16 peak, quasi-peak, CISPR-average and
+RMS-average detectors on the decimated samples, and sends one reading word
+per bin to the trace memory at the end of each dwell. It is one flat block in
+IHP SG13G2, clocked at 160 MHz.
+
+The block is built from ``LANES`` lanes (2 in this release). Each lane owns
+256 bins and contains a decimator, a scheduler and a detector engine. The
+readout, the ring node and the configuration synchronizer are shared.
+
+The units are listed in the following table.
+
+================  ===========  =========  ===================================================
+Unit              Instances    Clock      Contents
+================  ===========  =========  ===================================================
+lane_decimator    one a lane   core_clk   coefficient flops, two 18x16 products, window peak,
+                                          dwell control, two 256x32 two-port SRAMs
+lane_scheduler    one a lane   core_clk   record FIFO, 4-cycle slot sequencer, readout list
+det_engine        one a lane   core_clk   recursions with bypass, block averages, three
+                                          256x64 single-port SRAMs
+readout           one          core_clk   lane buffers, square root, AXI4-Stream output
+ring_node         one          ring_clk   ring protocol, configuration and status registers
+config_sync       one          both       apply handshake, status synchronizers
+================  ===========  =========  ===================================================
+
+2 Number formats and rounding
+=============================
+
+2.1 Formats
+-----------
+
+The formats used at the unit boundaries are listed below. A count is one LSB
+of the 16-bit reading words, which equals four LSB of the input sample.
+
+===============  =======  ===========================================================
+Quantity         Bits     Format
+===============  =======  ===========================================================
+sample x         18       unsigned integer, input LSB
+coefficient c    16       unsigned fraction, 65,536 is 1.0
+filtered sum s   20       unsigned, LSB of 1/4 input LSB (Q18.2 of the input)
+window peak      18       unsigned integer, input LSB
+peak position    6        0 to R - 1
+state            32       unsigned Q16.16 in counts (charge, QP meter, average)
+mean power       32       unsigned integer in counts squared (RMS meter)
+time constant k  32       unsigned fraction, 2^32 is 1.0
+reading word     16       unsigned counts, saturating
+power code       16       {exponent[3:0], mantissa[11:0]}, value mantissa x 4^exponent
+===============  =======  ===========================================================
+
+2.2 Rounding and saturation
+---------------------------
+
+Every product is rounded half up, that is ``round(v / 2^n) = floor((v + 2^(n-1)) / 2^n)``,
+also for negative ``v``. Every state and sum saturates at its range. The
+following operators are used throughout this document.
+
+=====================  ==================================================================
+Operator               Definition
+=====================  ==================================================================
+``sat20(v)``           v clamped to 0 .. 2^20 - 1
+``sat32(v)``           v clamped to 0 .. 2^32 - 1
+``step(s, x, k)``      ``sat32(s + floor((k * (x - s) + 2^31) / 2^32))``, with x - s signed
+``word(q)``            ``min(65535, floor((q + 2^15) / 2^16))`` for a Q16.16 state q
+``pword(p)``           ``min(65535, floor((p + 2) / 4))`` for an 18-bit peak p
+``pcode(r)``           the 16-bit power code of a mean power r (section 2.3)
+=====================  ==================================================================
+
+2.3 Power code
+--------------
+
+The held RMS maximum is kept as a 16-bit power code. For a mean power ``r``
+the exponent ``e`` is the least value from 0 to 15 for which
+``floor(r / 4^e)`` is below 4,096, the mantissa is ``m = floor(r / 4^e)``
+(truncated), and the code is ``e * 4096 + m``. Codes are monotonic in ``r``,
+so two codes are compared as unsigned numbers. The value of a code is
+``v = m * 4^e``.
+
+The readout converts a code to the RMS reading word
+``rms = min(65535, q')``, where ``q = floor(sqrt(v))`` and ``q' = q + 1`` if
+``v > q * q + q``, else ``q' = q`` (the square root rounded half up).
+
+3 Decimator
+===========
+
+3.1 Ratio and coefficients
+--------------------------
+
+The decimation ratio R is 4, 8, 16, 32 or 64 (ratio codes 0 to 4). The
+low-pass filter has 2R symmetric taps ``h[0] .. h[2R-1]`` with
+``h[i] = h[2R-1-i]``, so R coefficients ``c[i] = h[i]``, ``i = 0 .. R-1``,
+are held in flops. They are loaded from built-in tables when a ratio is
+applied. The tables are a Hann window of length 2R,
+``h[i] ~ sin^2(pi * (i + 0.5) / (2R))``, scaled and rounded to 16 bits so that
+the 2R taps sum to exactly 65,536 (DC gain 1.0). They are generated by
+``scripts/gen_coeff.py`` into ``rtl/det_coeff_pkg.sv``, which lists them.
+
+3.2 Position
+------------
+
+In sweep mode the front end delivers bins 0 to 255 of a lane in ascending
+order, one frame after another, with any number of idle cycles between
+samples. A lane frame counter F starts at 0 with the lane's first accepted
+sample of bin 0 after an apply (section 7), and advances after each accepted
+sample of bin 255. Bin b at frame F is at position ``p = (F + b) mod R``.
+
+In zero-span mode every sample carries the same bin (the active bin). The
+lane's sample count S starts at 0 with its first accepted sample after an
+apply, and the position is ``p = S mod R``.
+
+A window of a bin is the R samples at positions 0 to R - 1. It ends with the
+sample at position R - 1, which emits a record.
+
+3.3 Partial sums
+----------------
+
+Each bin keeps two 20-bit partial sums A and B, the window peak P (18 bits)
+and its position Q (6 bits), 64 bits in all, in the lane's two 256x32
+two-port SRAMs. Apply clears them to zero. A sample x at position p forms
+
+* ``ta = round(x * c[R-1-p] / 2^14)`` and
+* ``tb = round(x * c[p] / 2^14)``.
+
+For ``p < R-1``: ``A = sat20(A + ta)`` and ``B = sat20(B + tb)``.
+For ``p = R-1``: the record's sum is ``s = sat20(A + ta)``, then
+``A = sat20(B + tb)`` and ``B = 0``.
+
+The record's sum is therefore the full 2R-tap filter output of the last two
+windows of the bin.
+
+3.4 Window peak
+---------------
+
+At ``p = 0`` the peak restarts: ``P = x``, ``Q = 0``. At other positions
+``P = x`` and ``Q = p`` if ``x > P`` (the first sample of the largest value
+is kept). The record carries the peak and position after the sample at
+``p = R-1`` has been taken in.
+
+3.5 Valid sums
+--------------
+
+A record whose 2R taps reach back before the lane's start (section 7) carries
+its peak and position only. Its sum is discarded, so values left over from
+an earlier configuration never reach the meters. In sweep the sum is valid
+when the record's frame satisfies ``F >= 2R - 1``. In zero span the sum is
+valid for every record except the first (record index ``w >= 1``, with
+``w = floor(S / R)``).
+
+4 Dwell
+=======
+
+4.1 Sweep
+---------
+
+The dwell length N is given in frames. Each bin's dwell is a whole number of
+its own windows, and the next dwell of the bin starts right after, so no
+window is dropped or shared between two dwells. The lane's dwell ends in an
+end phase of exactly R frames. In the end phase every bin ends its dwell at
+the window that ends in the phase, which happens exactly once for each bin.
+
+A lane counter C is set to 1 with the lane's first frame and advances at the
+start of each frame. At the start of a frame in which ``C >= N``:
+
+* if every readout of the previous dwell has been issued, an end phase starts
+  with that frame, and C restarts at 0;
+* otherwise the lane sets its overlap bit and checks again at the start of the
+  next frame (the dwell is extended for every bin of the lane).
+
+Without back-pressure the end phases therefore start at frames
+``N - 1``, ``2N - 1``, ``3N - 1`` and so on, and bin b ends its k-th dwell at
+its first window that ends at or after ``kN`` frames. The packet of a dwell
+holds one word for each of the 256 bins, in the order in which their readouts
+are issued, and the last word carries ``stream_tlast``.
+
+The ring refuses a dwell shorter than three windows (``N < 3R``).
+
+4.2 Zero span
+-------------
+
+The dwell length N is given in samples and must be a whole number of
+256-record blocks (``N = n * 256 * R``, n from 1). The ring refuses other
+values.
+
+Record 0 carries the peak only (section 3.5). Blocks and dwells are counted
+from record 1, so the first dwell is one window longer than N. Block j holds
+records ``256j + 1`` to ``256j + 256``. At the end of each block the lane
+counts the block in the dwell. Once the dwell holds ``N / (256R)`` blocks and
+the previous readout has been issued, the block's last record ends the dwell.
+If that readout is still pending the overlap bit is set, and the dwell is
+extended by whole blocks until it has been issued.
+
+Each packet in zero span holds one word, for the active bin, with
+``stream_tlast`` set.
+
+4.3 Readout ordering
+--------------------
+
+A bin's readout is issued after the update of its dwell-ending record, and
+returns every update issued before it. The readout clears the bin's whole
+state, so the next update starts from zero. A record that reaches the engine
+for a bin whose readout has not been issued yet is counted in the dwell that
+is waiting to be read, and the lane's overlap bit is set.
+
+5 Detector engine
+=================
+
+5.1 State word
+--------------
+
+Each bin has 192 bits of state in the lane's three 256x64 single-port SRAMs,
+laid out as follows.
+
+======  ===========================  =====================================================
+SRAM    Bits 63:32                   Bits 31:0
+======  ===========================  =====================================================
+S0      qp_charge (Q16.16)           qp_meter (Q16.16)
+S1      avg_meter (Q16.16)           rms_meter (mean power, counts squared)
+S2      {peak_hold, qp_max}          {avg_max, rms_max (power code)}, 16 bits each
+======  ===========================  =====================================================
+
+5.2 Inputs of an update
+-----------------------
+
+An update takes a record {bin, s, valid, P, Q} and forms, ahead of the
+recursion loop:
+
+================  ==============================================================
+Term              Definition
+================  ==============================================================
+x                 ``s * 2^12``, the filtered sum as Q16.16 counts
+xsq               ``min(2^32 - 1, round(s * s / 2^8))``, power in counts squared
+pk                ``P * 2^14``, the window peak as Q16.16 counts
+w                 ``49152 + (Q + 1) * 2^14 / R``, position weight, 65,536 is 1.0
+kw                ``round(k_charge * w / 2^16)``
+================  ==============================================================
+
+The weight runs from 0.75 for a peak at the window's start to 1.0 at its
+end, which stands for the discharge that the charge would have seen between
+the peak and the record.
+
+5.3 Recursions in sweep mode
+----------------------------
+
+Let c, m, a, r be the charge, QP meter, average and RMS states read for the
+bin. An update computes the following, each line only when its detector is
+enabled (a disabled detector's fields keep their value, zero after a readout).
+
+=====================  ===================================================================
+Field                  New value
+=====================  ===================================================================
+peak_hold              ``max(peak_hold, pword(P))``, on every record
+qp_charge              ``step(c, pk, kw)`` if ``pk > c``, else ``step(c, 0, k_discharge)``,
+                       on every record
+qp_meter               ``step(m, c, k_qp_meter)``, valid records only (old charge c)
+qp_max                 ``max(qp_max, word(qp_meter'))``, valid records only
+avg_meter              ``step(a, x, k_avg)``, valid records only
+avg_max                ``max(avg_max, word(avg_meter'))``, valid records only
+rms_meter              ``step(r, xsq, k_rms)``, valid records only
+rms_max                ``max(rms_max, pcode(rms_meter'))``, valid records only
+=====================  ===================================================================
+
+A primed name is the field's new value in the same update. The meters use the
+charge state as it was before the update, so that each state closes its own
+loop.
+
+5.4 Zero span
+-------------
+
+In zero span a record arrives every R samples, which is 256 times the sweep's
+rate for one bin. The meters and the discharge step therefore run once per
+block of 256 records, at the sweep's rate, with the sweep's time constants,
+and so keep the sweep's dead bands (section 5.5). The charge step runs on
+every record. The lane keeps three block sums, cleared at the start of each
+block:
+
+* ``SX``, the sum of s over the block's records,
+* ``SQ``, the sum of xsq over the block's records,
+* ``SC``, the sum of the charge state c read by each of the block's records
+  (its value before that record's update).
+
+At the block's last record the block averages are
+``xb = round(SX / 2^8) * 2^12``, ``qb = round(SQ / 2^8)`` and
+``cb = round(SC / 2^8)``, each including that record's own terms.
+
+====================  ====================================================================
+Field                 New value, zero span
+====================  ====================================================================
+peak_hold             ``max(peak_hold, pword(P))``, on every record
+qp_charge             ``step(c, pk, kw)`` if ``pk > c`` on every record; otherwise
+                      ``step(c, 0, k_discharge)`` at a block's last record, else unchanged
+qp_meter, qp_max      as in sweep with input ``cb``, at a block's last record only
+avg_meter, avg_max    as in sweep with input ``xb``, at a block's last record only
+rms_meter, rms_max    as in sweep with input ``qb``, at a block's last record only
+====================  ====================================================================
+
+Record 0, whose sum is discarded, updates peak_hold and qp_charge only, and
+is not part of any block.
+
+5.5 Dead bands
+--------------
+
+A recursion step rounds to zero while ``|k * (x - s)| < 2^31``, so each meter
+stops short of its input by a dead band. A time constant tau at an update
+period T gives ``k = 2^32 * (1 - exp(-T / tau))``. A bin is updated once per
+window, so T is ``R * 256 * 6.25 ns = R * 1.6 us`` in sweep. In zero span the
+meters and the discharge run once per block, which gives the same T. The dead
+bands are listed below for the CISPR band C/D time constants (charge 1 ms,
+discharge 550 ms, QP meter 160 ms, average meter 160 ms, RMS meter 160 ms);
+``scripts/dead_band.py`` computes the table.
+
+.. include:: dead_band.inc
+
+The RMS meter holds mean power in counts squared, so its floor in counts is
+``sqrt(2^31 / k)``. The charge in zero span steps on every record, so its
+charge dead band there is that of a k 256 times smaller. Charge dead bands
+matter little, since a pulse drives the charge far from its state.
+
+6 Readout
+=========
+
+A bin's readout-and-clear is issued by the scheduler in slot 1 of its
+4-cycle frame, after the bin's last record of the dwell, while the lane has a
+credit for its readout buffer (8 words for each lane). Back-pressure on
+``stream_tready`` therefore stops readouts but never updates. The engine
+returns the bin's state as it stands after every update issued before the
+readout, and clears it. The readout converts the state to the word
+
+``stream_tdata = {rms, avg_max, qp_max, peak_hold}``
+
+with ``rms`` from ``rms_max`` as in section 2.3. ``stream_tuser`` carries the
+bin, ``stream_tid`` the lane, and ``stream_tlast`` marks the last word of the
+lane's dwell. The two lanes' packets may interleave, as AXI4-Stream allows
+for different ``TID`` values. The lanes are served in turn.
+
+7 Configuration and apply
+=========================
+
+7.1 Registers
+-------------
+
+The configuration is written over the ring into the ring node's registers,
+and reaches the core by an apply. The registers are listed below. Every
+register is 32 bits, and unused bits read as zero.
+
+=======  ============  ======  ===============  ===================================================
+Address  Name          Access  Reset            Contents
+=======  ============  ======  ===============  ===================================================
+0x00     ID            R       0x4744_0100      block identifier and version
+0x01     CTRL          RW      0x0000_02F6      [0] zero_span, [2:1] lane enable, [7:4] detector
+                                                enable {rms, avg, qp, peak}, [10:8] ratio code
+0x02     DWELL         RW      0x0000_0400      [23:0] N, frames in sweep, samples in zero span
+0x03     K_CHARGE      RW      0x4000_0000      k of the QP charge step
+0x04     K_DISCHARGE   RW      0x0010_0000      k of the QP discharge step
+0x05     K_QP_METER    RW      0x0100_0000      k of the QP meter
+0x06     K_AVG         RW      0x0100_0000      k of the average meter
+0x07     K_RMS         RW      0x0100_0000      k of the RMS meter
+0x08     APPLY         W       -                any write requests an apply
+0x09     STATUS        R/W1C   0x0000_0000      see 7.2
+=======  ============  ======  ===============  ===================================================
+
+A write is refused, and leaves every register unchanged, when it addresses
+CTRL to APPLY while an apply is pending, addresses ID or an unused address,
+or addresses APPLY while the registers hold an invalid configuration. The
+configuration is invalid when the ratio code is above 4, when ``N < 3R``, or
+in zero span when N is not a whole, non-zero multiple of ``256 * R``. Each
+refused write sets the write_refused status bit.
+
+7.2 Status
+----------
+
+The status register holds the bits below. The core's bits are synchronized
+into the ring clock. They are cleared by a core reset and at the capture of
+each apply, and are otherwise sticky.
+
+=====  =================  =======================================================================
+Bit    Name               Set when
+=====  =================  =======================================================================
+0      apply_pending      an apply has been requested and not yet acknowledged (not sticky)
+1      readout_busy       the core holds an apply while lanes issue their readouts (not sticky)
+2      write_refused      a ring write was refused; ring domain, write 1 to clear
+3      core_configured    the core has captured a configuration since its reset (not sticky)
+5:4    fifo_overflow      a record found lane 0 (bit 4) or lane 1 (bit 5) FIFO full
+7:6    overlap            a dwell of lane 0 or 1 was extended, or a record joined a waiting readout
+9:8    dropped            an enabled lane ignored a valid sample (section 7.4)
+=====  =================  =======================================================================
+
+7.3 Apply
+---------
+
+An apply moves the ring node's registers into the core. The sequence is:
+
+1. The ring node sets apply_pending and toggles its request, which is
+   synchronized into core_clk.
+2. The core stops accepting samples in every lane. Each lane ends every open
+   dwell at once: the decimator and FIFO drain, every bin that has not ended
+   its current dwell is read out (in sweep all bins not yet read in the
+   current packet, in zero span the active bin if the dwell holds a record),
+   and the last of these words carries ``stream_tlast``. Samples of windows
+   that have not ended are discarded. readout_busy is set meanwhile.
+3. Once every lane's readouts are issued and its pipeline has drained, the
+   core captures the registers. The capture commits one core cycle later, and
+   only if no ring reset arrived in between.
+4. Each lane clears its decimator and state memories and loads the
+   coefficients of the new ratio in a 256-cycle sweep. Sticky status bits are
+   cleared at the capture, so samples dropped in the sweep are counted.
+5. The core toggles its acknowledge, which clears apply_pending, and every
+   enabled lane waits for its first sample (of bin 0 in sweep) to start.
+
+An apply completes whatever the input does. The ring refuses configuration
+writes while apply_pending is set.
+
+7.4 Dropped samples
+-------------------
+
+An enabled lane ignores a valid sample, and sets its dropped bit, while the
+core is in reset or has no configuration, during the apply sequence, and in
+sweep before the first sample of bin 0. A disabled lane ignores every sample
+and sets no bit.
+
+8 Ring protocol
+===============
+
+The ring is byte-wide and runs on ring_clk. ``ring_out_data`` and
+``ring_out_valid`` are ``ring_in_data`` and ``ring_in_valid`` registered once,
+except for the bytes that this node replaces. A packet is a run of exactly
+seven bytes with ``ring_in_valid`` high, and packets are separated by at least
+one idle cycle. The bytes are listed below.
+
+====  ==========================================================================
+Byte  Contents
+====  ==========================================================================
+0     header {op[1:0], node[5:0]}: op 01 write, 10 read; node 0x01 is this block
+1     register address
+2     data [31:24]
+3     data [23:16]
+4     data [15:8]
+5     data [7:0]
+6     status: sent as 0x00; the addressed node returns {6'b0, refused, done}
+====  ==========================================================================
+
+A packet whose header names another node, or has op 00 or 11, or whose
+status byte already has done set, is passed on unchanged. For a read the node
+replaces bytes 2 to 5 with the register's value. For a write the node passes
+the data on and commits it with the status byte, when it is not refused. A run
+of valid bytes that is not seven long is passed on unchanged, and the node
+acts on none of it.
+
+9 Resets
+========
+
+Each clock domain has an asynchronous, active-low reset whose release is
+synchronized to its clock. The minimum lengths are given below, with the
+domain's clock running.
+
+==========  ============================  ============================================
+Reset       Minimum length                Effect
+==========  ============================  ============================================
+core_rst_n  4 core_clk cycles (25 ns)     lanes, engine pipelines, readout buffers,
+                                          the core's configuration and status, and the
+                                          core half of the apply handshake
+ring_rst_n  4 ring_clk cycles (80 ns)     ring node registers to their reset values,
+                                          the ring half of the handshake, and the core
+                                          half of the handshake
+==========  ============================  ============================================
+
+After a core reset the core requests the ring's current configuration, which
+runs an apply (section 7.3), so the memories are cleared before any sample is
+accepted. A ring reset alone resets the ring registers and leaves the core
+running on its captured configuration. The core half of the handshake is
+reset by either reset and released through a core_clk synchronizer, so a ring
+reset alone never starts an apply. No port accepts or sends a transfer while
+the logic behind it is in reset or clearing: ``stream_tvalid`` is low and
+lane samples are dropped.
+
+In test mode (``test_mode`` high) every synchronized reset is held released,
+so that scan shift and capture never reset the flops.
+
+10 Ports
+========
+
+The ports are listed in the following table. Section 2 of the interface
+document gives their timing.
+
+================  ===  ========  ==========  =====  =============================================
+Port              Dir  Width     Clock       Edge   Notes
+================  ===  ========  ==========  =====  =============================================
+core_clk          in   1         -           west   160 MHz
+core_rst_n        in   1         async       west   synchronized release
+lane_valid        in   LANES     core_clk    west   valid-only; data ignored when low
+lane_bin          in   8xLANES   core_clk    west   bin within the lane
+lane_sample       in   18xLANES  core_clk    west   unsigned linear envelope
+stream_tdata      out  64        core_clk    east   {rms, avg, qp, peak}
+stream_tvalid     out  1         core_clk    east
+stream_tready     in   1         core_clk    east
+stream_tlast      out  1         core_clk    east   last word of a lane's dwell
+stream_tid        out  1         core_clk    east   lane
+stream_tuser      out  8         core_clk    east   bin
+ring_clk          in   1         -           north  50 MHz, asynchronous to core_clk
+ring_rst_n        in   1         async       north  synchronized release
+ring_in_data      in   8         ring_clk    north
+ring_in_valid     in   1         ring_clk    north
+ring_out_data     out  8         ring_clk    north
+ring_out_valid    out  1         ring_clk    north
+scan_en           in   1         static      south  scan shift enable, clock-gate test enable
+test_mode         in   1         static      south  holds resets released in shift and capture
+scan_in           in   17        shift       south  chains 0 to 15 core_clk, chain 16 ring_clk
+scan_out          out  17        shift       south  tied low until the chains are stitched
+================  ===  ========  ==========  =====  =============================================
+
+11 Microarchitecture
+====================
+
+11.1 Lane
+---------
+
+A lane (``det_lane``) holds ``u_dec`` (lane_decimator), ``u_sched``
+(lane_scheduler) and ``u_engine`` (det_engine). Its ports towards the shared
+units are listed below. All are in core_clk.
+
+=====================  ===  =====  ===================================================================
+Signal                 Dir  Bits   Meaning
+=====================  ===  =====  ===================================================================
+in_valid, in_bin,      in   1,8,   lane port inputs, unregistered
+in_sample                   18
+cfg_*                  in   -      captured configuration (zero_span, lane_enable, det_enable, ratio,
+                                   dwell, five k values), static between captures
+configured             in   1      the core holds a captured configuration
+apply_hold             in   1      an apply is pending: stop accepting samples and flush
+clear_start            in   1      one-cycle pulse at the capture: clear sticky bits, start the sweep
+flushed                out  1      samples stopped, readouts issued, pipelines drained
+clearing               out  1      the clear sweep is running
+st_fifo_overflow,      out  1      sticky status bits
+st_overlap, st_dropped
+rd_valid               out  1      one readout word, one cycle
+rd_word                out  64     {rms power code, avg_max, qp_max, peak_hold}
+rd_bin, rd_last        out  8, 1   bin, last word of the lane's dwell
+rd_release             in   1      the readout took one word out of this lane's buffer (credit)
+=====================  ===  =====  ===================================================================
+
+The lane holds 8 credits, one for each word of its buffer in the readout. A
+readout is issued only with a credit in hand, and ``rd_release`` returns it.
+
+11.2 Slots and write-back
+-------------------------
+
+The scheduler runs the state memory on a free-running 4-cycle frame. Slot 0
+reads for an update, slot 1 reads for a readout, slot 2 writes an update's
+result and slot 3 writes a readout's clear. Every operation writes back
+exactly L = 10 cycles after its issue (L mod 4 = 2), so writes to a bin land
+in issue order. The engine's bypass gives each operation the newest result of
+every older operation on the same bin that has not yet been written, so every
+operation behaves as if the memory were written at issue.
+
+11.3 Decimator loop
+-------------------
+
+The two-port SRAMs have a 5.3 ns clock-to-output at the slow corner, so read
+data is captured in registers at the macro pins. A sample's read is issued at
+edge t, captured at t + 1, accumulated by t + 2 and written at t + 3. The
+port has no collision handling, so the three younger samples of the same bin
+are forwarded from the accumulator register and two delayed copies, with the
+address compares registered one cycle early.
+
+11.4 Engine loop
+----------------
+
+In zero span at R = 4 the same bin returns every fourth cycle, so each
+recursion closes through the bypass in four stages: subtract, a multiply in
+two stages, and round, add and saturate. The position-weighted charge
+coefficient, the square of the sum and the input compares are formed before
+the loop. The state word crosses up to 1,100 um between the macros and the
+engine, so it has a register stage at each macro and a transport stage each
+way, all within L.
+
+11.5 Clock gating
+-----------------
+
+Each lane has root clock gates (sg13g2_slgcp_1) for its decimator and for
+its scheduler and engine, and the readout has its own. They are enabled from
+registered activity (samples in flight, FIFO not empty, pipeline busy,
+readout pending, clear sweep). Only the input valid registers, the activity
+logic and the status flags run free. The input data registers load only when
+``lane_valid`` is high. Each SRAM and the registers that capture its read
+data are clocked from the same gate.
