@@ -205,7 +205,8 @@ A bin's readout is issued after the update of its dwell-ending record, and
 returns every update issued before it. The readout clears the bin's whole
 state, so the next update starts from zero. A record that reaches the engine
 for a bin whose readout has not been issued yet is counted in the dwell that
-is waiting to be read, and the lane's overlap bit is set.
+is waiting to be read, and the lane's overlap bit is set. Readouts that wait
+at the same time are issued in ascending bin order.
 
 5 Detector engine
 =================
@@ -399,8 +400,9 @@ An apply moves the ring node's registers into the core. The sequence is:
    synchronized into core_clk.
 2. The core stops accepting samples in every lane. Each lane ends every open
    dwell at once: the decimator and FIFO drain, every bin that has not ended
-   its current dwell is read out (in sweep all bins not yet read in the
-   current packet, in zero span the active bin if the dwell holds a record),
+   its current dwell is read out (in sweep, once the lane has started, all
+   bins not yet read in the current packet; in zero span the active bin if
+   the dwell holds a record),
    and the last of these words carries ``stream_tlast``. Samples of windows
    that have not ended are discarded. readout_busy is set meanwhile.
 3. Once every lane's readouts are issued and its pipeline has drained, the
@@ -449,7 +451,8 @@ status byte already has done set, is passed on unchanged. For a read the node
 replaces bytes 2 to 5 with the register's value. For a write the node passes
 the data on and commits it with the status byte, when it is not refused. A run
 of valid bytes that is not seven long is passed on unchanged, and the node
-acts on none of it.
+acts on none of it. A read of an unused address returns zero with refused
+set. While ring_rst_n is asserted ``ring_out_valid`` is low.
 
 9 Resets
 ========
