@@ -446,13 +446,16 @@ Byte  Contents
 6     status: sent as 0x00; the addressed node returns {6'b0, refused, done}
 ====  ==========================================================================
 
-A packet whose header names another node, or has op 00 or 11, or whose
-status byte already has done set, is passed on unchanged. For a read the node
-replaces bytes 2 to 5 with the register's value. For a write the node passes
-the data on and commits it with the status byte, when it is not refused. A run
-of valid bytes that is not seven long is passed on unchanged, and the node
-acts on none of it. A read of an unused address returns zero with refused
-set. While ring_rst_n is asserted ``ring_out_valid`` is low.
+The node delays the ring by one cycle, so it decides from bytes 0 and 1 while
+they pass. A packet whose header names another node, or has op 00 or 11, is
+passed on unchanged. For a read addressed to this node, bytes 2 to 5 are
+replaced by the register's value (zero at an unused address). For a write the
+data bytes pass unchanged. Byte 6 is sent as {6'b0, refused, done} unless it
+arrived with done already set, in which case it passes unchanged. The node acts
+on a packet (commits a write, clears a status bit, requests an apply or sets
+write_refused) at the idle cycle after byte 6, and only when the run was
+exactly seven bytes long and byte 6 arrived with done clear. A read of an
+unused address returns zero with refused set. While ring_rst_n is asserted ``ring_out_valid`` is low.
 
 9 Resets
 ========
@@ -474,7 +477,13 @@ ring_rst_n  4 ring_clk cycles (80 ns)     ring node registers to their reset val
 
 After a core reset the core requests the ring's current configuration, which
 runs an apply (section 7.3), so the memories are cleared before any sample is
-accepted. A ring reset alone resets the ring registers and leaves the core
+accepted. If the ring's registers hold an invalid configuration at that time,
+the request waits for the next accepted write to APPLY, and the lanes drop
+their samples meanwhile. A core reset while an apply is pending is served by
+the apply that follows the reset. A ring reset during an apply cancels it: no
+capture commits, and lanes that had begun to flush keep the packets already
+sent, then clear their memories and restart on the configuration that the
+core holds. A ring reset alone resets the ring registers and leaves the core
 running on its captured configuration. The core half of the handshake is
 reset by either reset and released through a core_clk synchronizer, so a ring
 reset alone never starts an apply. No port accepts or sends a transfer while
@@ -526,25 +535,23 @@ A lane (``det_lane``) holds ``u_dec`` (lane_decimator), ``u_sched``
 (lane_scheduler) and ``u_engine`` (det_engine). Its ports towards the shared
 units are listed below. All are in core_clk.
 
-=====================  ===  =====  ===================================================================
-Signal                 Dir  Bits   Meaning
-=====================  ===  =====  ===================================================================
-in_valid, in_bin,      in   1,8,   lane port inputs, unregistered
-in_sample                   18
-cfg_*                  in   -      captured configuration (zero_span, lane_enable, det_enable, ratio,
-                                   dwell, five k values), static between captures
-configured             in   1      the core holds a captured configuration
-apply_hold             in   1      an apply is pending: stop accepting samples and flush
-clear_start            in   1      one-cycle pulse at the capture: clear sticky bits, start the sweep
-flushed                out  1      samples stopped, readouts issued, pipelines drained
-clearing               out  1      the clear sweep is running
-st_fifo_overflow,      out  1      sticky status bits
-st_overlap, st_dropped
-rd_valid               out  1      one readout word, one cycle
-rd_word                out  64     {rms power code, avg_max, qp_max, peak_hold}
-rd_bin, rd_last        out  8, 1   bin, last word of the lane's dwell
-rd_release             in   1      the readout took one word out of this lane's buffer (credit)
-=====================  ===  =====  ===================================================================
+========================================  ===  ========  ==================================================================
+Signal                                    Dir  Bits      Meaning
+========================================  ===  ========  ==================================================================
+in_valid, in_bin, in_sample               in   1, 8, 18  lane port inputs, unregistered
+cfg_*                                     in   -         captured configuration (zero_span, lane_enable, det_enable, ratio,
+                                                         dwell, five k values), static between captures
+configured                                in   1         the core holds a captured configuration
+apply_hold                                in   1         an apply is pending: stop accepting samples and flush
+clear_start                               in   1         one-cycle pulse at the capture: clear sticky bits, start the sweep
+flushed                                   out  1         samples stopped, readouts issued, pipelines drained
+clearing                                  out  1         the clear sweep is running
+st_fifo_overflow, st_overlap, st_dropped  out  1         sticky status bits
+rd_valid                                  out  1         one readout word, one cycle
+rd_word                                   out  64        {rms power code, avg_max, qp_max, peak_hold}
+rd_bin, rd_last                           out  8, 1      bin, last word of the lane's dwell
+rd_release                                in   1         the readout took one word out of this lane's buffer (credit)
+========================================  ===  ========  ==================================================================
 
 The lane holds 8 credits, one for each word of its buffer in the readout. A
 readout is issued only with a credit in hand, and ``rd_release`` returns it.
@@ -591,3 +598,378 @@ readout pending, clear sweep). Only the input valid registers, the activity
 logic and the status flags run free. The input data registers load only when
 ``lane_valid`` is high. Each SRAM and the registers that capture its read
 data are clocked from the same gate.
+
+12 Clocks and clock gating
+==========================
+
+12.1 Clocks
+-----------
+
+The block has two clocks, listed below. In mode ``shift`` the tester drives
+both clock ports at 25 MHz.
+
+========  =================  =====  ========================  =======================
+Clock     Function           Shift  Source                    Enters
+========  =================  =====  ========================  =======================
+core_clk  6.25 ns (160 MHz)  40 ns  half the 320 MS/s ADC     middle of the west edge
+                                    clock
+ring_clk  20 ns (50 MHz)     40 ns  ring controller,          north edge, east end
+                                    asynchronous to core_clk
+========  =================  =====  ========================  =======================
+
+Both modes use a setup uncertainty of 0.19 ns and a hold uncertainty of
+0.05 ns, with 5% on-chip variation (derates of 0.95 early and 1.05 late, on
+cells and nets). Setup and hold are checked at the slow corner (1.08 V,
+125 C), and hold also at the fast corner (1.32 V, -40 C, with the SRAMs'
+-55 C view). The clocks are ideal until the clock tree is built and
+propagated after it. Port delays count from the mean arrival of the clock at
+the port registers.
+
+12.2 Crossings
+--------------
+
+Only the signals below cross between ``core_clk`` and ``ring_clk``.
+
+* The apply request toggle, ring to core, through a two-stage synchronizer.
+* The configuration registers, captured by the core once the synchronized
+  request is seen. They are stable from the ring edge that toggles the
+  request, because the ring refuses writes while apply_pending is set, and the
+  request passes two core stages before the capture.
+* The acknowledge toggle, the configuration request after a core reset and
+  the core's status bits, core to ring, each through a two-stage
+  synchronizer.
+* The reset of the core half of the handshake, asserted by either reset and
+  released through a ``core_clk`` reset synchronizer.
+
+Every crossing path is limited to one core period (6.25 ns) without clock
+latency, and has no hold check. The limit keeps the captured configuration
+ahead of the synchronized toggle that qualifies it.
+
+12.3 Clock gating
+-----------------
+
+Each gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper. Its
+enable is registered activity, and its test enable is ``scan_en``. The
+gates are listed below.
+
+=========================  ============  ==================================  =================================
+Gate                       Instance      Opens for                           Clocks
+=========================  ============  ==================================  =================================
+lane decimator             u_dec_gate    samples in flight, the clear sweep  decimator registers, its two 2P
+                                                                             SRAMs and their capture registers
+lane scheduler and engine  u_sched_gate  records, FIFO not empty, updates    scheduler, engine, its three 1P
+                                         and readouts in flight, buffer      SRAMs and their capture registers
+                                         credits returned, apply hold, the
+                                         clear sweep
+readout                    u_clock_gate  a word arriving, words buffered,    lane buffers, square root, stream
+                                         square root busy, stream word held  registers
+=========================  ============  ==================================  =================================
+
+Each lane has its own pair of gates. The lane valid input registers, the
+activity logic, the status flags, the apply handshake and the reset
+synchronizers run on ``core_clk`` without a gate. The ring node runs on
+``ring_clk`` without a gate, because it must answer the ring at idle.
+
+Each SRAM and the registers that capture its read data hang below the same
+gate and share the last clock buffer, because some 3 ns of unshared tree
+would cost about 0.31 ns of on-chip variation on the read path. The capture
+registers are clocked 0.1 to 0.3 ns after their SRAM's clock pin (useful
+skew, section 16). Elsewhere the skew target is 150 ps within a lane.
+
+13 Scan and test
+================
+
+13.1 Chains
+-----------
+
+Every flop is a scan flop. The chains are listed below.
+
+=======  ========  ===================  ================================
+Chains   Clock     Flops                Balance
+=======  ========  ===================  ================================
+0 to 15  core_clk  every core_clk flop  lengths within 10% of each other
+16       ring_clk  every ring_clk flop  one chain
+=======  ========  ===================  ================================
+
+The flops are ``sg13g2_sdfrbp_1``, or ``sg13g2_sdfrbpq_1`` where the
+inverted output is unused. Synthesis maps plain flops, which are swapped for
+their scan twins after the floorplan and stitched by location after global
+placement. No chain mixes the clocks, so no lockup latch is needed. A chain
+enters each synchronizer at its first stage and leaves it from the second,
+so no chain ends on a first stage, and each first stage drives only its
+second stage.
+
+With about 10,000 core flops (section 17) a core chain holds about 630 flops,
+which takes 25 us to shift at 40 ns. The synthesized count replaces this
+figure.
+
+13.2 Test controls
+------------------
+
+The test controls are listed below.
+
+=========  ========  ==============================  ==============================
+Port       Function  Shift                           Capture
+=========  ========  ==============================  ==============================
+scan_en    0         1, every flop shifts and every  0
+                     clock gate is open
+test_mode  0         1                               1, every synchronized reset is
+                                                     held released
+=========  ========  ==============================  ==============================
+
+``test_mode`` is ORed into the output of every reset synchronizer, so scan
+data in the synchronizers never reach a reset pin. The tester also holds
+``core_rst_n`` and ``ring_rst_n`` high. Capture runs at the tester clock, so
+the functional mode, whose period is shorter, covers its timing. Mode
+``shift`` times the chains with ``scan_en`` and ``test_mode`` at 1, and its
+ports are given 25% of the 40 ns period (section 18).
+
+13.3 SRAMs
+----------
+
+The SRAMs are not in the chains. Their BIST inputs are tied inactive, and
+``A_DLY`` and ``B_DLY`` are tied to 1, as the SRAM datasheet asks. The
+registers that drive their inputs and capture their outputs are scan flops.
+
+14 Floorplan
+============
+
+14.1 Outline
+------------
+
+The core is a rectangle of 3:2 (width to height). It is sized by the
+floorplan script for a starting utilization of 63%, from the macro area and
+the cell area of the synthesized netlist, with every flop counted at the size
+of its scan twin. The outline is fixed at RTL freeze. The planning estimate
+of section 17 gives a core of about 2,600 x 1,735 um. Signal routing uses
+Metal2 to TopMetal1, and the block draws nothing on TopMetal2.
+
+14.2 Macros
+-----------
+
+The macro sizes below are taken from the kit's LEF. Both have every signal
+pin on one long edge, which is the bottom edge in orientation R0, and their
+supply pins run upright on Metal4 across the whole macro. They block Metal1
+to Metal4, so signals cross them on Metal5 and TopMetal1.
+
+===============================  ===============  ==========  ==============  ======================
+Macro                            Size (um)        Area (mm2)  Per lane        Role
+===============================  ===============  ==========  ==============  ======================
+RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  0.0963      2 (D0, D1)      decimator partial sums
+RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  0.0932      3 (S0, S1, S2)  detector state
+===============================  ===============  ==========  ==============  ======================
+
+Lane 0 takes the south half of the core and lane 1 the north half, as its
+mirror image about the horizontal centre line. Each lane has an edge row on
+the die edge, with its pins facing inward, and a spine row at the centre, back
+to back with the other lane's spine row, with its pins facing the lane's own
+band. The rows are listed below, with the x positions that the rules give for
+the 2,600 um core.
+
+=======  =====  ==============================  ==============  ======  ======
+Macro    Row    Rule for x                      x (um)          Lane 0  Lane 1
+=======  =====  ==============================  ==============  ======  ======
+D0 (2P)  edge   20 um from the west core edge   20 to 723       MX      R0
+D1 (2P)  spine  as D0                           20 to 723       R0      MX
+S1 (1P)  edge   115 um from the east core edge  1,700 to 2,485  MX      R0
+S0 (1P)  edge   centred between D0 and S1       819 to 1,604    MX      R0
+S2 (1P)  spine  centred over S0 and S1          1,260 to 2,044  R0      MX
+=======  =====  ==============================  ==============  ======  ======
+
+The decimator lies between D0 and D1 at the west, next to its lane's input
+pins. The scheduler lies east of it, and the engine in the middle of its three
+SRAMs. The spine is open east of S2, and the readout sits there between the
+lanes, next to the stream pins. The gaps of about 97 um between the macros of
+an edge row are equal.
+
+14.3 Margins
+------------
+
+The margins are listed below.
+
+===================  ========  ====================================================
+Margin               Value     Reason
+===================  ========  ====================================================
+halo in y            20 um     room in front of each pin edge for the wires that
+                               leave the SRAM pins
+halo in x            10 um     the macro sides carry no pins
+spine gap            10.08 um  the spine rows stand back to back, and the halos
+                               cover the gap
+channel mouth        30 um     soft blockage in front of each gap between macros of
+                               a row, where the pin wires crowd
+narrowest row piece  40 um     narrower pieces beside a macro are removed, since no
+                               strap is sure to reach them
+east gap             115 um    room east of S1 for the ring and test pins and the
+                               readout's wires
+===================  ========  ====================================================
+
+No macro is rotated by 90 degrees.
+
+14.4 Pins
+---------
+
+The pins are placed by edge, as listed below.
+
+=================================  =====  ========================================
+Ports                              Edge   Place
+=================================  =====  ========================================
+lane_valid, lane_bin, lane_sample  west   each lane's bits in its own band,
+                                          between its D0 and D1
+core_clk, core_rst_n               west   middle, in front of the spine gap
+stream_*                           east   middle, within 250 um of the centre line
+ring_*, ring_clk, ring_rst_n       north  east of lane 1's edge row
+scan_*, test_mode, scan_en         south  east of lane 0's edge row
+=================================  =====  ========================================
+
+15 Power grid
+=============
+
+The power grid has the layers listed below. The SRAM supply pins (VDD!,
+VDDARRAY! and VSS!) join VDD and VSS.
+
+=========  ==========  =======  ===========  =======================================
+Layer      Direction   Width    Pitch a net  Function
+=========  ==========  =======  ===========  =======================================
+Metal1     horizontal  0.44 um  one row      followpins on every row
+Metal5     horizontal  2.0 um   30.24 um     over the rows, clear of the rails, and
+                                             across the SRAMs' Metal4 supply pins
+TopMetal1  vertical    5.0 um   75.6 um      straps joined to Metal1 and Metal5 by
+                                             via stacks, and the block's supply pins
+TopMetal2  -           -        -            none, the layer belongs to the chip
+=========  ==========  =======  ===========  =======================================
+
+The static IR drop is held to 3% of the supply on each rail, at the power of
+the full-load workload. The drop is analysed with feed points where the chip's
+TopMetal2 straps cross the block's TopMetal1 pins of the same net. The
+integration notes state the strap pitch that this assumes. The drop of the
+chip's grid down to those crossings comes on top of the block's.
+
+The idle figure (no valid input, the ring running) must be at most 15% of the
+full-load figure (two lanes busy, R = 16, every detector). Both are
+standard-cell power from testbench activity on the routed netlist with
+extracted parasitics.
+
+16 Derived timing budgets
+=========================
+
+16.1 SRAM clock-to-output
+-------------------------
+
+The SRAM read data leave the macro 5.2 to 5.4 ns after its clock edge at the
+slow corner. The values below are taken from the kit's Liberty at
+slow_1p08V_125C, for a clock slew of 0.2 ns at the macro pin and 10 fF on each
+read-data pin.
+
+===============================  ======  =========  =========  ================
+Macro                            Pin     Rise (ns)  Fall (ns)  Table range (ns)
+===============================  ======  =========  =========  ================
+RM_IHPSG13_2P_256x32_c2_bm_bist  B_DOUT  5.35       5.23       5.15 to 5.57
+RM_IHPSG13_1P_256x64_c2_bm_bist  A_DOUT  5.24       5.13       5.05 to 5.46
+===============================  ======  =========  =========  ================
+
+The capture register's setup is 0.30 ns (``sg13g2_sdfrbpq_1``, pin D, with
+0.07 ns data slew and 0.2 ns clock slew). The SRAM input hold at the slow
+corner reaches 1.02 ns on the data and mask pins and 0.94 ns on the address,
+and 0.42 ns at the fast corner.
+
+16.2 Budgets
+------------
+
+The main budgets at the slow corner are listed below. A late delay carries the
+1.05 derate.
+
+===========================  ===========================  ====================================  =============================
+Path                         Derivation                   Budget                                Margin
+===========================  ===========================  ====================================  =============================
+2P read to capture register  5.35 x 1.05 + 0.30 + 0.19    6.11 ns                               0.14 ns, 0.24 to 0.44 ns with
+                                                                                                useful skew
+1P read to capture register  5.24 x 1.05 + 0.30 + 0.19    6.00 ns                               0.25 ns, 0.35 to 0.55 ns with
+                                                                                                useful skew
+decimator accumulate loop    one cycle: forward mux,      6.25 ns                               4.3 ns of logic estimated,
+                             20-bit add and saturate                                            about 5.3 ns available
+engine recursion             four stages through the      4 x 6.25 ns                           about 5 ns a stage estimated
+                             bypass, one cycle each
+lane inputs                  6.25 - 2.8 - 0.19            3.26 ns                               registered at the west edge
+stream outputs               6.25 - 3.1 - 0.19            2.96 ns                               register outputs
+stream_tready                6.25 - 3.1 - 0.19            2.96 ns                               reaches only the holding
+                                                                                                registers
+ring ports                   20 - 8 - 0.19                11.81 ns                              registered in and out
+shift-mode ports             40 - 10 - 0.19               29.81 ns                              -
+clock-gate enable            6.25 - 0.19 - 0.25 (gate     5.81 ns less the tree below the gate  measured after clock-tree
+                             setup)                                                             synthesis
+clock crossings              one core period, no clock    6.25 ns                               no hold check
+                             latency
+SRAM input hold              1.02 ns at slow, 0.42 ns at  -                                     delay cells sized at the slow
+                             fast                                                               corner
+===========================  ===========================  ====================================  =============================
+
+The SRAM read margins hold only with the shared last buffer of section 12.3.
+The useful skew and the insertion delays are not known before the clock tree
+is built, and sign-off on the routed design replaces every figure here.
+
+17 Area budget
+==============
+
+The area budget is listed below. The macro areas are the LEF's. The cell
+figures are estimates and are replaced by the synthesized netlist, from which
+the floorplan script sizes the outline.
+
+===========  =============  ===============  =======================
+Item         Count          Area each (um2)  Area (mm2)
+===========  =============  ===============  =======================
+2P SRAM      4              96,267           0.385
+1P SRAM      6              93,181           0.559
+scan flops   about 10,000   63.5 to 68.9     0.66 to 0.69
+tie cells    about 11,000   7.26             0.08
+other cells  about 100,000  about 10.5       1.0 to 1.1
+cells        about 120,000  -                1.75 to 1.89
+core at 63%  -              -                4.50 (2,600 x 1,735 um)
+===========  =============  ===============  =======================
+
+The outline is taken from the upper cell estimate, so that 63% holds at the
+floorplan. The clock tree and timing repair add another 15 to 20% of cell
+area after the outline is fixed. The LEF's macro areas (0.096 and
+0.093 mm2) exceed the approximate figures of the statement of work (0.07 and
+0.08 mm2), which is why the core is larger than the 4 mm2 stated there.
+
+18 Port drive and load
+======================
+
+Every input, the clock ports included, is driven by an ``sg13g2_buf_4`` in
+both modes, and every output drives 20 fF. In mode ``func`` the budgets of
+section 16.2 apply. In mode ``shift`` every data port, ``scan_in`` and
+``scan_out`` included, is given 25% of the 40 ns period (10 ns) outside the
+block. In mode ``func`` the scan ports are static, and their paths are only
+limited to one core period, without a hold check. ``scan_en`` and
+``test_mode`` are held by case analysis in both modes. The reset inputs reach
+only reset synchronizers, within one period of the mode's fastest clock.
+
+19 Reset lengths
+================
+
+Assertion is asynchronous at every flop, so a reset needs no clock edge to
+take effect. The release takes two rising edges through the reset
+synchronizer. The minimum length of section 9 must cover three items, with the
+domain's clock running. The pulse must exceed the minimum pulse width of the
+synchronizer's reset pins (slow Liberty). The assertion must cross the
+synchronizer and the reset tree to every flop, which is budgeted until the
+placed tree is measured. The clock-gate latches, which have no reset, must
+take the low enable in a low phase of the clock. The items are listed below.
+
+=======================  ================  ================
+Item                     core_rst_n        ring_rst_n
+=======================  ================  ================
+reset pin pulse width    0.2 ns            0.2 ns
+assertion to every flop  3 ns              3 ns
+clock-gate latches       6.25 ns           none
+sum                      9.5 ns            3.2 ns
+specified minimum        25 ns (4 cycles)  80 ns (4 cycles)
+=======================  ================  ================
+
+The specified minimums leave more than twice the sum, so they hold when the
+reset tree comes out slower than budgeted. A ring reset also resets the core
+half of the handshake, whose release needs two ``core_clk`` edges, so
+``core_clk`` must run too. After release the domain's logic takes its first
+transfer at the third rising edge of its clock, or at the fourth when the
+release falls within the synchronizer's recovery window. The testbench
+applies each reset at exactly its minimum length.

@@ -1,0 +1,87 @@
+==========================================
+GIMPO-DET detector bank: design review
+==========================================
+
+1 Findings
+==========
+
+Before design work the architecture plan was reviewed against the statement
+of work by reviewers who had no part in it. They worked concrete cases
+through the plan, recomputed its budgets, and reported only faults that they
+could show. Findings R1 to R10 come from that review (GIMPO-DET architecture
+review, section 1). Cases S1 to S6 come from a second review of the revised
+plan. The plan and the specification were fixed as each row says.
+
+Each finding is listed below with its failing case, its severity, the fix and
+what covers it. A run named ``test=NAME`` is a run of the top-level
+testbench.
+
+====  ============================================  ========  ================================================  =================
+Case  Failing case                                  Severity  Fix                                               Covered by
+====  ============================================  ========  ================================================  =================
+R1    Sweep at R = 64 with a dwell of 8 windows:    high      A record whose taps reach before the lane's       test=boundary
+      an impulse at 160 us never reached peak                 start keeps its peak and position. Each bin's
+      hold, and at 2 windows 252 of 256 bins read             dwell ends at its own window boundary, and
+      zero.                                                   dwells under three windows are refused
+                                                              (specification 3.5, 4.1).
+R2    An apply captured about 160 cycles after a    high      The core holds an apply until every lane has      test=apply
+      dwell end cleared bins 40 to 255 before they            issued its readouts and drained, and
+      were sent.                                              readout_busy shows it (specification 7.3).
+R3    With L = 10, an update of bin 3 written at    medium    Every operation writes back exactly L cycles      test=overlap,
+      D+18 overwrote the clear of the readout                 after issue, so writes to a bin land in issue     test=zerospan
+      issued at D+13.                                         order (specification 11.2).
+R4    Alternating lanes on one stream formed a      medium    stream_tid carries the lane and tlast ends each   test=workload,
+      511-word packet of both lanes and a 1-word              lane's packet (specification 6).                  test=backpressure
+      packet.
+R5    After an odd number of applies, a ring reset  high      The core half of the handshake is reset by        test=resets
+      alone made the core capture the reset values            either reset and released on core_clk, and a
+      and clear both lanes.                                   capture commits one cycle later only if no ring
+                                                              reset came (specification 7.3, 9).
+R6    Zero span at R = 4: with k = 671 the RMS      high      In zero span the meters take block averages of    test=zerospan
+      meter stayed at zero below 1,789 counts.                256 records, at the sweep's rate and
+                                                              coefficients. The dead bands are tabulated
+                                                              (specification 5.4, 5.5).
+R7    Zero span: bin 200 was read about 800 cycles  medium    Each bin is read after its own last record, zero  test=overlap
+      after dwell end, so every dwell overlapped.             span reads only the active bin, and a second
+                                                              dwell end waits for the readout (specification
+                                                              4.3).
+R8    The 2,520 x 1,680 um outline needed 64 to     medium    The estimate is about 120,000 cells, flops with   floorplan and
+      67% utilization against the 63% target.                 an unused Q_N are sg13g2_sdfrbpq_1, and the       placement run,
+                                                              outline is sized from the first synthesis         floorplan check
+                                                              (specification 14, 17).
+R9    Lane data toggling while lane_valid is low    medium    The input data registers load only when           test=idle, power
+      drove about 3,000 cells a lane, for an idle             lane_valid is high (specification 11.5).          figure not built
+      figure of 20 to 25% of full load.                                                                         yet
+R10   The 2P read path takes 6.09 of 6.25 ns, and   medium    Each SRAM and its capture registers share the     clock-tree run,
+      3 ns of unshared clock tree would add 0.31              last clock buffer, and the capture registers get  not built yet
+      ns of OCV.                                              0.1 to 0.3 ns of useful skew (specification 12,
+                                                              16).
+S1    With the lane input stopped in mid-dwell, an  high      An apply ends every open dwell at once, reads it  test=apply
+      apply waited for readouts that needed more              out and then clears (specification 7.3).
+      samples.
+S2    A pulse between a bin's own dwell end and     high      Dwells are continuous for each bin, and window    test=boundary
+      the lane's dwell end was lost, because the              peaks restart only after a reset or an apply
+      lane-wide restart erased the window peaks.              (specification 4.1).
+S3    Zero span: with k = 195 a record, the         high      The discharge runs once per 256-record block      test=zerospan
+      quasi-peak discharge step rounded to zero               with the sweep's coefficient, and the charge on
+      below about 168 counts.                                 every record (specification 5.4).
+S4    Zero span: the first dwell had one filtered   medium    Blocks and the dwell count start after the        test=zerospan
+      record too few for its 256-record blocks.               discarded first record, so the first dwell is
+                                                              one window longer (specification 4.2).
+S5    A tready stall longer than a dwell left the   medium    The lane extends its dwell, with the overlap bit  test=backpressure
+      dwell's packet without tlast.                           set, until every readout of the previous dwell
+                                                              is issued (specification 4.1, 4.2).
+S6    Scan capture could reset the whole domain,    high      A test_mode input holds the synchronized resets   scan shift
+      because the reset bypass ended with scan_en.            released in shift and capture (specification 9,   simulation, not
+                                                              13).                                              built yet
+====  ============================================  ========  ================================================  =================
+
+2 Budgets that closed
+=====================
+
+The reviewers also recomputed the decimator loop (about 4.3 ns), each engine
+stage (about 5 ns, with the 1.1 mm transport wire in its own stage), the port
+budgets, the clock-gate enable path, SRAM input hold at both corners, the
+macro rows against the outline, and static IR drop on the TopMetal1 straps,
+and found them met. Section 16 of the specification gives the budgets as
+they now stand.
