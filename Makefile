@@ -1,0 +1,136 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Build, layout and checks of gimpo_det
+# -----------------------------------------------------------------------------
+
+DESIGN    := gimpo_det
+BUILD     := build/flow
+SIGNOFF   := signoff/$(DESIGN).toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SLOW_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
+
+space := $(subst ,, )
+comma := ,
+
+include tools/tools.mk
+
+.PHONY: all ci synth synth-units floorplan place picture early equivalence check-floorplan \
+        check-floorplan-fails signoff-rtl bench clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage reruns when the contents of its inputs change, not their dates.
+# Each stamp holds the hashes of the stage's inputs and is rewritten only
+# when one of them differs.
+define content_stamp
+@mkdir -p $(dir $@)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+SYNTH_INPUTS     := design.json $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/constraints/$(DESIGN).sdc
+FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+                    flow/constraints/$(DESIGN).sdc
+PLACE_INPUTS     := flow/settings.tcl flow/place.tcl flow/constraints/$(DESIGN).sdc
+
+$(BUILD)/synth.stamp: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS))
+
+$(BUILD)/floorplan.stamp: FORCE | $(BUILD)/1_synth.v
+	$(call content_stamp,$(BUILD)/1_synth.v $(FLOORPLAN_INPUTS))
+
+$(BUILD)/place.stamp: FORCE | $(BUILD)/2_3_pdn.odb
+	$(call content_stamp,$(BUILD)/2_3_pdn.odb $(PLACE_INPUTS))
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.stamp
+	test -n "$(RTL_FILES)"
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	$(call run_synthesis,$(BUILD)/synth,$(RTL_FILES))
+	grep -A4 '^cells ' $(BUILD)/synth/synth.log
+	cp $(BUILD)/synth/$(DESIGN).v $@
+
+# Cell counts by unit, from a run that keeps the units apart
+synth-units: $(BUILD)/synth.stamp
+	mkdir -p $(BUILD)/units
+	$(call run_unit_counts,$(BUILD)/units,$(RTL_FILES))
+	grep -E '^=== |cells$$' $(BUILD)/units/units.log
+
+equivalence: $(BUILD)/1_synth.v
+	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/synth,$(SLOW_LIBS))
+
+# -----------------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# -----------------------------------------------------------------------------
+
+floorplan: $(BUILD)/2_3_pdn.odb
+
+$(BUILD)/2_3_pdn.odb: $(BUILD)/floorplan.stamp
+	mkdir -p $(BUILD)/logs
+	$(call run_layout,flow/floorplan.tcl,$(BUILD)/logs/2_1_floorplan.log)
+	$(call run_layout,flow/scan_swap.tcl,$(BUILD)/logs/2_2_scan.log)
+	$(call run_layout,flow/pdn.tcl,$(BUILD)/logs/2_3_pdn.log)
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+place: $(BUILD)/3_place.def
+
+$(BUILD)/3_place.def: $(BUILD)/place.stamp
+	$(call run_layout,flow/place.tcl,$(BUILD)/logs/3_place.log)
+
+picture: doc/layout.png
+
+doc/layout.png: $(BUILD)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(call run_openroad,flow/picture.tcl,$(BUILD)/logs/picture.log)
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+early: $(BUILD)/3_place.def
+	signoff run $(SIGNOFF) --early $(BUILD)/3_place.def
+
+check-floorplan: $(BUILD)/3_place.def
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def \
+	    $(call run_openroad,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan.log)
+	grep -v '^\[' $(BUILD)/logs/check_floorplan.log
+	CHECK_STAGE=placed CHECK_DEF=$(BUILD)/3_place.def \
+	    $(call run_openroad,scripts/check_floorplan.tcl,$(BUILD)/logs/check_placed.log)
+	grep -v '^\[' $(BUILD)/logs/check_placed.log
+
+# The check must catch a stream pin moved to the west edge
+check-floorplan-fails: $(BUILD)/3_place.def
+	$(call run_openroad,tests/cases/moved_pin.tcl,$(BUILD)/logs/moved_pin.log)
+	if CHECK_STAGE=placed CHECK_DEF=$(BUILD)/moved_pin.def \
+	    $(call run_openroad,scripts/check_floorplan.tcl,$(BUILD)/logs/check_moved_pin.log); then \
+	    echo "floorplan check passed a pin on the wrong edge"; exit 1; fi
+	grep -q 'port stream_tvalid lies on the west edge' $(BUILD)/logs/check_moved_pin.log
+	echo "floorplan check caught the moved pin"
+
+signoff-rtl:
+	signoff run $(SIGNOFF) --only lock,design,bench
+
+bench: signoff-rtl
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci: signoff-rtl synth equivalence floorplan place early check-floorplan check-floorplan-fails
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
