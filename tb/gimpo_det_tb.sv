@@ -1,0 +1,2544 @@
+// -----------------------------------------------------------------------------
+// gimpo_det_tb.sv
+// Self-checking top-level testbench of the detector bank
+// -----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module gimpo_det_tb;
+
+    import det_model_pkg::*;
+
+    localparam int LANES  = 2;
+    localparam int CHAINS = 17;
+
+    localparam real RING_PERIOD = 20.0;
+
+    // -------------------------------------------------------------------------
+    // Ports
+    // -------------------------------------------------------------------------
+    logic                core_clk   = 1'b0;
+    logic                core_rst_n = 1'b1;
+    logic [LANES-1:0]    lane_valid;
+    logic [8*LANES-1:0]  lane_bin;
+    logic [18*LANES-1:0] lane_sample;
+    logic [63:0]         stream_tdata;
+    logic                stream_tvalid;
+    logic                stream_tready;
+    logic                stream_tlast;
+    logic                stream_tid;
+    logic [7:0]          stream_tuser;
+    logic                ring_clk   = 1'b0;
+    logic                ring_rst_n = 1'b1;
+    logic [7:0]          ring_in_data;
+    logic                ring_in_valid;
+    logic [7:0]          ring_out_data;
+    logic                ring_out_valid;
+    logic                scan_en;
+    logic                test_mode;
+    logic [CHAINS-1:0]   scan_in;
+    logic [CHAINS-1:0]   scan_out;
+
+    gimpo_det dut (
+        .core_clk       (core_clk),
+        .core_rst_n     (core_rst_n),
+        .lane_valid     (lane_valid),
+        .lane_bin       (lane_bin),
+        .lane_sample    (lane_sample),
+        .stream_tdata   (stream_tdata),
+        .stream_tvalid  (stream_tvalid),
+        .stream_tready  (stream_tready),
+        .stream_tlast   (stream_tlast),
+        .stream_tid     (stream_tid),
+        .stream_tuser   (stream_tuser),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_data   (ring_in_data),
+        .ring_in_valid  (ring_in_valid),
+        .ring_out_data  (ring_out_data),
+        .ring_out_valid (ring_out_valid),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // -------------------------------------------------------------------------
+    // Clocks
+    // -------------------------------------------------------------------------
+    real core_period;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period))
+            core_period = 6.25;
+        forever #(core_period / 2.0) core_clk = ~core_clk;
+    end
+
+    // The ring clock starts at an odd offset so that its edges walk across
+    // the core clock's phases
+    initial begin
+        #(7.3);
+        forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    end
+
+    // -------------------------------------------------------------------------
+    // Bench state
+    // -------------------------------------------------------------------------
+    bit            bench_ready  = 1'b0;
+    bit            test_started = 1'b0;
+    bit            test_done    = 1'b0;
+    string         test_name;
+    int            seed;
+    bit [63:0]     rng_state;
+    longint        core_cycle;
+    longint        watchdog_cycles;
+
+    det_lane_model hyp[LANES][$];
+    bit            loose_order;
+    det_config_t   cur_cfg;
+    det_ring_model ring_model;
+
+    // Stream monitor
+    bit            stream_judged;
+    int            ready_percent;
+    bit            ready_hold_low;
+    bit            prev_valid;
+    bit            prev_ready;
+    bit [63:0]     prev_data;
+    bit            prev_last;
+    bit            prev_id;
+    bit [7:0]      prev_user;
+    longint        words_checked[LANES];
+    int            turn_words;
+    int            turn_repeats;
+    int            turn_lane;
+    string         turn_text;
+    int            last_word_lane;
+    longint        lane_switches;
+
+    // Lane traffic
+    bit            traffic_on[LANES];
+    int            gap_percent;
+    bit            idle_garbage;
+    int            tx_bin[LANES];
+    longint        tx_frame[LANES];
+    longint        tx_index[LANES];
+    int            stop_after_bin[LANES];
+    longint        stop_after_index[LANES];
+    int            zs_bin[LANES];
+    longint        samples_sent[LANES];
+
+    // Samples outside the specified input order, which the models never see
+    typedef struct packed {
+        bit [7:0]  bin;
+        bit [17:0] sample;
+    } raw_sample_t;
+
+    raw_sample_t   raw_queue[LANES][$];
+
+    // Lanes whose readings are unspecified keep only their packet structure
+    // checked, until the packet that ends after the next apply
+    bit            lane_unchecked[LANES];
+    bit            unchecked_ends[LANES];
+    bit            unchecked_seen[LANES][BINS];
+    int            unchecked_count[LANES];
+
+    // Stimulus
+    bit [17:0]     level[LANES][BINS];
+    int            noise_amp;
+    int            impulse_permille;
+    bit [17:0]     impulse_amp;
+    bit [17:0]     pulse_map[longint];
+    longint        burst_first;
+    longint        burst_last;
+    bit [17:0]     burst_level;
+
+    // Measurement window
+    int            window_kind;
+    longint        window_first;
+    longint        window_last;
+    bit            window_open;
+    bit            window_done;
+    longint        window_cycles;
+    longint        window_open_ns;
+    longint        window_close_ns;
+    longint        window_samples[LANES];
+    longint        window_records[LANES];
+
+    // Ring
+    typedef struct packed {
+        bit       valid;
+        bit [7:0] data;
+    } ring_byte_t;
+
+    ring_byte_t    ring_tx[$];
+    bit [7:0]      ring_rx_data[$];
+    bit            ring_rx_valid[$];
+    bit            ring_last_in_valid;
+    bit            ring_judged;
+    int            ring_quiet;
+    bit            pending_tolerated;
+    longint        ring_packets;
+
+    // -------------------------------------------------------------------------
+    // Checks and reporting
+    // -------------------------------------------------------------------------
+    // Kept in a class so that the many call sites stay calls
+    class bench_checks;
+        static int     errors;
+        static int     count[string];
+        static string  order[$];
+        static longint cycle;
+
+        static function void note(string group);
+            if (!count.exists(group)) begin
+                count[group] = 0;
+                order.push_back(group);
+            end
+            count[group] = count[group] + 1;
+        endfunction
+
+        static function void fail(string group, string text);
+            note(group);
+            errors++;
+            if (errors <= 200)
+                $display("ERROR %0t ns cycle %0d [%s] %s", $time, cycle, group, text);
+        endfunction
+    endclass
+
+    function automatic void note(string group);
+        bench_checks::note(group);
+    endfunction
+
+    function automatic void fail(string group, string text);
+        bench_checks::fail(group, text);
+    endfunction
+
+    function automatic void expect_equal(string group, string what, longint got, longint want);
+        if (got != want)
+            fail(group, $sformatf("%s: got %0d (0x%0h), expected %0d (0x%0h)", what, got, got, want, want));
+        else
+            note(group);
+    endfunction
+
+    function automatic bit [31:0] random32();
+        rng_state = rng_state ^ (rng_state << 13);
+        rng_state = rng_state ^ (rng_state >> 7);
+        rng_state = rng_state ^ (rng_state << 17);
+        return rng_state[31:0] ^ rng_state[63:32];
+    endfunction
+
+    function automatic int random_range(int low, int high);
+        bit [31:0] span;
+        span = 32'(high - low + 1);
+        return low + int'(random32() % span);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Model hypotheses
+    // -------------------------------------------------------------------------
+    // Without a stall the design never runs out of readout credits, so the
+    // model issues every readout at once. How many readouts a lane issues
+    // into a stalled stream is left to the design (8 credits plus the words
+    // past its buffer, which may belong to either lane), so each long stall
+    // starts one model for every candidate depth and keeps those that the
+    // design's words agree with.
+    localparam int FREE_DEPTH = 1 << 20;
+
+    function automatic void models_new();
+        for (int lane = 0; lane < LANES; lane++) begin
+            det_lane_model model;
+            hyp[lane].delete();
+            model = new(lane, FREE_DEPTH);
+            hyp[lane].push_back(model);
+        end
+    endfunction
+
+    function automatic void stall_begin();
+        for (int lane = 0; lane < LANES; lane++) begin
+            det_lane_model base;
+            base = hyp[lane][0];
+            hyp[lane].delete();
+            for (int depth = 8; depth <= 16; depth++) begin
+                det_lane_model model;
+                model = base.clone();
+                model.depth = depth;
+                model.name  = $sformatf("lane %0d depth %0d", lane, depth);
+                hyp[lane].push_back(model);
+            end
+        end
+        ready_hold_low = 1'b1;
+    endfunction
+
+    // The stall ends only once the decimator and record FIFO have drained,
+    // so that no record is left to race a released readout
+    // After a long stall both lanes hold full buffers, so the first words
+    // must alternate between the lanes. One lane may lead with the word that
+    // waited in the output stage.
+    task automatic stall_release();
+        wait_core(64);
+        turn_words     = 16;
+        turn_repeats   = 0;
+        turn_lane      = -1;
+        turn_text      = "";
+        ready_hold_low = 1'b0;
+        while (turn_words > 0)
+            @(negedge core_clk);
+        $display("NOTE lanes after the stall: %s", turn_text);
+        if (turn_repeats > 1)
+            fail("lane turns", $sformatf("lanes not served in turn after a stall: %s", turn_text));
+        else
+            note("lane turns");
+    endtask
+
+    // Once the stall has drained, one surviving model goes on with free issue
+    function automatic void stall_end_settled();
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (hyp[lane].size() > 1)
+                $display("NOTE lane %0d: depths from %0d to %0d agree with the stall", lane, hyp[lane][0].depth,
+                         hyp[lane][hyp[lane].size() - 1].depth);
+            else
+                $display("NOTE lane %0d: depth %0d agrees with the stall", lane, hyp[lane][0].depth);
+            while (hyp[lane].size() > 1)
+                void'(hyp[lane].pop_back());
+            hyp[lane][0].depth = FREE_DEPTH;
+            hyp[lane][0].name  = $sformatf("lane %0d", lane);
+            hyp[lane][0].issue_waiting();
+        end
+    endfunction
+
+    function automatic bit model_sample(int lane, int bin, bit [17:0] x);
+        bit accepted;
+        accepted = 1'b0;
+        for (int h = 0; h < hyp[lane].size(); h++) begin
+            bit taken;
+            taken = hyp[lane][h].sample(bin, x);
+            if (h == 0)
+                accepted = taken;
+        end
+        return accepted;
+    endfunction
+
+    function automatic void model_flush();
+        for (int lane = 0; lane < LANES; lane++)
+            for (int h = 0; h < hyp[lane].size(); h++)
+                hyp[lane][h].flush();
+    endfunction
+
+    function automatic void model_apply(det_config_t cfg);
+        for (int lane = 0; lane < LANES; lane++)
+            for (int h = 0; h < hyp[lane].size(); h++)
+                hyp[lane][h].apply(cfg);
+        cur_cfg = cfg;
+    endfunction
+
+    function automatic void model_core_reset();
+        for (int lane = 0; lane < LANES; lane++)
+            for (int h = 0; h < hyp[lane].size(); h++)
+                hyp[lane][h].core_reset();
+    endfunction
+
+    function automatic int pending_words();
+        int count;
+        count = 0;
+        for (int lane = 0; lane < LANES; lane++)
+            count += hyp[lane][0].expected.size();
+        return count;
+    endfunction
+
+    function automatic int first_last_index(det_lane_model model);
+        for (int i = 0; i < model.expected.size(); i++)
+            if (model.expected[i].last)
+                return i;
+        return -1;
+    endfunction
+
+    function automatic int find_in_packet(det_lane_model model, bit [7:0] bin);
+        int limit;
+        limit = first_last_index(model);
+        if (limit < 0)
+            limit = model.expected.size() - 1;
+        for (int i = 0; i <= limit; i++)
+            if (model.expected[i].bin == bin)
+                return i;
+        return -1;
+    endfunction
+
+    function automatic string word_text(bit [7:0] bin, bit [63:0] data, bit last);
+        return $sformatf("bin %0d {rms %0d, avg %0d, qp %0d, peak %0d} last %0d",
+                         bin, data[63:48], data[47:32], data[31:16], data[15:0], last);
+    endfunction
+
+    function automatic bit match_word(det_lane_model model, bit [7:0] bin, bit [63:0] data, bit last,
+                                      output string text);
+        det_word_t entry;
+        int        index;
+        bit        want_last;
+        text = "";
+        if (!loose_order) begin
+            if (model.expected.size() == 0)
+                void'(model.issue_on_demand(model.lowest_waiting()));
+            if (model.expected.size() == 0) begin
+                text = {"unexpected word ", word_text(bin, data, last)};
+                return 1'b0;
+            end
+            entry = model.expected.pop_front();
+            if (entry.bin != bin || entry.data != data || entry.last != last) begin
+                text = {"got ", word_text(bin, data, last), ", expected ",
+                        word_text(entry.bin, entry.data, entry.last)};
+                return 1'b0;
+            end
+            return 1'b1;
+        end
+
+        // Order within a packet is free here, so the word is found by bin
+        if (last)
+            while (first_last_index(model) < 0 && model.waiting_count > 0)
+                model.issue(model.lowest_waiting());
+        index = find_in_packet(model, bin);
+        if (index < 0 && model.issue_on_demand(int'(bin)))
+            index = find_in_packet(model, bin);
+        if (index < 0) begin
+            text = {"word not due in the open packet: ", word_text(bin, data, last)};
+            return 1'b0;
+        end
+        entry     = model.expected[index];
+        want_last = first_last_index(model) == 0;
+        // The packet boundary stays with whichever word of the packet is
+        // now the final one
+        if (entry.last && index > 0)
+            model.expected[index - 1].last = 1'b1;
+        model.expected.delete(index);
+        if (entry.data != data || want_last != last) begin
+            text = {"got ", word_text(bin, data, last), ", expected ", word_text(entry.bin, entry.data, want_last)};
+            return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic void check_word(int lane, bit [7:0] bin, bit [63:0] data, bit last);
+        bit    good[$];
+        string texts[$];
+        int    survivors;
+        survivors = 0;
+        for (int h = 0; h < hyp[lane].size(); h++) begin
+            string text;
+            bit    match;
+            match = match_word(hyp[lane][h], bin, data, last, text);
+            good.push_back(match);
+            texts.push_back(text);
+            if (match)
+                survivors++;
+        end
+        if (survivors == 0) begin
+            fail("stream words", $sformatf("lane %0d: %s", lane, texts[0]));
+        end else begin
+            for (int h = hyp[lane].size() - 1; h >= 0; h--)
+                if (!good[h])
+                    hyp[lane].delete(h);
+            note("stream words");
+        end
+        for (int h = 0; h < hyp[lane].size(); h++)
+            hyp[lane][h].deliver();
+        words_checked[lane]++;
+    endfunction
+
+    // Bins already sent in the open sweep packet of each lane
+    function automatic void track_packet(int lane, bit [7:0] bin, bit last);
+        unchecked_seen[lane][bin] = 1'b1;
+        unchecked_count[lane]++;
+        if (last) begin
+            unchecked_count[lane] = 0;
+            for (int b = 0; b < BINS; b++)
+                unchecked_seen[lane][b] = 1'b0;
+        end
+    endfunction
+
+    // Each bin once in a sweep packet, and tlast on its 256th word
+    function automatic void check_structure(int lane, bit [7:0] bin, bit last);
+        if (unchecked_seen[lane][bin])
+            fail("packet structure", $sformatf("lane %0d: bin %0d twice in one packet", lane, bin));
+        unchecked_seen[lane][bin] = 1'b1;
+        unchecked_count[lane]++;
+        if (last != (unchecked_count[lane] == BINS))
+            fail("packet structure", $sformatf("lane %0d: tlast %0d on word %0d of the packet", lane, last,
+                                               unchecked_count[lane]));
+        else
+            note("packet structure");
+        if (last || unchecked_count[lane] == BINS) begin
+            unchecked_count[lane] = 0;
+            for (int b = 0; b < BINS; b++)
+                unchecked_seen[lane][b] = 1'b0;
+            if (unchecked_ends[lane]) begin
+                lane_unchecked[lane] = 1'b0;
+                unchecked_ends[lane] = 1'b0;
+            end
+        end
+        words_checked[lane]++;
+    endfunction
+
+    // Sticky bits of one lane, compared with every surviving model
+    function automatic void check_lane_status(int lane, bit [31:0] status);
+        int survivors;
+        bit [9:0] mask;
+        mask = '0;
+        mask[ST_FIFO_OVERFLOW + lane] = 1'b1;
+        mask[ST_OVERLAP + lane]       = 1'b1;
+        mask[ST_DROPPED + lane]       = 1'b1;
+        survivors = 0;
+        for (int h = 0; h < hyp[lane].size(); h++)
+            if ((hyp[lane][h].status_bits() & mask) == (status[9:0] & mask))
+                survivors++;
+        if (survivors == 0) begin
+            fail("status", $sformatf("lane %0d sticky bits: STATUS 0x%03h, expected 0x%03h under mask 0x%03h",
+                                     lane, status[9:0], hyp[lane][0].status_bits(), mask));
+            return;
+        end
+        for (int h = hyp[lane].size() - 1; h >= 0; h--)
+            if ((hyp[lane][h].status_bits() & mask) != (status[9:0] & mask))
+                hyp[lane].delete(h);
+        note("status");
+    endfunction
+
+    function automatic void check_model_errors();
+        for (int lane = 0; lane < LANES; lane++)
+            for (int h = 0; h < hyp[lane].size(); h++)
+                if (hyp[lane][h].error_text != "") begin
+                    fail("model", $sformatf("%s: %s", hyp[lane][h].name, hyp[lane][h].error_text));
+                    hyp[lane][h].error_text = "";
+                end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Stimulus
+    // -------------------------------------------------------------------------
+    function automatic longint pulse_key(int lane, longint position, int bin);
+        return (longint'(lane) << 56) | (position << 8) | longint'(bin);
+    endfunction
+
+    function automatic bit [17:0] stimulus(int lane, int bin, longint position, longint index);
+        longint key;
+        longint value;
+        key = pulse_key(lane, position, bin);
+        if (pulse_map.exists(key))
+            return pulse_map[key];
+        value = longint'(level[lane][bin]);
+        if (index >= burst_first && index <= burst_last)
+            value = longint'(burst_level);
+        if (noise_amp > 0)
+            value = value + longint'(random32() % 32'(noise_amp));
+        if (impulse_permille > 0 && random_range(0, 999) < impulse_permille)
+            value = longint'(impulse_amp) - longint'(random32() % 32'h400);
+        if (value > 262143)
+            value = 262143;
+        if (value < 0)
+            value = 0;
+        return 18'(value);
+    endfunction
+
+    function automatic void clear_stimulus();
+        for (int lane = 0; lane < LANES; lane++)
+            for (int b = 0; b < BINS; b++)
+                level[lane][b] = '0;
+        noise_amp        = 0;
+        impulse_permille = 0;
+        impulse_amp      = '0;
+        burst_first      = -1;
+        burst_last       = -2;
+        burst_level      = '0;
+        pulse_map.delete();
+    endfunction
+
+    function automatic void restart_traffic_position();
+        for (int lane = 0; lane < LANES; lane++) begin
+            tx_bin[lane]           = 0;
+            tx_frame[lane]         = 0;
+            tx_index[lane]         = 0;
+            stop_after_bin[lane]   = -1;
+            stop_after_index[lane] = -1;
+        end
+    endfunction
+
+    function automatic void traffic_tick();
+        for (int lane = 0; lane < LANES; lane++) begin
+            bit        send;
+            int        bin;
+            bit [17:0] x;
+            bit        accepted;
+            longint    position;
+            if (raw_queue[lane].size() > 0) begin
+                raw_sample_t raw;
+                raw = raw_queue[lane].pop_front();
+                lane_valid[lane]           = 1'b1;
+                lane_bin[8*lane +: 8]      = raw.bin;
+                lane_sample[18*lane +: 18] = raw.sample;
+                samples_sent[lane]++;
+                continue;
+            end
+            send = traffic_on[lane];
+            if (send && gap_percent > 0 && random_range(0, 99) < gap_percent)
+                send = 1'b0;
+            if (send) begin
+                bin      = cur_cfg.zero_span ? zs_bin[lane] : tx_bin[lane];
+                position = cur_cfg.zero_span ? tx_index[lane] : tx_frame[lane];
+                if (lane == 0)
+                    window_edge(position, bin);
+                x = stimulus(lane, bin, position, tx_index[lane]);
+                lane_valid[lane]            = 1'b1;
+                lane_bin[8*lane +: 8]       = 8'(bin);
+                lane_sample[18*lane +: 18]  = x;
+                accepted = model_sample(lane, bin, x);
+                samples_sent[lane]++;
+                if (window_open && accepted)
+                    window_samples[lane]++;
+                tx_index[lane]++;
+                if (!cur_cfg.zero_span) begin
+                    if (bin == BINS - 1) begin
+                        tx_bin[lane]   = 0;
+                        tx_frame[lane] = tx_frame[lane] + 1;
+                    end else begin
+                        tx_bin[lane] = bin + 1;
+                    end
+                end
+                if (stop_after_bin[lane] == bin) begin
+                    traffic_on[lane]     = 1'b0;
+                    stop_after_bin[lane] = -1;
+                end
+                if (stop_after_index[lane] >= 0 && tx_index[lane] >= stop_after_index[lane]) begin
+                    traffic_on[lane]       = 1'b0;
+                    stop_after_index[lane] = -1;
+                end
+            end else begin
+                lane_valid[lane] = 1'b0;
+                if (idle_garbage) begin
+                    lane_bin[8*lane +: 8]      = 8'(random32());
+                    lane_sample[18*lane +: 18] = 18'(random32());
+                end
+            end
+        end
+    endfunction
+
+    // Lane 0 opens and closes the window on its own sample positions
+    function automatic void window_edge(longint position, int bin);
+        if (window_kind == 0 || window_done)
+            return;
+        if (!cur_cfg.zero_span && bin != 0)
+            return;
+        if (!window_open && position == window_first) begin
+            window_open_ns = longint'($time);
+            window_open   = 1'b1;
+            window_cycles = 0;
+            for (int lane = 0; lane < LANES; lane++) begin
+                window_samples[lane] = 0;
+                window_records[lane] = hyp[lane][0].records;
+            end
+        end else if (window_open && position == window_last) begin
+            window_close_ns = longint'($time);
+            window_open = 1'b0;
+            window_done = 1'b1;
+            for (int lane = 0; lane < LANES; lane++)
+                window_records[lane] = hyp[lane][0].records - window_records[lane];
+        end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Stream monitor
+    // -------------------------------------------------------------------------
+    function automatic bit choose_ready();
+        if (ready_hold_low)
+            return 1'b0;
+        if (ready_percent >= 100)
+            return 1'b1;
+        return random_range(0, 99) < ready_percent;
+    endfunction
+
+    function automatic void stream_tick();
+        bit ready;
+        ready = choose_ready();
+        if (!stream_judged) begin
+            stream_tready = ready;
+            prev_valid    = 1'b0;
+            return;
+        end
+        if (!core_rst_n) begin
+            if (stream_tvalid)
+                fail("reset", "stream_tvalid high while core_rst_n is asserted");
+            else
+                note("reset");
+            stream_tready = ready;
+            prev_valid    = 1'b0;
+            return;
+        end
+        if (prev_valid && !prev_ready) begin
+            if (!stream_tvalid)
+                fail("axi stream", "stream_tvalid fell before stream_tready");
+            else if (stream_tdata != prev_data || stream_tlast != prev_last || stream_tid != prev_id ||
+                     stream_tuser != prev_user)
+                fail("axi stream", "payload changed while stalled");
+            else
+                note("axi stream");
+        end
+        stream_tready = ready;
+        if (stream_tvalid && ready) begin
+            if (lane_unchecked[stream_tid])
+                check_structure(int'(stream_tid), stream_tuser, stream_tlast);
+            else begin
+                check_word(int'(stream_tid), stream_tuser, stream_tdata, stream_tlast);
+                track_packet(int'(stream_tid), stream_tuser, stream_tlast);
+            end
+            if (last_word_lane >= 0 && last_word_lane != int'(stream_tid))
+                lane_switches++;
+            if (turn_words > 0) begin
+                if (int'(stream_tid) == turn_lane)
+                    turn_repeats++;
+                turn_lane = int'(stream_tid);
+                turn_text = {turn_text, stream_tid ? "1" : "0"};
+                turn_words--;
+            end
+            last_word_lane = int'(stream_tid);
+        end
+        prev_valid = stream_tvalid;
+        prev_ready = ready;
+        prev_data  = stream_tdata;
+        prev_last  = stream_tlast;
+        prev_id    = stream_tid;
+        prev_user  = stream_tuser;
+    endfunction
+
+    always @(negedge core_clk) begin
+        if (bench_ready) begin
+            core_cycle++;
+            bench_checks::cycle = core_cycle;
+            if (window_open)
+                window_cycles++;
+            stream_tick();
+            traffic_tick();
+            if (core_cycle > watchdog_cycles) begin
+                fail("watchdog", $sformatf("run passed %0d core cycles", watchdog_cycles));
+                finish_run();
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Ring driver and monitor
+    // -------------------------------------------------------------------------
+    always @(negedge ring_clk) begin
+        if (bench_ready)
+            ring_tick();
+    end
+
+    function automatic void ring_tick();
+        ring_byte_t next;
+        if (ring_judged) begin
+            if (!ring_rst_n) begin
+                if (ring_out_valid)
+                    fail("ring", "ring_out_valid high while ring_rst_n is asserted");
+            end else if (ring_quiet > 0) begin
+                ring_quiet--;
+            end else if (ring_out_valid != ring_last_in_valid) begin
+                fail("ring", $sformatf("ring_out_valid %0d where ring_in_valid was %0d a cycle earlier",
+                                       ring_out_valid, ring_last_in_valid));
+            end
+        end
+        if (ring_last_in_valid) begin
+            ring_rx_data.push_back(ring_out_data);
+            ring_rx_valid.push_back(ring_out_valid);
+        end
+        next = '{valid: 1'b0, data: 8'h00};
+        if (ring_tx.size() > 0)
+            next = ring_tx.pop_front();
+        ring_in_valid      = next.valid;
+        ring_in_data       = next.valid ? next.data : 8'(random32());
+        ring_last_in_valid = next.valid;
+    endfunction
+
+    // Sends one run of bytes and returns what came out one cycle later
+    task automatic ring_run(input bit [7:0] bytes[$], input int gap, output bit [7:0] got[$], output bit got_valid[$]);
+        int waited;
+        while (ring_tx.size() > 0)
+            @(negedge ring_clk);
+        @(negedge ring_clk);
+        ring_rx_data.delete();
+        ring_rx_valid.delete();
+        for (int i = 0; i < bytes.size(); i++)
+            ring_tx.push_back('{valid: 1'b1, data: bytes[i]});
+        for (int i = 0; i < gap; i++)
+            ring_tx.push_back('{valid: 1'b0, data: 8'h00});
+        waited = 0;
+        while ((ring_rx_data.size() < bytes.size() || ring_tx.size() > 0) && waited < 64) begin
+            @(negedge ring_clk);
+            waited++;
+        end
+        got       = ring_rx_data;
+        got_valid = ring_rx_valid;
+        ring_packets++;
+    endtask
+
+    function automatic void compare_ring(string what, bit [7:0] got[$], bit got_valid[$], bit [7:0] want[$],
+                                         bit [7:0] care[$]);
+        if (got.size() != want.size()) begin
+            fail("ring", $sformatf("%s: %0d bytes came out of %0d", what, got.size(), want.size()));
+            return;
+        end
+        for (int i = 0; i < want.size(); i++) begin
+            if (!got_valid[i])
+                fail("ring", $sformatf("%s: byte %0d left without ring_out_valid", what, i));
+            else if ((got[i] & care[i]) != (want[i] & care[i]))
+                fail("ring", $sformatf("%s: byte %0d is 0x%02h, expected 0x%02h", what, i, got[i], want[i]));
+            else
+                note("ring");
+        end
+    endfunction
+
+    // One process runs every ring transfer, so that the transfer code
+    // exists once however many places ask for one
+    localparam int RING_WRITE = 1;
+    localparam int RING_READ  = 2;
+    localparam int RING_RAW   = 3;
+
+    int        ring_op_kind;
+    bit        ring_op_busy = 1'b0;
+    bit [7:0]  ring_op_address;
+    bit [31:0] ring_op_data;
+    bit [7:0]  ring_op_bytes[$];
+    int        ring_op_gap;
+    bit [31:0] ring_op_value;
+    bit        ring_op_refused;
+    bit [7:0]  ring_op_got[$];
+    bit        ring_op_got_valid[$];
+
+    function automatic void ring_packet_expect(bit [7:0] packet[7], bit [7:0] address, bit is_read,
+                                               output bit [7:0] want_q[$], output bit [7:0] care[$]);
+        bit [7:0] want[7];
+        ring_model.respond(packet, 32'd0, want);
+        want_q.delete();
+        care.delete();
+        for (int i = 0; i < 7; i++) begin
+            want_q.push_back(want[i]);
+            care.push_back(8'hFF);
+        end
+        // STATUS carries bits from the core, which are checked by the caller
+        if (is_read && address == ADDR_STATUS) begin
+            care[2] = 8'h00;
+            care[3] = 8'h00;
+            care[4] = 8'h00;
+            care[5] = 8'h04;
+        end
+    endfunction
+
+    initial begin
+        forever begin
+            bit [7:0] packet[7];
+            bit [7:0] bytes[$];
+            bit [7:0] want_q[$];
+            bit [7:0] care[$];
+            bit [7:0] got[$];
+            bit       got_valid[$];
+            bit       is_read;
+            wait (ring_op_busy);
+            if (ring_op_kind == RING_RAW) begin
+                ring_run(ring_op_bytes, ring_op_gap, got, got_valid);
+            end else begin
+                is_read = ring_op_kind == RING_READ;
+                packet  = '{{is_read ? OP_READ : OP_WRITE, RING_NODE[5:0]}, ring_op_address,
+                            is_read ? 8'h00 : ring_op_data[31:24], is_read ? 8'h00 : ring_op_data[23:16],
+                            is_read ? 8'h00 : ring_op_data[15:8], is_read ? 8'h00 : ring_op_data[7:0], 8'h00};
+                ring_packet_expect(packet, ring_op_address, is_read, want_q, care);
+                bytes.delete();
+                for (int i = 0; i < 7; i++)
+                    bytes.push_back(packet[i]);
+                ring_run(bytes, 1, got, got_valid);
+                compare_ring($sformatf("%s 0x%02h", is_read ? "read" : "write", ring_op_address), got, got_valid,
+                             want_q, care);
+                if (got.size() == 7) begin
+                    ring_op_value   = {got[2], got[3], got[4], got[5]};
+                    ring_op_refused = got[6][1];
+                end else begin
+                    ring_op_value   = '0;
+                    ring_op_refused = 1'b1;
+                end
+                if (is_read && ring_op_address == ADDR_STATUS && got.size() == 7) begin
+                    if (ring_model.apply_pending && !ring_op_value[ST_APPLY_PENDING])
+                        ring_model.apply_pending = 1'b0;
+                    else if (!ring_model.apply_pending && ring_op_value[ST_APPLY_PENDING] && !pending_tolerated)
+                        fail("ring", "apply_pending set with no apply requested");
+                end
+            end
+            ring_op_got       = got;
+            ring_op_got_valid = got_valid;
+            ring_op_busy      = 1'b0;
+        end
+    end
+
+    task automatic ring_call(int kind);
+        ring_op_kind = kind;
+        ring_op_busy = 1'b1;
+        wait (!ring_op_busy);
+    endtask
+
+    task automatic ring_write(bit [7:0] address, bit [31:0] data, output bit refused);
+        ring_op_address = address;
+        ring_op_data    = data;
+        ring_call(RING_WRITE);
+        refused = ring_op_refused;
+    endtask
+
+    task automatic ring_read(bit [7:0] address, output bit [31:0] value, output bit refused);
+        ring_op_address = address;
+        ring_call(RING_READ);
+        value   = ring_op_value;
+        refused = ring_op_refused;
+    endtask
+
+    task automatic ring_raw(bit [7:0] bytes[$], int gap, output bit [7:0] got[$], output bit got_valid[$]);
+        ring_op_bytes = bytes;
+        ring_op_gap   = gap;
+        ring_call(RING_RAW);
+        got       = ring_op_got;
+        got_valid = ring_op_got_valid;
+    endtask
+
+    task automatic write_expect(bit [7:0] address, bit [31:0] data, bit want_refused, string group);
+        bit refused;
+        ring_write(address, data, refused);
+        if (refused != want_refused)
+            fail(group, $sformatf("write of 0x%08h to 0x%02h: refused %0d, expected %0d",
+                                  data, address, refused, want_refused));
+        else
+            note(group);
+    endtask
+
+    task automatic read_expect(bit [7:0] address, bit [31:0] want, string group);
+        bit [31:0] value;
+        bit        refused;
+        ring_read(address, value, refused);
+        if (value != want)
+            fail(group, $sformatf("read of 0x%02h: 0x%08h, expected 0x%08h", address, value, want));
+        else
+            note(group);
+    endtask
+
+    task automatic read_status(output bit [31:0] value);
+        bit refused;
+        ring_read(ADDR_STATUS, value, refused);
+    endtask
+
+    // Reads STATUS at a quiet time and compares every bit that the model
+    // knows
+    task automatic check_status(string group);
+        bit [31:0] value;
+        read_status(value);
+        if (value[ST_READOUT_BUSY])
+            fail(group, "readout_busy set with no apply");
+        if (!value[ST_CORE_CONFIGURED])
+            fail(group, "core_configured clear");
+        if (value[31:10] != 0)
+            fail(group, $sformatf("unused STATUS bits set: 0x%08h", value));
+        for (int lane = 0; lane < LANES; lane++)
+            check_lane_status(lane, value);
+        note(group);
+    endtask
+
+    // The overlap bit of every lane must be set after a long stall
+    task automatic expect_overlap(string group);
+        bit [31:0] value;
+        read_status(value);
+        for (int lane = 0; lane < LANES; lane++)
+            if (cur_cfg.lane_enable[lane] && !value[ST_OVERLAP + lane])
+                fail(group, $sformatf("lane %0d overlap bit clear after a stall longer than a dwell", lane));
+            else
+                note(group);
+    endtask
+
+    task automatic wait_apply_done(string group);
+        bit [31:0] value;
+        int        polls;
+        polls = 0;
+        do begin
+            read_status(value);
+            polls++;
+        end while (value[ST_APPLY_PENDING] && polls < 600);
+        if (value[ST_APPLY_PENDING])
+            fail(group, "apply_pending never cleared");
+        ring_model.apply_pending = 1'b0;
+    endtask
+
+    task automatic wait_configured(string group);
+        bit [31:0] value;
+        int        polls;
+        polls = 0;
+        pending_tolerated = 1'b1;
+        do begin
+            read_status(value);
+            polls++;
+        end while ((!value[ST_CORE_CONFIGURED] || value[ST_APPLY_PENDING] || value[ST_READOUT_BUSY]) && polls < 600);
+        pending_tolerated = 1'b0;
+        if (!value[ST_CORE_CONFIGURED])
+            fail(group, "core_configured never set after reset");
+        else
+            note(group);
+        ring_model.apply_pending = 1'b0;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Configuration
+    // -------------------------------------------------------------------------
+    function automatic det_config_t make_config(bit zero_span, int ratio_code, int dwell, bit [3:0] detectors,
+                                                bit [1:0] lanes, bit [31:0] k_charge, bit [31:0] k_discharge,
+                                                bit [31:0] k_qp_meter, bit [31:0] k_avg, bit [31:0] k_rms);
+        det_config_t cfg;
+        cfg.zero_span   = zero_span;
+        cfg.lane_enable = lanes;
+        cfg.det_enable  = detectors;
+        cfg.ratio_code  = 3'(ratio_code);
+        cfg.dwell       = 24'(dwell);
+        cfg.k_charge    = k_charge;
+        cfg.k_discharge = k_discharge;
+        cfg.k_qp_meter  = k_qp_meter;
+        cfg.k_avg       = k_avg;
+        cfg.k_rms       = k_rms;
+        return cfg;
+    endfunction
+
+    task automatic write_config(det_config_t cfg, string group);
+        write_expect(ADDR_CTRL,        ctrl_word(cfg),          1'b0, group);
+        write_expect(ADDR_DWELL,       {8'd0, cfg.dwell},       1'b0, group);
+        write_expect(ADDR_K_CHARGE,    cfg.k_charge,            1'b0, group);
+        write_expect(ADDR_K_DISCHARGE, cfg.k_discharge,         1'b0, group);
+        write_expect(ADDR_K_QP_METER,  cfg.k_qp_meter,          1'b0, group);
+        write_expect(ADDR_K_AVG,       cfg.k_avg,               1'b0, group);
+        write_expect(ADDR_K_RMS,       cfg.k_rms,               1'b0, group);
+    endtask
+
+    task automatic wait_core(int cycles);
+        repeat (cycles) @(negedge core_clk);
+    endtask
+
+    task automatic stop_traffic();
+        for (int lane = 0; lane < LANES; lane++)
+            traffic_on[lane] = 1'b0;
+        wait_core(3);
+    endtask
+
+    task automatic start_traffic();
+        for (int lane = 0; lane < LANES; lane++)
+            traffic_on[lane] = 1'b1;
+    endtask
+
+    // Stops each lane's traffic after the given bin of its sweep
+    task automatic stop_after(int bin);
+        for (int lane = 0; lane < LANES; lane++)
+            stop_after_bin[lane] = bin;
+        while (traffic_on[0] || traffic_on[1])
+            @(negedge core_clk);
+        wait_core(3);
+    endtask
+
+    task automatic wait_frame(longint frame);
+        while (tx_frame[0] < frame)
+            @(negedge core_clk);
+    endtask
+
+    task automatic wait_index(longint index);
+        while (tx_index[0] < index)
+            @(negedge core_clk);
+    endtask
+
+    // The flush of the models stands for step 2 of the apply, which the
+    // core runs once the request has crossed
+    task automatic request_apply(string group);
+        write_expect(ADDR_APPLY, 32'd1, 1'b0, group);
+        model_flush();
+    endtask
+
+    task automatic apply_config(det_config_t cfg, string group);
+        stop_traffic();
+        write_config(cfg, group);
+        request_apply(group);
+        wait_apply_done(group);
+        model_apply(cfg);
+        restart_traffic_position();
+        check_model_errors();
+    endtask
+
+    // Waits until every word that the models hold has left the stream
+    task automatic drain_stream(int max_cycles, string group);
+        int waited;
+        waited = 0;
+        while (pending_words() > 0 && waited < max_cycles) begin
+            @(negedge core_clk);
+            waited++;
+        end
+        if (pending_words() > 0)
+            fail(group, $sformatf("%0d expected words never came out", pending_words()));
+        else
+            note(group);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Resets
+    // -------------------------------------------------------------------------
+    // Each pulse is asserted at once and held for exactly the given number
+    // of its own clock periods
+    task automatic core_reset_pulse(int cycles);
+        core_rst_n = 1'b0;
+        model_core_reset();
+        #(real'(cycles) * core_period);
+        core_rst_n = 1'b1;
+    endtask
+
+    task automatic ring_reset_pulse(int cycles);
+        ring_rst_n = 1'b0;
+        ring_model.reset();
+        ring_tx.delete();
+        #(real'(cycles) * RING_PERIOD);
+        ring_rst_n = 1'b1;
+        ring_quiet = 4;
+    endtask
+
+    // After a core reset the core fetches the ring's configuration itself
+    task automatic core_reconfigured(string group);
+        wait_configured(group);
+        wait_core(600);
+        model_apply(ring_model.current());
+        restart_traffic_position();
+    endtask
+
+    // Both resets are asserted before the first clock edge, released for a
+    // few edges and asserted again, so that every synchronized reset falls
+    // whatever the start state. A flop with an asynchronous reset behind a
+    // closed clock gate is reset only by that edge in simulation.
+    task automatic bring_up();
+        core_rst_n    = 1'b1;
+        ring_rst_n    = 1'b1;
+        #(0.5);
+        core_rst_n    = 1'b0;
+        ring_rst_n    = 1'b0;
+        #(4.0 * RING_PERIOD);
+        core_rst_n    = 1'b1;
+        ring_rst_n    = 1'b1;
+        #(3.0 * RING_PERIOD);
+        core_rst_n    = 1'b0;
+        ring_rst_n    = 1'b0;
+        model_core_reset();
+        ring_model.reset();
+        @(posedge core_clk);
+        @(posedge ring_clk);
+        #(1.0);
+        stream_judged = 1'b1;
+        ring_judged   = 1'b1;
+        repeat (6) @(posedge ring_clk);
+        #(1.0);
+        ring_rst_n = 1'b1;
+        ring_quiet = 4;
+        @(posedge core_clk);
+        #(1.0);
+        core_rst_n = 1'b1;
+        repeat (4) @(posedge ring_clk);
+        core_reconfigured("bring-up");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Finish
+    // -------------------------------------------------------------------------
+    function automatic void finish_run();
+        check_model_errors();
+        $display("SUMMARY test %s: %0d core cycles, %0d ring packets, words lane 0 %0d, lane 1 %0d, lane switches %0d",
+                 test_name, core_cycle, ring_packets, words_checked[0], words_checked[1], lane_switches);
+        for (int lane = 0; lane < LANES; lane++)
+            $display("SUMMARY lane %0d: %0d samples sent, %0d accepted, %0d records, %0d readouts, depth %0d (%0d models left)",
+                     lane, samples_sent[lane], hyp[lane][0].samples_accepted, hyp[lane][0].records,
+                     hyp[lane][0].readouts, hyp[lane][0].depth, hyp[lane].size());
+        foreach (bench_checks::order[i])
+            $display("CHECK %-20s %0d", bench_checks::order[i], bench_checks::count[bench_checks::order[i]]);
+        if (bench_checks::errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d errors", bench_checks::errors);
+            $error("bench failed");
+        end
+        $finish;
+    endfunction
+
+    task automatic end_of_test();
+        stop_traffic();
+        ready_hold_low = 1'b0;
+        drain_stream(40000, "end");
+        check_status("end");
+        finish_run();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Realistic time constants
+    // -------------------------------------------------------------------------
+    function automatic det_config_t cispr_config(bit zero_span, int ratio_code, int dwell);
+        bit [31:0] k_charge;
+        bit [31:0] k_discharge;
+        bit [31:0] k_meter;
+        case (ratio_code)
+            0:       begin k_charge = 32'd27400017;  k_discharge = 32'd49978;  k_meter = 32'd171795;  end
+            1:       begin k_charge = 32'd54425012;  k_discharge = 32'd99955;  k_meter = 32'd343584;  end
+            2:       begin k_charge = 32'd108555721; k_discharge = 32'd199907; k_meter = 32'd687140;  end
+            3:       begin k_charge = 32'd215899148; k_discharge = 32'd399799; k_meter = 32'd1374170; end
+            default: begin k_charge = 32'd418035987; k_discharge = 32'd799570; k_meter = 32'd2747900; end
+        endcase
+        return make_config(zero_span, ratio_code, dwell, 4'hF, 2'b11, k_charge, k_discharge, k_meter, k_meter, k_meter);
+    endfunction
+
+    // Time constants far shorter than CISPR's, so that a few records move
+    // every meter by many counts
+    function automatic det_config_t fast_config(bit zero_span, int ratio_code, int dwell);
+        return make_config(zero_span, ratio_code, dwell, 4'hF, 2'b11,
+                           32'h5000_0000, 32'h0400_0000, 32'h2000_0000, 32'h3000_0000, 32'h2800_0000);
+    endfunction
+
+    function automatic void workload_levels();
+        clear_stimulus();
+        for (int lane = 0; lane < LANES; lane++)
+            for (int b = 0; b < BINS; b++) begin
+                level[lane][b] = 18'(random_range(200, 3000));
+                if (random_range(0, 9) == 0)
+                    level[lane][b] = 18'(random_range(20000, 150000));
+            end
+        noise_amp        = 1500;
+        impulse_permille = 2;
+        impulse_amp      = 18'd250000;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Run: workload
+    // -------------------------------------------------------------------------
+    // Both lanes take a sample on every cycle in sweep at R = 16 with every
+    // detector on, over four whole dwells
+    task automatic test_workload();
+        det_config_t cfg;
+        longint      accepted;
+        real         ratio;
+        cfg = cispr_config(1'b0, 2, 64);
+        workload_levels();
+        apply_config(cfg, "workload");
+
+        window_kind  = 1;
+        window_first = 64;
+        window_last  = 256;
+        start_traffic();
+        wait_frame(256 + 20);
+        stop_after(255);
+        drain_stream(5000, "workload");
+        check_status("workload");
+
+        accepted = window_samples[0] + window_samples[1];
+        if (!window_done || window_cycles == 0) begin
+            fail("figures", "measurement window never closed");
+        end else begin
+            ratio = real'(accepted) / real'(LANES * window_cycles);
+            $display("FIGURE samples_per_cycle %0.6f", ratio);
+            $display("FIGURE workload_from_ns %0d", window_open_ns);
+            $display("FIGURE workload_to_ns %0d", window_close_ns);
+            $display("WINDOW %0d cycles, lane samples %0d and %0d, words %0d and %0d",
+                     window_cycles, window_samples[0], window_samples[1], words_checked[0], words_checked[1]);
+        end
+        $display("FIGURE cycles %0d", core_cycle);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: zero span
+    // -------------------------------------------------------------------------
+    task automatic test_zerospan();
+        det_config_t cfg;
+        real         ratio;
+        cfg = fast_config(1'b1, 0, 1024);
+        clear_stimulus();
+        for (int b = 0; b < BINS; b++) begin
+            level[0][b] = 18'd20000;
+            level[1][b] = 18'd90000;
+        end
+        noise_amp        = 40000;
+        impulse_permille = 3;
+        impulse_amp      = 18'd240000;
+        zs_bin[0] = 17;
+        zs_bin[1] = 230;
+
+        // Record 0 ends at sample 3, and record 256 closes the first dwell,
+        // one window later than N
+        pulse_map[pulse_key(0, 1, 17)]     = 18'd200001;
+        pulse_map[pulse_key(1, 2, 230)]    = 18'd199999;
+        pulse_map[pulse_key(0, 1025, 17)]  = 18'd210000;
+        pulse_map[pulse_key(0, 1029, 17)]  = 18'd220000;
+        pulse_map[pulse_key(1, 1027, 230)] = 18'd230000;
+        pulse_map[pulse_key(1, 1028, 230)] = 18'd225000;
+        apply_config(cfg, "zero span");
+
+        window_kind  = 2;
+        window_first = 2048;
+        window_last  = 2048 + 4 * 2048;
+        start_traffic();
+        wait_index(2048 + 4 * 2048 + 1100);
+        stop_traffic();
+        drain_stream(2000, "zero span");
+        check_status("zero span");
+        if (!window_done || window_cycles == 0) begin
+            fail("figures", "measurement window never closed");
+        end else begin
+            ratio = real'(window_records[0] + window_records[1]) / real'(LANES * window_cycles);
+            $display("FIGURE updates_per_cycle %0.6f", ratio);
+            $display("WINDOW %0d cycles, lane records %0d and %0d", window_cycles, window_records[0],
+                     window_records[1]);
+        end
+
+        // Discharge after a burst: the charge must keep falling once per block
+        cfg = make_config(1'b1, 0, 4096, 4'hF, 2'b11, 32'h6000_0000, 32'h0C00_0000, 32'h0080_0000,
+                          32'h0100_0000, 32'h0100_0000);
+        clear_stimulus();
+        burst_first = 0;
+        burst_last  = 1500;
+        burst_level = 18'd180000;
+        for (int b = 0; b < BINS; b++)
+            level[1][b] = 18'd3000;
+        apply_config(cfg, "discharge");
+        start_traffic();
+        wait_index(4 * 4096 + 1100);
+        burst_first = 4 * 4096 + 1100;
+        burst_last  = 4 * 4096 + 1200;
+        wait_index(6 * 4096 + 1100);
+        stop_traffic();
+        drain_stream(2000, "discharge");
+
+        // Ratio 64 with gaps in the input
+        cfg = fast_config(1'b1, 4, 16384);
+        clear_stimulus();
+        noise_amp   = 60000;
+        gap_percent = 30;
+        apply_config(cfg, "zero span r64");
+        start_traffic();
+        wait_index(16384 + 64 + 10);
+        stop_traffic();
+        gap_percent = 0;
+        drain_stream(2000, "zero span r64");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: idle
+    // -------------------------------------------------------------------------
+    task automatic test_idle();
+        det_config_t cfg;
+        bit [31:0]   value;
+        bit          refused;
+        cfg = cispr_config(1'b0, 2, 64);
+        apply_config(cfg, "idle");
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_valid[lane]            = 1'b0;
+            lane_bin[8*lane +: 8]       = '0;
+            lane_sample[18*lane +: 18]  = '0;
+        end
+        $display("FIGURE idle_from_ns %0d", longint'($time));
+        while (core_cycle < 40000) begin
+            read_status(value);
+            if (value[ST_APPLY_PENDING] || value[ST_READOUT_BUSY] || !value[ST_CORE_CONFIGURED])
+                fail("idle", $sformatf("STATUS 0x%08h while idle", value));
+            else
+                note("idle");
+            write_expect(ADDR_STATUS, 32'h0000_0004, 1'b0, "idle");
+            ring_read(ADDR_CTRL, value, refused);
+            if (value != ctrl_word(cfg))
+                fail("idle", "CTRL changed while idle");
+        end
+        $display("FIGURE idle_to_ns %0d", longint'($time));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: resets
+    // -------------------------------------------------------------------------
+    task automatic test_resets();
+        det_config_t cfg;
+        det_config_t old_cfg;
+        det_config_t new_cfg;
+        bit [31:0]   value;
+        bit          refused;
+        bit [7:0]    bytes[$];
+        bit [7:0]    got[$];
+        bit          got_valid[$];
+
+        cfg = fast_config(1'b1, 0, 1024);
+        clear_stimulus();
+        noise_amp = 100000;
+        zs_bin[0] = 5;
+        zs_bin[1] = 250;
+        apply_config(cfg, "resets");
+        start_traffic();
+        wait_core(2500 + random_range(0, 300));
+
+        // Core reset alone in mid-traffic, with a sample in the first cycle
+        // after it ends
+        @(posedge core_clk);
+        #(1.0);
+        core_reset_pulse(4);
+        wait_core(1);
+        stop_traffic();
+        check_model_errors();
+        core_reconfigured("core reset");
+        start_traffic();
+        wait_core(2600);
+        check_status("core reset");
+
+        // Ring reset alone in mid-traffic: the core keeps its configuration,
+        // and a packet in the first ring cycle after the reset is lost
+        @(posedge ring_clk);
+        #(1.0);
+        ring_reset_pulse(4);
+        bytes = '{{OP_WRITE, RING_NODE[5:0]}, ADDR_DWELL, 8'h00, 8'h00, 8'h10, 8'h00, 8'h00};
+        ring_rx_data.delete();
+        ring_rx_valid.delete();
+        for (int i = 0; i < 7; i++)
+            ring_tx.push_back('{valid: 1'b1, data: bytes[i]});
+        ring_tx.push_back('{valid: 1'b0, data: 8'h00});
+        wait_core(200);
+        read_expect(ADDR_DWELL, DWELL_RESET, "ring reset");
+        read_status(value);
+        if (value[ST_WRITE_REFUSED] || value[ST_APPLY_PENDING] || !value[ST_CORE_CONFIGURED])
+            fail("ring reset", $sformatf("STATUS 0x%08h after a ring reset", value));
+        wait_core(2200);
+        check_status("ring reset");
+
+        // Both resets together, each at its minimum length
+        @(posedge core_clk);
+        #(2.0);
+        fork
+            core_reset_pulse(4);
+            ring_reset_pulse(4);
+        join
+        for (int i = 0; i < 7; i++)
+            ring_tx.push_back('{valid: 1'b1, data: bytes[i]});
+        ring_tx.push_back('{valid: 1'b0, data: 8'h00});
+        wait_core(1);
+        stop_traffic();
+        core_reconfigured("both resets");
+        read_expect(ADDR_DWELL, DWELL_RESET, "both resets");
+        apply_config(cfg, "both resets");
+        start_traffic();
+        wait_core(2600);
+        check_status("both resets");
+
+        // A core reset while an apply is pending: the apply that the core
+        // requests after its reset serves the request
+        stop_traffic();
+        drain_stream(3000, "core reset in apply");
+        write_config(cfg, "core reset in apply");
+        request_apply("core reset in apply");
+        wait_core(3);
+        core_reset_pulse(4);
+        core_reconfigured("core reset in apply");
+        start_traffic();
+        wait_core(2400);
+
+        // A core reset while the registers hold an invalid configuration:
+        // the request waits for the next accepted APPLY, and samples are
+        // ignored meanwhile
+        stop_traffic();
+        drain_stream(3000, "core reset invalid");
+        write_expect(ADDR_DWELL, 32'd5, 1'b0, "core reset invalid");
+        @(posedge core_clk);
+        #(1.0);
+        core_reset_pulse(4);
+        start_traffic();
+        wait_core(1500);
+        read_status(value);
+        if (value[ST_CORE_CONFIGURED] || value[ST_APPLY_PENDING])
+            fail("core reset invalid", $sformatf("STATUS 0x%08h with an invalid configuration after a core reset", value));
+        else
+            note("core reset invalid");
+        write_expect(ADDR_K_AVG, 32'h2345_6789, 1'b0, "core reset invalid");
+        stop_traffic();
+        cfg.k_avg = 32'h2345_6789;
+        write_expect(ADDR_DWELL, {8'd0, cfg.dwell}, 1'b0, "core reset invalid");
+        request_apply("core reset invalid");
+        wait_apply_done("core reset invalid");
+        wait_core(300);
+        model_apply(cfg);
+        restart_traffic_position();
+        start_traffic();
+        wait_core(2400);
+        check_status("core reset invalid");
+
+        // Ring resets alone at many phases of the core clock, after an odd
+        // and after an even number of applies, must never start an apply
+        for (int round = 0; round < 2; round++) begin
+            stop_traffic();
+            drain_stream(3000, "ring reset phase");
+            write_config(cfg, "ring reset phase");
+            request_apply("ring reset phase");
+            wait_apply_done("ring reset phase");
+            model_apply(cfg);
+            restart_traffic_position();
+            start_traffic();
+            for (int trial = 0; trial < 8; trial++) begin
+                wait_core(120 + random_range(0, 7));
+                #(real'(trial) * 0.8);
+                ring_reset_pulse(4);
+            end
+            wait_core(2200);
+        end
+        stop_traffic();
+        drain_stream(3000, "ring reset phase");
+        check_status("ring reset phase");
+
+        // A ring reset in each core cycle after the apply request cancels an
+        // apply whose capture has not committed. The core then runs the old
+        // configuration, or the new one once the capture has committed, and
+        // never the reset values. No lane has started, so nothing is flushed.
+        old_cfg = make_config(1'b1, 0, 1024, 4'hF, 2'b11, 32'h5000_0000, 32'h0400_0000, 32'h2000_0000,
+                              32'h3000_0000, 32'h2800_0000);
+        new_cfg = make_config(1'b1, 0, 1024, 4'b1011, 2'b11, 32'h2000_0000, 32'h0800_0000, 32'h1000_0000,
+                              32'h3000_0000, 32'h4000_0000);
+        for (int delay = 0; delay < 24; delay++) begin
+            int outcome_old;
+            int outcome_new;
+            stop_traffic();
+            drain_stream(3000, "apply reset");
+            write_config(old_cfg, "apply reset");
+            request_apply("apply reset");
+            wait_apply_done("apply reset");
+            model_apply(old_cfg);
+            restart_traffic_position();
+            write_config(new_cfg, "apply reset");
+            write_expect(ADDR_APPLY, 32'd1, 1'b0, "apply reset");
+            wait_core(delay);
+            #(1.7);
+            ring_reset_pulse(4);
+            wait_core(700);
+            read_status(value);
+            if (value[ST_APPLY_PENDING] || value[ST_WRITE_REFUSED] || !value[ST_CORE_CONFIGURED])
+                fail("apply reset", $sformatf("STATUS 0x%08h after a ring reset in an apply", value));
+
+            // One model for each possible outcome, kept until the words decide
+            for (int lane = 0; lane < LANES; lane++) begin
+                det_lane_model model;
+                hyp[lane].delete();
+                model = new(lane, FREE_DEPTH);
+                model.apply(old_cfg);
+                hyp[lane].push_back(model);
+                model = new(lane, FREE_DEPTH);
+                model.apply(new_cfg);
+                hyp[lane].push_back(model);
+            end
+            start_traffic();
+            wait_core(1200);
+            stop_traffic();
+            drain_stream(1000, "apply reset");
+            outcome_old = 0;
+            outcome_new = 0;
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (hyp[lane].size() != 1)
+                    fail("apply reset", $sformatf("delay %0d lane %0d: the words did not decide the outcome", delay, lane));
+                else if (hyp[lane][0].cfg.det_enable == new_cfg.det_enable)
+                    outcome_new++;
+                else
+                    outcome_old++;
+            end
+            if (outcome_old != 0 && outcome_new != 0)
+                fail("apply reset", $sformatf("delay %0d: lanes disagree on the configuration", delay));
+            else
+                note("apply reset");
+            $display("NOTE ring reset %0d core cycles after APPLY: core runs the %s configuration", delay,
+                     outcome_new != 0 ? "new" : "old");
+            cur_cfg = hyp[0][0].cfg;
+        end
+
+        // The same with every lane in mid-dwell, so that the reset can land
+        // before the request is seen, in the flush or after the capture. The
+        // words decide between: no apply, a flush followed by a restart on
+        // the old configuration (with or without the flushed word), and a
+        // flush followed by the new configuration.
+        for (int delay = 0; delay < 32; delay++) begin
+            det_config_t running_cfg;
+            det_config_t next_cfg;
+            running_cfg = cur_cfg;
+            next_cfg  = running_cfg.det_enable == old_cfg.det_enable ? new_cfg : old_cfg;
+            start_traffic();
+            wait_core(700 + 37 * delay);
+            stop_traffic();
+            write_config(next_cfg, "apply reset flush");
+            write_expect(ADDR_APPLY, 32'd1, 1'b0, "apply reset flush");
+
+            // The models fork before the core can see the request
+            for (int lane = 0; lane < LANES; lane++) begin
+                det_lane_model base;
+                det_lane_model model;
+                base = hyp[lane][0];
+                hyp[lane].delete();
+                model = base.clone();
+                model.name = "no apply";
+                hyp[lane].push_back(model);
+                model = base.clone();
+                model.flush();
+                model.apply(running_cfg);
+                model.name = "flush, old configuration";
+                hyp[lane].push_back(model);
+                model = base.clone();
+                model.apply(running_cfg);
+                model.name = "no word, old configuration";
+                hyp[lane].push_back(model);
+                model = base.clone();
+                model.flush();
+                model.apply(next_cfg);
+                model.name = "flush, new configuration";
+                hyp[lane].push_back(model);
+            end
+            wait_core(delay);
+            #(2.3);
+            ring_reset_pulse(4);
+            wait_core(700);
+            read_status(value);
+            if (value[ST_APPLY_PENDING] || value[ST_WRITE_REFUSED] || !value[ST_CORE_CONFIGURED])
+                fail("apply reset flush", $sformatf("STATUS 0x%08h after a ring reset in an apply", value));
+            restart_traffic_position();
+            start_traffic();
+            wait_core(1300);
+            stop_traffic();
+            drain_stream(3000, "apply reset flush");
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (hyp[lane].size() != 1)
+                    fail("apply reset flush", $sformatf("delay %0d lane %0d: %0d outcomes fit the words", delay, lane,
+                                                        hyp[lane].size()));
+                else
+                    note("apply reset flush");
+            end
+            if (hyp[0][0].name != hyp[1][0].name)
+                fail("apply reset flush", $sformatf("delay %0d: lanes disagree (%s, %s)", delay, hyp[0][0].name,
+                                                    hyp[1][0].name));
+            $display("NOTE ring reset %0d core cycles after APPLY in mid-dwell: %s", delay, hyp[0][0].name);
+            if (hyp[0][0].name == "no apply" && hyp[0][0].cfg.det_enable != running_cfg.det_enable)
+                fail("apply reset flush", "model bookkeeping");
+            cur_cfg = hyp[0][0].cfg;
+            for (int lane = 0; lane < LANES; lane++)
+                hyp[lane][0].name = $sformatf("lane %0d", lane);
+        end
+
+        apply_config(cfg, "resets");
+        start_traffic();
+        wait_core(2200);
+        ring_read(ADDR_ID, value, refused);
+        expect_equal("resets", "ID", value, ID_VALUE);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: apply
+    // -------------------------------------------------------------------------
+    task automatic test_apply();
+        det_config_t cfg;
+        bit [31:0]   value;
+        bit          refused;
+        bit [3:0]    detector_sets[5];
+
+        detector_sets = '{4'hF, 4'b0001, 4'b0010, 4'b1100, 4'b0000};
+        clear_stimulus();
+        noise_amp        = 120000;
+        impulse_permille = 5;
+        impulse_amp      = 18'd262143;
+        zs_bin[0]        = 99;
+        zs_bin[1]        = 3;
+
+        // Zero span, one whole dwell at every ratio
+        for (int code = 0; code <= 4; code++) begin
+            cfg = fast_config(1'b1, code, 256 * ratio_of(3'(code)));
+            cfg.det_enable = code == 2 ? 4'b0101 : 4'hF;
+            apply_config(cfg, "apply ratio");
+            start_traffic();
+            wait_index(257 * ratio_of(3'(code)) + 5 + 3 * ratio_of(3'(code)));
+            stop_traffic();
+            drain_stream(2000, "apply ratio");
+        end
+
+        // Sweep at every ratio, with the input stopped in mid-dwell so that
+        // the apply ends the dwell with a whole packet
+        for (int code = 0; code <= 4; code++) begin
+            cfg = fast_config(1'b0, code, 3 * ratio_of(3'(code)) + code);
+            cfg.det_enable = detector_sets[code];
+            apply_config(cfg, "apply sweep");
+            start_traffic();
+            wait_frame(code == 0 ? 20 : 6);
+            stop_after(77 + code);
+            write_config(fast_config(1'b0, code, 3 * ratio_of(3'(code))), "apply sweep");
+            request_apply("apply sweep");
+            wait_apply_done("apply sweep");
+            model_apply(fast_config(1'b0, code, 3 * ratio_of(3'(code))));
+            restart_traffic_position();
+            drain_stream(4000, "apply sweep");
+        end
+
+        // Lane 1 disabled: its samples are ignored and set no dropped bit.
+        // Lane 0 takes bins before its first bin 0, which are dropped.
+        cfg = fast_config(1'b0, 0, 12);
+        cfg.lane_enable = 2'b01;
+        apply_config(cfg, "apply lanes");
+        tx_bin[0]   = 250;
+        tx_frame[0] = -1;
+        start_traffic();
+        wait_frame(17);
+        stop_after(40);
+        drain_stream(3000, "apply lanes");
+        check_status("apply lanes");
+        cfg.lane_enable = 2'b10;
+        apply_config(cfg, "apply lanes");
+        start_traffic();
+        wait_frame(16);
+        stop_after(10);
+        check_status("apply lanes");
+        drain_stream(3000, "apply lanes");
+
+        // Apply right at a dwell end while the stream is stalled: the core
+        // holds the apply until every readout is issued, and no bin is lost
+        cfg = fast_config(1'b0, 0, 12);
+        apply_config(cfg, "apply at dwell end");
+        start_traffic();
+        wait_frame(12);
+        stall_begin();
+        stop_after(130);
+        write_config(fast_config(1'b1, 1, 2048), "apply at dwell end");
+        request_apply("apply at dwell end");
+        wait_core(300);
+        read_status(value);
+        if (!value[ST_READOUT_BUSY] || !value[ST_APPLY_PENDING])
+            fail("apply at dwell end", $sformatf("STATUS 0x%08h while the apply waits for readouts", value));
+        else
+            note("apply at dwell end");
+
+        // Writes are refused while the apply is pending
+        write_expect(ADDR_CTRL, 32'h0000_0217, 1'b1, "apply refused");
+        write_expect(ADDR_K_AVG, 32'h1234_5678, 1'b1, "apply refused");
+        write_expect(ADDR_APPLY, 32'd1, 1'b1, "apply refused");
+        read_status(value);
+        if (!value[ST_WRITE_REFUSED])
+            fail("apply refused", "write_refused not set");
+        write_expect(ADDR_STATUS, 32'h0000_0004, 1'b0, "apply refused");
+        read_status(value);
+        if (value[ST_WRITE_REFUSED])
+            fail("apply refused", "write_refused not cleared by writing one");
+        ready_hold_low = 1'b0;
+        wait_apply_done("apply at dwell end");
+        model_apply(fast_config(1'b1, 1, 2048));
+        restart_traffic_position();
+        drain_stream(4000, "apply at dwell end");
+        stall_end_settled();
+        read_expect(ADDR_CTRL, ctrl_word(fast_config(1'b1, 1, 2048)), "apply refused");
+        read_expect(ADDR_K_AVG, fast_config(1'b1, 1, 2048).k_avg, "apply refused");
+        start_traffic();
+        wait_index(2048 + 8 + 40);
+        stop_traffic();
+        drain_stream(1000, "apply at dwell end");
+
+        // Invalid configurations are refused at APPLY and change nothing
+        cfg = cur_cfg;
+        start_traffic();
+        for (int code = 5; code <= 7; code++) begin
+            write_expect(ADDR_CTRL, ctrl_word(cur_cfg) & 32'hFFFF_F8FF | (code << 8), 1'b0, "apply invalid");
+            write_expect(ADDR_APPLY, 32'd1, 1'b1, "apply invalid");
+        end
+        write_expect(ADDR_CTRL, ctrl_word(cur_cfg), 1'b0, "apply invalid");
+        write_expect(ADDR_DWELL, 32'd2049, 1'b0, "apply invalid");
+        write_expect(ADDR_APPLY, 32'd1, 1'b1, "apply invalid");
+        write_expect(ADDR_DWELL, 32'd0, 1'b0, "apply invalid");
+        write_expect(ADDR_APPLY, 32'd1, 1'b1, "apply invalid");
+        write_expect(ADDR_DWELL, 32'd1024, 1'b0, "apply invalid");
+        write_expect(ADDR_APPLY, 32'd1, 1'b1, "apply invalid");
+        write_expect(ADDR_CTRL, 32'h0000_04F6, 1'b0, "apply invalid");
+        write_expect(ADDR_DWELL, 32'd191, 1'b0, "apply invalid");
+        write_expect(ADDR_APPLY, 32'd1, 1'b1, "apply invalid");
+        read_expect(ADDR_DWELL, 32'd191, "apply invalid");
+        read_expect(ADDR_CTRL, 32'h0000_04F6, "apply invalid");
+        wait_core(1500);
+        stop_traffic();
+        drain_stream(1000, "apply invalid");
+        check_status("apply invalid");
+        write_expect(ADDR_STATUS, 32'h0000_0004, 1'b0, "apply invalid");
+
+        // The smallest valid dwells are taken
+        cfg = fast_config(1'b0, 4, 192);
+        apply_config(cfg, "apply valid");
+        cfg = fast_config(1'b1, 4, 16384);
+        apply_config(cfg, "apply valid");
+        cfg = fast_config(1'b1, 0, 3 * 1024);
+        apply_config(cfg, "apply valid");
+        start_traffic();
+        wait_index(3 * 1024 + 4 + 20);
+        stop_traffic();
+        drain_stream(1000, "apply valid");
+        check_status("apply valid");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: back-pressure
+    // -------------------------------------------------------------------------
+    // Stalls longer than a dwell while the input runs. Every value is
+    // compared: the depth of the readout buffers seen from the stream is
+    // found from the words (one model a candidate depth), and each stall ends
+    // with the input stopped, so that no record can land between a released
+    // readout and the next sample. Only the order of readouts inside a packet
+    // is not compared, since it follows the moment each credit returns.
+    task automatic test_backpressure();
+        det_config_t cfg;
+        loose_order = 1'b1;
+        cfg = fast_config(1'b0, 0, 12);
+        workload_levels();
+        apply_config(cfg, "backpressure");
+
+        // Random short stalls
+        ready_percent = 60;
+        start_traffic();
+        wait_frame(30);
+        ready_percent = 100;
+
+        // A stall from mid-dwell across two dwell ends
+        wait_frame(40);
+        drain_stream(2000, "backpressure");
+        stall_begin();
+        wait_frame(72);
+        stop_after(100);
+        stall_release();
+        drain_stream(6000, "backpressure");
+        stall_end_settled();
+        wait_core(200);
+        start_traffic();
+        wait_frame(100);
+
+        // A stall that starts inside an end phase
+        while (!(hyp[0][0].end_phase && tx_frame[0] >= hyp[0][0].end_phase_start + 1))
+            @(negedge core_clk);
+        stall_begin();
+        wait_frame(tx_frame[0] + 30);
+        stop_after(200);
+        stall_release();
+        drain_stream(6000, "backpressure");
+        stall_end_settled();
+        check_status("backpressure");
+        expect_overlap("backpressure");
+        start_traffic();
+        ready_percent = 70;
+        wait_frame(tx_frame[0] + 40);
+        ready_percent = 100;
+
+        // Ratio 8 with gaps in the input and a stall of one dwell and a half
+        cfg = fast_config(1'b0, 1, 24);
+        apply_config(cfg, "backpressure");
+        gap_percent = 10;
+        start_traffic();
+        wait_frame(10);
+        stall_begin();
+        wait_frame(46);
+        stop_after(33);
+        stall_release();
+        drain_stream(6000, "backpressure");
+        stall_end_settled();
+        start_traffic();
+        wait_frame(60);
+        gap_percent = 0;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: overlap
+    // -------------------------------------------------------------------------
+    task automatic test_overlap();
+        det_config_t cfg;
+        cfg = fast_config(1'b1, 0, 1024);
+        clear_stimulus();
+        for (int b = 0; b < BINS; b++) begin
+            level[0][b] = 18'd30000;
+            level[1][b] = 18'd2000;
+        end
+        noise_amp        = 50000;
+        impulse_permille = 4;
+        impulse_amp      = 18'd200000;
+        zs_bin[0] = 128;
+        zs_bin[1] = 0;
+        apply_config(cfg, "overlap");
+        start_traffic();
+        wait_index(3 * 1024 + 100);
+        check_status("overlap");
+
+        // The readout of a dwell waits behind a full buffer. Records join
+        // it, the next dwell grows by whole blocks, and every word still
+        // carries only the active bin.
+        stall_begin();
+        wait_index(27 * 1024 + 333);
+        stop_traffic();
+        stall_release();
+        drain_stream(3000, "overlap");
+        stall_end_settled();
+        wait_core(100);
+        start_traffic();
+        wait_index(31 * 1024 + 400);
+        check_status("overlap");
+        expect_overlap("overlap");
+
+        // A second overlap that releases the stream inside a block
+        stall_begin();
+        wait_index(56 * 1024 + 700);
+        stop_traffic();
+        stall_release();
+        drain_stream(3000, "overlap");
+        stall_end_settled();
+        start_traffic();
+        wait_index(59 * 1024 + 500);
+        stop_traffic();
+        drain_stream(3000, "overlap");
+        check_status("overlap");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: extremes
+    // -------------------------------------------------------------------------
+    // Filtered sum of a steady input, as the decimator forms it
+    function automatic longint steady_sum(int ratio_code, bit [17:0] x);
+        longint unsigned sum;
+        sum = 0;
+        for (int i = 0; i < ratio_of(3'(ratio_code)); i++)
+            sum += round_shift(longint'(x) * longint'(det_coeff_pkg::coeff(3'(ratio_code), 6'(i))), 14);
+        return longint'(sat20(2 * sum));
+    endfunction
+
+    // Levels that put the RMS code on each exponent step, the square root
+    // on its rounding tie, and the peak word on its saturation
+    function automatic int code_exponent(bit [17:0] x);
+        bit [15:0] code;
+        code = pcode(square_power(20'(steady_sum(0, x))));
+        return int'(code[15:12]);
+    endfunction
+
+    function automatic int extreme_levels(int lane);
+        bit [17:0] chosen[$];
+        int        previous_exponent;
+        int        ties;
+        longint    previous_x;
+        previous_exponent = 0;
+        previous_x        = 0;
+        ties              = 0;
+        chosen = '{18'd0, 18'd1, 18'd2, 18'd3, 18'd5, 18'd6, 18'd262141, 18'd262142, 18'd262143};
+        for (longint x = 1; x < 262144; x = x + ((x < 4096) ? 1 : (x >> 10))) begin
+            bit [15:0]       code;
+            longint unsigned value;
+            longint unsigned root;
+            code  = pcode(square_power(20'(steady_sum(0, 18'(x)))));
+            value = longint'(code[11:0]) << (2 * code[15:12]);
+            root  = isqrt(value);
+            if (int'(code[15:12]) != previous_exponent) begin
+                longint low;
+                longint high;
+                low  = previous_x;
+                high = x;
+                while (high - low > 1) begin
+                    longint middle;
+                    middle = (low + high) / 2;
+                    if (code_exponent(18'(middle)) == previous_exponent)
+                        low = middle;
+                    else
+                        high = middle;
+                end
+                chosen.push_back(18'(low));
+                chosen.push_back(18'(high));
+                previous_exponent = int'(code[15:12]);
+            end else if ((value == root * root + root || value == root * root + root + 1) && value > 0 &&
+                         ties < 60 && (x % 2) == lane) begin
+                chosen.push_back(18'(x));
+                ties++;
+            end
+            previous_x = x;
+        end
+        for (int b = 0; b < BINS; b++)
+            level[lane][b] = (b < chosen.size()) ? chosen[b] : 18'(random32());
+        return ties;
+    endfunction
+
+    task automatic test_extremes();
+        det_config_t cfg;
+        int          ties;
+        clear_stimulus();
+        ties = extreme_levels(0) + extreme_levels(1);
+        $display("NOTE extremes: %0d square-root ties and every power-code exponent step placed on bins", ties);
+
+        // Every k at its largest: the meters follow their inputs in one step
+        cfg = make_config(1'b0, 0, 12, 4'hF, 2'b11, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                          32'hFFFF_FFFF, 32'hFFFF_FFFF);
+        apply_config(cfg, "extremes k max");
+        start_traffic();
+        wait_frame(28);
+        stop_after(255);
+        drain_stream(3000, "extremes k max");
+
+        // Every k at zero: nothing but the peak hold moves
+        cfg = make_config(1'b0, 0, 12, 4'hF, 2'b11, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0);
+        apply_config(cfg, "extremes k zero");
+        start_traffic();
+        wait_frame(28);
+        stop_after(255);
+        drain_stream(3000, "extremes k zero");
+
+        // Peak ties: two equal largest samples in one window, so the first
+        // position must set the charge weight
+        cfg = make_config(1'b0, 0, 12, 4'hF, 2'b11, 32'hC000_0000, 32'h0800_0000, 32'h4000_0000,
+                          32'h4000_0000, 32'h4000_0000);
+        clear_stimulus();
+        for (int lane = 0; lane < LANES; lane++)
+            for (int b = 0; b < BINS; b++) begin
+                level[lane][b] = 18'd1000;
+                for (int frame = 4; frame < 28; frame++) begin
+                    int position;
+                    position = (frame + b) % 4;
+                    if ((b % 3 == 0 && (position == 1 || position == 3)) ||
+                        (b % 3 == 1 && (position == 0 || position == 2)) ||
+                        (b % 3 == 2 && position == 2 + lane))
+                        pulse_map[pulse_key(lane, frame, b)] = 18'(100000 + 500 * (b % 50) + 7 * ((frame + b) / 4));
+                end
+            end
+        apply_config(cfg, "extremes ties");
+        start_traffic();
+        wait_frame(28);
+        stop_after(255);
+        drain_stream(3000, "extremes ties");
+
+        // Record FIFO overflow inside an end phase: in frame 12 at R = 4 the
+        // bins 3, 7, 11 and so on end their windows and their dwells, so
+        // sending only those gives a record on every cycle, and dwell ends
+        // are lost. The order is outside the specified one, so the readings
+        // of lane 0 are unspecified until the next apply, but its packet
+        // must still hold every bin once.
+        cfg = fast_config(1'b0, 0, 12);
+        apply_config(cfg, "extremes overflow");
+        start_traffic();
+        wait_frame(12);
+        stop_after(2);
+        drain_stream(2000, "extremes overflow");
+        for (int lane = 0; lane < LANES; lane++) begin
+            hyp[lane][0].core_reset();
+            lane_unchecked[lane] = 1'b1;
+        end
+        for (int b = 3; b < BINS; b++) begin
+            if (b % 4 == 3)
+                raw_queue[0].push_back('{bin: 8'(b), sample: 18'(5000 + 100 * b)});
+            raw_queue[1].push_back('{bin: 8'(b), sample: 18'(3000 + b)});
+        end
+        for (int frame = 13; frame <= 14; frame++)
+            for (int lane = 0; lane < LANES; lane++)
+                for (int b = 0; b < BINS; b++)
+                    raw_queue[lane].push_back('{bin: 8'(b), sample: 18'(4000 + 10 * b + lane)});
+        wait_core(1200);
+        begin
+            bit [31:0] value;
+            read_status(value);
+            if (!value[ST_FIFO_OVERFLOW] || value[ST_FIFO_OVERFLOW + 1])
+                fail("extremes overflow", $sformatf("fifo_overflow bits 0x%0h after a burst on lane 0 alone",
+                                                    value[ST_FIFO_OVERFLOW +: 2]));
+            else
+                note("extremes overflow");
+        end
+        if (unchecked_count[0] != 0 || unchecked_count[1] != 0)
+            fail("extremes overflow", $sformatf("end-phase packets incomplete: %0d and %0d words",
+                                                unchecked_count[0], unchecked_count[1]));
+        for (int lane = 0; lane < LANES; lane++)
+            unchecked_ends[lane] = 1'b1;
+        apply_config(cfg, "extremes overflow");
+        drain_stream(3000, "extremes overflow");
+        wait_core(1500);
+        if (lane_unchecked[0] || lane_unchecked[1])
+            fail("extremes overflow", "the packet cut by the apply never ended with tlast");
+        start_traffic();
+        wait_frame(16);
+        stop_after(255);
+        check_status("extremes overflow");
+
+        // Full-scale input at R = 64 in zero span, with peak ties at the
+        // last positions of the window
+        cfg = make_config(1'b1, 4, 16384, 4'hF, 2'b11, 32'hFFFF_FFFF, 32'h0000_0000, 32'hFFFF_FFFF,
+                          32'hFFFF_FFFF, 32'hFFFF_FFFF);
+        clear_stimulus();
+        for (int b = 0; b < BINS; b++) begin
+            level[0][b] = 18'd262143;
+            level[1][b] = 18'd131072;
+        end
+        zs_bin[0] = 255;
+        zs_bin[1] = 64;
+        for (int w = 0; w < 300; w++) begin
+            pulse_map[pulse_key(1, 64 * w + 62, 64)] = 18'd262143;
+            pulse_map[pulse_key(1, 64 * w + 63, 64)] = 18'd262143;
+        end
+        apply_config(cfg, "extremes full scale");
+        start_traffic();
+        wait_index(16384 + 64 + 30);
+        stop_traffic();
+        drain_stream(2000, "extremes full scale");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: boundary
+    // -------------------------------------------------------------------------
+    task automatic test_boundary();
+        det_config_t cfg;
+        cfg = fast_config(1'b0, 0, 12);
+        clear_stimulus();
+        for (int lane = 0; lane < LANES; lane++)
+            for (int b = 0; b < BINS; b++)
+                level[lane][b] = 18'(500 + b);
+
+        // Pulses in the frames around each end phase (11 to 14, 23 to 26)
+        // and in the first window of the next dwell, each of its own size
+        for (int lane = 0; lane < LANES; lane++)
+            for (int b = 0; b < BINS; b++) begin
+                int frame;
+                frame = 9 + (b + lane) % 8;
+                pulse_map[pulse_key(lane, frame, b)] = 18'(20000 + 300 * frame + b);
+                frame = 21 + (b * 7 + lane) % 9;
+                pulse_map[pulse_key(lane, frame, b)] = 18'(60000 + 300 * frame + b);
+            end
+        apply_config(cfg, "boundary");
+        start_traffic();
+        wait_frame(40);
+        stop_after(255);
+        drain_stream(3000, "boundary");
+
+        // Dwell of exactly three windows at R = 64
+        cfg = fast_config(1'b0, 4, 192);
+        clear_stimulus();
+        for (int lane = 0; lane < LANES; lane++)
+            for (int b = 0; b < BINS; b++) begin
+                level[lane][b] = 18'(1000 + 37 * b);
+                pulse_map[pulse_key(lane, 190 + (b % 5), b)] = 18'(150000 + b);
+                pulse_map[pulse_key(lane, 192 + (b % 64), b)] = 18'(90000 + 11 * b);
+            end
+        noise_amp = 4000;
+        apply_config(cfg, "boundary r64");
+        start_traffic();
+        wait_frame(256);
+        stop_after(50);
+        drain_stream(3000, "boundary r64");
+        write_config(cfg, "boundary r64");
+        request_apply("boundary r64");
+        wait_apply_done("boundary r64");
+        model_apply(cfg);
+        drain_stream(3000, "boundary r64");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: ring
+    // -------------------------------------------------------------------------
+    task automatic ring_pass(bit [7:0] bytes[$], string what, bit data_care);
+        bit [7:0] got[$];
+        bit       got_valid[$];
+        bit [7:0] care[$];
+        for (int i = 0; i < bytes.size(); i++)
+            care.push_back((data_care || i < 2 || i == 6) ? 8'hFF : 8'h00);
+        ring_raw(bytes, 1, got, got_valid);
+        compare_ring(what, got, got_valid, bytes, care);
+    endtask
+
+    task automatic test_ring();
+        bit [31:0] value;
+        bit        refused;
+        bit [7:0]  bytes[$];
+        bit [7:0]  got[$];
+        bit        got_valid[$];
+        bit [31:0] data;
+        bit [7:0]  unused[6];
+
+        unused = '{8'h0A, 8'h0B, 8'h10, 8'h3F, 8'h80, 8'hFF};
+
+        // Reads of every register after reset
+        read_expect(ADDR_ID,          ID_VALUE,       "ring read");
+        read_expect(ADDR_CTRL,        CTRL_RESET,     "ring read");
+        read_expect(ADDR_DWELL,       DWELL_RESET,    "ring read");
+        read_expect(ADDR_K_CHARGE,    K_CHARGE_RESET, "ring read");
+        read_expect(ADDR_K_DISCHARGE, K_DISCH_RESET,  "ring read");
+        read_expect(ADDR_K_QP_METER,  K_METER_RESET,  "ring read");
+        read_expect(ADDR_K_AVG,       K_METER_RESET,  "ring read");
+        read_expect(ADDR_K_RMS,       K_METER_RESET,  "ring read");
+        check_status("ring read");
+        read_expect(ADDR_APPLY, 32'd0, "ring read");
+        foreach (unused[i]) begin
+            bit [7:0] address;
+            address = unused[i];
+            ring_read(address, value, refused);
+            if (value != 0 || !refused)
+                fail("ring read", $sformatf("unused 0x%02h read 0x%08h refused %0d", address, value, refused));
+            else
+                note("ring read");
+        end
+
+        // Writes and read-back, unused bits reading zero
+        write_expect(ADDR_CTRL, 32'hFFFF_FFFF, 1'b0, "ring write");
+        read_expect(ADDR_CTRL, 32'h0000_07F7, "ring write");
+        write_expect(ADDR_DWELL, 32'hFFFF_FFFF, 1'b0, "ring write");
+        read_expect(ADDR_DWELL, 32'h00FF_FFFF, "ring write");
+        for (int address = ADDR_K_CHARGE; address <= ADDR_K_RMS; address++) begin
+            data = random32();
+            write_expect(8'(address), data, 1'b0, "ring write");
+            read_expect(8'(address), data, "ring write");
+        end
+
+        // Refusals and write-one-to-clear
+        write_expect(ADDR_ID, 32'h1234_5678, 1'b1, "ring refuse");
+        read_expect(ADDR_ID, ID_VALUE, "ring refuse");
+        read_status(value);
+        if (!value[ST_WRITE_REFUSED])
+            fail("ring refuse", "write_refused not set after a refused write");
+        write_expect(ADDR_STATUS, 32'hFFFF_FFFB, 1'b0, "ring refuse");
+        read_status(value);
+        if (!value[ST_WRITE_REFUSED])
+            fail("ring refuse", "write_refused cleared by a write of zero to its bit");
+        write_expect(ADDR_STATUS, 32'h0000_0004, 1'b0, "ring refuse");
+        read_status(value);
+        if (value[ST_WRITE_REFUSED])
+            fail("ring refuse", "write_refused not cleared");
+        write_expect(8'h0C, 32'h0000_0001, 1'b1, "ring refuse");
+        write_expect(8'hF0, 32'h0000_0001, 1'b1, "ring refuse");
+        write_expect(ADDR_APPLY, 32'd1, 1'b1, "ring refuse");
+        write_expect(ADDR_STATUS, 32'h0000_0004, 1'b0, "ring refuse");
+        write_config(cispr_config(1'b0, 2, 64), "ring write");
+
+        // Packets of other nodes and other operations pass unchanged
+        for (int i = 0; i < 24; i++) begin
+            bit [7:0] header;
+            header = 8'(random32());
+            if (header[5:0] == RING_NODE[5:0] && (header[7:6] == OP_WRITE || header[7:6] == OP_READ))
+                header[5:0] = 6'h02 + 6'(i % 40);
+            bytes = '{header, 8'(random32()), 8'(random32()), 8'(random32()), 8'(random32()), 8'(random32()),
+                      8'(random32() & 32'hFC)};
+            ring_pass(bytes, $sformatf("foreign packet 0x%02h", header), 1'b1);
+        end
+        bytes = '{8'h01, ADDR_DWELL, 8'h00, 8'h00, 8'h00, 8'h30, 8'h00};
+        ring_pass(bytes, "op 00", 1'b1);
+        bytes = '{8'hC1, ADDR_DWELL, 8'h00, 8'h00, 8'h00, 8'h30, 8'h00};
+        ring_pass(bytes, "op 11", 1'b1);
+
+        // A write that another node already answered is not taken
+        bytes = '{8'h41, ADDR_DWELL, 8'h00, 8'h00, 8'h00, 8'h31, 8'h01};
+        ring_pass(bytes, "write with done set", 1'b1);
+        bytes = '{8'h81, ADDR_DWELL, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01};
+        ring_raw(bytes, 1, got, got_valid);
+        compare_ring("read with done set", got, got_valid, '{8'h81, ADDR_DWELL, 8'h00, 8'h00, 8'h00, 8'h40, 8'h01},
+                     '{8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF});
+        read_expect(ADDR_DWELL, 32'd64, "ring pass");
+
+        // Runs shorter or longer than seven bytes are not acted on. The node
+        // sends their first seven bytes as it would those of a packet, since
+        // it cannot know the length in time, and passes the rest unchanged.
+        for (int length = 1; length <= 11; length++) begin
+            if (length == 7)
+                continue;
+            for (int kind = 0; kind < 3; kind++) begin
+                bit [7:0] want[$];
+                bytes.delete();
+                bytes.push_back(kind == 0 ? 8'h41 : kind == 1 ? 8'h81 : 8'h45);
+                bytes.push_back(ADDR_DWELL);
+                bytes.push_back(8'h00);
+                bytes.push_back(8'h00);
+                bytes.push_back(8'h02);
+                bytes.push_back(8'h22);
+                bytes.push_back(8'h00);
+                for (int i = 7; i < length; i++)
+                    bytes.push_back(8'(random32() & 32'h3F));
+                while (bytes.size() > length)
+                    void'(bytes.pop_back());
+                want = bytes;
+                if (kind == 1)
+                    for (int i = 2; i <= 5 && i < length; i++)
+                        want[i] = (i == 5) ? 8'h40 : 8'h00;
+                if (kind != 2 && length > 6)
+                    want[6] = 8'h01;
+                ring_raw(bytes, 2, got, got_valid);
+                if (got.size() != bytes.size())
+                    fail("ring malformed", $sformatf("run of %0d: %0d bytes came out", length, got.size()));
+                else
+                    for (int i = 0; i < bytes.size(); i++)
+                        if (!got_valid[i] || got[i] != want[i])
+                            fail("ring malformed", $sformatf("run of %0d with header 0x%02h: byte %0d is 0x%02h, expected 0x%02h",
+                                                             length, bytes[0], i, got[i], want[i]));
+                        else
+                            note("ring malformed");
+            end
+            read_expect(ADDR_DWELL, 32'd64, "ring malformed");
+        end
+        read_status(value);
+        if (value[ST_WRITE_REFUSED])
+            fail("ring malformed", "a malformed run set write_refused");
+
+        // Back-to-back packets with a single idle cycle between them
+        for (int i = 0; i < 8; i++) begin
+            data = 32'(64 + i);
+            write_expect(ADDR_DWELL, data, 1'b0, "ring back-to-back");
+            read_expect(ADDR_DWELL, data, "ring back-to-back");
+        end
+
+        // Writes are refused while an apply is pending, the apply runs, and
+        // the core takes the new configuration
+        write_config(fast_config(1'b1, 0, 1024), "ring apply");
+        request_apply("ring apply");
+        write_expect(ADDR_DWELL, 32'd2048, 1'b1, "ring apply");
+        write_expect(ADDR_STATUS, 32'h0000_0004, 1'b0, "ring apply");
+        read_expect(ADDR_DWELL, 32'd1024, "ring apply");
+        wait_apply_done("ring apply");
+        model_apply(fast_config(1'b1, 0, 1024));
+        restart_traffic_position();
+        clear_stimulus();
+        noise_amp = 70000;
+        zs_bin[0] = 42;
+        zs_bin[1] = 43;
+        start_traffic();
+        wait_index(2 * 1024 + 100);
+        stop_traffic();
+        drain_stream(2000, "ring apply");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: random
+    // -------------------------------------------------------------------------
+    function automatic bit [31:0] random_k();
+        case (random_range(0, 9))
+            0:       return 32'd0;
+            1:       return 32'hFFFF_FFFF;
+            2:       return random32() >> random_range(8, 24);
+            default: return random32();
+        endcase
+    endfunction
+
+    function automatic det_config_t random_config();
+        det_config_t cfg;
+        int          pick;
+        int          code;
+        int          ratio;
+        pick = random_range(0, 99);
+        code = pick < 45 ? 0 : pick < 75 ? 1 : pick < 90 ? 2 : pick < 97 ? 3 : 4;
+        ratio = ratio_of(3'(code));
+        cfg.zero_span   = random_range(0, 2) == 0;
+        cfg.ratio_code  = 3'(code);
+        cfg.lane_enable = random_range(0, 9) == 0 ? 2'(random_range(0, 3)) : 2'b11;
+        cfg.det_enable  = random_range(0, 3) == 0 ? 4'(random32()) : 4'hF;
+        if (cfg.zero_span)
+            cfg.dwell = 24'(256 * ratio * random_range(1, 2));
+        else
+            cfg.dwell = 24'(3 * ratio + random_range(0, ratio));
+        cfg.k_charge    = random_k();
+        cfg.k_discharge = random_k();
+        cfg.k_qp_meter  = random_k();
+        cfg.k_avg       = random_k();
+        cfg.k_rms       = random_k();
+        return cfg;
+    endfunction
+
+    task automatic test_random();
+        det_config_t cfg;
+        loose_order  = 1'b1;
+        idle_garbage = 1'b1;
+        for (int round = 0; round < 9; round++) begin
+            longint run_length;
+            cfg = random_config();
+            clear_stimulus();
+            for (int lane = 0; lane < LANES; lane++)
+                for (int b = 0; b < BINS; b++)
+                    level[lane][b] = 18'(random32() >> random_range(14, 31));
+            noise_amp        = random_range(1, 200000);
+            impulse_permille = random_range(0, 20);
+            impulse_amp      = 18'(random32());
+            zs_bin[0]        = random_range(0, 255);
+            zs_bin[1]        = random_range(0, 255);
+            gap_percent      = random_range(0, 3) == 0 ? random_range(1, 40) : 0;
+            ready_percent    = random_range(0, 2) == 0 ? random_range(50, 99) : 100;
+            $display("NOTE round %0d: %s R %0d N %0d lanes %b detectors %b gaps %0d%% ready %0d%%", round,
+                     cfg.zero_span ? "zero span" : "sweep", ratio_of(cfg.ratio_code), cfg.dwell,
+                     cfg.lane_enable, cfg.det_enable, gap_percent, ready_percent);
+            apply_config(cfg, "random");
+            start_traffic();
+            if (cfg.zero_span)
+                run_length = cfg.dwell * 2 + random_range(0, cfg.dwell);
+            else
+                run_length = 256 * longint'(cfg.dwell) * 2 + 256 * random_range(0, 40);
+            if (run_length > 40000)
+                run_length = 40000 + random_range(0, 3000);
+            wait_core(int'(run_length));
+            if (!cfg.zero_span)
+                stop_after(random_range(0, 255));
+            stop_traffic();
+            if (random_range(0, 3) == 0)
+                drain_stream(20000, "random");
+            check_status("random");
+        end
+        gap_percent   = 0;
+        ready_percent = 100;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Main
+    // -------------------------------------------------------------------------
+    initial begin
+        bench_checks::errors = 0;
+        core_cycle         = 0;
+        watchdog_cycles    = 400000;
+        loose_order        = 1'b0;
+        stream_judged      = 1'b0;
+        ready_percent      = 100;
+        ready_hold_low     = 1'b0;
+        prev_valid         = 1'b0;
+        prev_ready         = 1'b0;
+        prev_data          = '0;
+        prev_last          = 1'b0;
+        prev_id            = 1'b0;
+        prev_user          = '0;
+        last_word_lane     = -1;
+        turn_words         = 0;
+        turn_repeats       = 0;
+        turn_lane          = -1;
+        turn_text          = "";
+        lane_switches      = 0;
+        gap_percent        = 0;
+        idle_garbage       = 1'b0;
+        window_kind        = 0;
+        window_first       = 0;
+        window_last        = 0;
+        window_open        = 1'b0;
+        window_done        = 1'b0;
+        window_cycles      = 0;
+        ring_last_in_valid = 1'b0;
+        ring_judged        = 1'b0;
+        ring_quiet         = 0;
+        pending_tolerated  = 1'b0;
+        ring_packets       = 0;
+        ring_in_valid      = 1'b0;
+        ring_in_data       = '0;
+        stream_tready      = 1'b0;
+        lane_valid         = '0;
+        lane_bin           = '0;
+        lane_sample        = '0;
+        scan_en            = 1'b0;
+        test_mode          = 1'b0;
+        scan_in            = '0;
+        core_rst_n         = 1'b1;
+        ring_rst_n         = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+            traffic_on[lane]      = 1'b0;
+            lane_unchecked[lane]  = 1'b0;
+            unchecked_ends[lane]  = 1'b0;
+            unchecked_count[lane] = 0;
+            for (int b = 0; b < BINS; b++)
+                unchecked_seen[lane][b] = 1'b0;
+            zs_bin[lane]         = 0;
+            samples_sent[lane]   = 0;
+            words_checked[lane]  = 0;
+            window_samples[lane] = 0;
+            window_records[lane] = 0;
+        end
+        restart_traffic_position();
+        clear_stimulus();
+
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+        void'(random32());
+
+        bench_ready = 1'b1;
+        models_new();
+        ring_model = new();
+        $display("RUN test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+
+        bring_up();
+        test_started = 1'b1;
+        wait (test_done);
+        end_of_test();
+    end
+
+    // Each run is a process of its own, which keeps every one small
+    initial begin
+        wait (test_started);
+        if (test_name == "workload") begin
+            test_workload();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "zerospan") begin
+            test_zerospan();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "idle") begin
+            test_idle();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "resets") begin
+            test_resets();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "apply") begin
+            test_apply();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "backpressure") begin
+            test_backpressure();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "overlap") begin
+            test_overlap();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "extremes") begin
+            test_extremes();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "boundary") begin
+            test_boundary();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "ring") begin
+            test_ring();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "random") begin
+            test_random();
+            test_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name != "workload" && test_name != "zerospan" && test_name != "idle" && test_name != "resets" && test_name != "apply" && test_name != "backpressure" && test_name != "overlap" && test_name != "extremes" && test_name != "boundary" && test_name != "ring" && test_name != "random") begin
+            fail("bench", {"unknown test ", test_name});
+            test_done = 1'b1;
+        end
+    end
+
+endmodule
