@@ -723,8 +723,8 @@ module det_engine (
     // Scheduler contract
     // -------------------------------------------------------------------------
 
-    assert property (@(posedge clk) !op_valid || op_readout || slot == 2'd0);
-    assert property (@(posedge clk) !op_valid || !op_readout || slot == 2'd1);
-    assert property (@(posedge clk) !(op_valid && clearing));
+    assert property (@(posedge clk) disable iff (!rst_n) !op_valid || op_readout || slot == 2'd0);
+    assert property (@(posedge clk) disable iff (!rst_n) !op_valid || !op_readout || slot == 2'd1);
+    assert property (@(posedge clk) disable iff (!rst_n) !(op_valid && clearing));
 
 endmodule
