@@ -120,7 +120,7 @@ check-floorplan-fails: $(BUILD)/3_place.def
 	echo "floorplan check caught the moved pin"
 
 signoff-rtl:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 bench: signoff-rtl
 
