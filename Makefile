@@ -134,3 +134,23 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# -----------------------------------------------------------------------------
+# Four-state reset check
+# -----------------------------------------------------------------------------
+
+XCHECK     ?= build/xcheck
+SRAM_DIR   := $(shell echo 'source flow/settings.tcl; puts $$sram_dir' | tclsh)
+SRAM_NAMES := $(shell echo 'source flow/settings.tcl; puts "$$sram_1p $$sram_2p"' | tclsh)
+CELL_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_MODELS := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/verilog/$(name).v) \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(CELL_DIR)/sg13g2_stdcell.v $(CELL_DIR)/sg13g2_udp.v
+
+.PHONY: reset-xcheck
+
+reset-xcheck:
+	rm -rf $(XCHECK) && mkdir -p $(XCHECK)
+	$(call run_four_state,$(XCHECK),$(RTL_FILES) tests/reset_xcheck_tb.sv,$(SIM_MODELS),reset_xcheck_tb)
+	scripts/reset_xcheck $(XCHECK)/sim.log

@@ -53,3 +53,13 @@ cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
     || { tail -20 eqcheck.log; exit 1; }; \
 tail -1 eqcheck.log
 endef
+
+# Four-state simulation: poppy compiles and runs at once, with every
+# register starting at X, and exits 1 on $error or a failed assertion.
+# The kit's models go in as libraries, and their timing checks stay off.
+define run_four_state
+printf '%s\n' $(2) > $(1)/files.f && \
+printf -- '-v %s\n' $(3) >> $(1)/files.f && \
+poppy sim -f $(1)/files.f --top $(4) -nospecify --seed 1 > $(1)/sim.log 2>&1 \
+    || { tail -30 $(1)/sim.log; exit 1; }
+endef
