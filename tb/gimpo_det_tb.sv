@@ -659,7 +659,7 @@ module gimpo_det_tb;
             prev_valid    = 1'b0;
             return;
         end
-        if (!core_rst_n) begin
+        if (!core_rst_n && !test_mode) begin
             if (stream_tvalid)
                 fail("reset", "stream_tvalid high while core_rst_n is asserted");
             else
@@ -730,7 +730,7 @@ module gimpo_det_tb;
     function automatic void ring_tick();
         ring_byte_t next;
         if (ring_judged) begin
-            if (!ring_rst_n) begin
+            if (!ring_rst_n && !test_mode) begin
                 if (ring_out_valid)
                     fail("ring", "ring_out_valid high while ring_rst_n is asserted");
             end else if (ring_quiet > 0) begin
@@ -1094,6 +1094,23 @@ module gimpo_det_tb;
         #(real'(cycles) * RING_PERIOD);
         ring_rst_n = 1'b1;
         ring_quiet = 4;
+    endtask
+
+    // Polls STATUS while the core runs on. A reset that got through would
+    // clear core_configured or write_refused, or start an apply.
+    task automatic expect_no_reset(string step, int reads);
+        bit [31:0] value;
+        pending_tolerated = 1'b1;
+        for (int i = 0; i < reads; i++) begin
+            read_status(value);
+            if (!value[ST_CORE_CONFIGURED] || value[ST_APPLY_PENDING] || value[ST_READOUT_BUSY] ||
+                !value[ST_WRITE_REFUSED]) begin
+                fail("scan hold", $sformatf("%s: STATUS 0x%03h on read %0d, the domain was reset", step, value[9:0], i));
+                break;
+            end
+            note("scan hold");
+        end
+        pending_tolerated = 1'b0;
     endtask
 
     // After a core reset the core fetches the ring's configuration itself
@@ -1617,6 +1634,90 @@ module gimpo_det_tb;
         apply_config(cfg, "resets");
         start_traffic();
         wait_core(2200);
+
+        // Scan capture: with test_mode high a core reset pulse at its minimum
+        // length must not reset the core. The models are left alone, so any
+        // lost word or apply shows. write_refused is set first to mark the
+        // ring registers.
+        write_expect(ADDR_ID, 32'd0, 1'b1, "scan hold");
+        @(posedge core_clk);
+        #(1.0);
+        test_mode = 1'b1;
+        wait_core(2);
+        @(posedge core_clk);
+        #(1.0);
+        core_rst_n = 1'b0;
+        #(4.0 * core_period);
+        core_rst_n = 1'b1;
+
+        // The synchronizer flops still take the raw reset, and only their
+        // output is held, so test_mode must stay high until they refill
+        repeat (4) @(posedge core_clk);
+        #(1.0);
+        test_mode = 1'b0;
+        expect_no_reset("core reset in test mode", 20);
+        wait_core(1500);
+        check_status("scan hold");
+
+        // The same with a ring reset pulse, which lands in a CTRL read
+        test_mode = 1'b1;
+        fork
+            read_expect(ADDR_CTRL, ctrl_word(cfg), "scan hold");
+            begin
+                wait (ring_tx.size() > 0);
+                @(posedge ring_clk);
+                #(1.0);
+                ring_rst_n = 1'b0;
+                #(4.0 * RING_PERIOD);
+                ring_rst_n = 1'b1;
+                repeat (4) @(posedge ring_clk);
+                #(1.0);
+                test_mode = 1'b0;
+            end
+        join
+        expect_no_reset("ring reset in test mode", 20);
+        read_expect(ADDR_DWELL,       {8'd0, cfg.dwell}, "scan hold");
+        read_expect(ADDR_K_CHARGE,    cfg.k_charge,      "scan hold");
+        read_expect(ADDR_K_DISCHARGE, cfg.k_discharge,   "scan hold");
+        read_expect(ADDR_K_QP_METER,  cfg.k_qp_meter,    "scan hold");
+        read_expect(ADDR_K_AVG,       cfg.k_avg,         "scan hold");
+        read_expect(ADDR_K_RMS,       cfg.k_rms,         "scan hold");
+        wait_core(1500);
+        check_status("scan hold");
+
+        // With test_mode low the same core pulse resets the core
+        @(posedge core_clk);
+        #(1.0);
+        core_reset_pulse(4);
+        wait_core(1);
+        stop_traffic();
+        pending_tolerated = 1'b1;
+        read_status(value);
+        pending_tolerated = 1'b0;
+        if (value[ST_CORE_CONFIGURED] && !value[ST_APPLY_PENDING] && !value[ST_READOUT_BUSY])
+            fail("scan hold", $sformatf("core reset with test_mode low: STATUS 0x%03h shows no reset", value[9:0]));
+        else
+            note("scan hold");
+        check_model_errors();
+        core_reconfigured("scan hold");
+        start_traffic();
+        wait_core(2400);
+        check_status("scan hold");
+
+        // and the same ring pulse resets the ring registers
+        @(posedge ring_clk);
+        #(1.0);
+        ring_reset_pulse(4);
+        wait_core(100);
+        read_expect(ADDR_CTRL, CTRL_RESET, "scan hold");
+        read_status(value);
+        if (value[ST_WRITE_REFUSED] || value[ST_APPLY_PENDING] || !value[ST_CORE_CONFIGURED])
+            fail("scan hold", $sformatf("ring reset with test_mode low: STATUS 0x%03h", value[9:0]));
+        else
+            note("scan hold");
+        wait_core(1500);
+        check_status("scan hold");
+
         ring_read(ADDR_ID, value, refused);
         expect_equal("resets", "ID", value, ID_VALUE);
     endtask
