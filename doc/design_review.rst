@@ -71,9 +71,11 @@ S4    Zero span: the first dwell had one filtered   medium    Blocks and the dwe
 S5    A tready stall longer than a dwell left the   medium    The lane extends its dwell, with the overlap bit  test=backpressure
       dwell's packet without tlast.                           set, until every readout of the previous dwell
                                                               is issued (specification 4.1, 4.2).
-S6    Scan capture could reset the whole domain,    high      A test_mode input holds the synchronized resets   scan shift
-      because the reset bypass ended with scan_en.            released in shift and capture (specification 9,   simulation, not
-                                                              13).                                              built yet
+S6    Scan capture could reset the whole domain,    high      A test_mode input holds the synchronized resets   test=resets
+      because the reset bypass ended with scan_en.            released in shift and capture (specification 9,   (scan hold);
+                                                              13).                                              scan shift
+                                                                                                                simulation not
+                                                                                                                built yet
 ====  ============================================  ========  ================================================  =================
 
 2 Budgets that closed

@@ -926,8 +926,10 @@ cells        about 120,000  -                1.75 to 1.89
 core at 63%  -              -                4.50 (2,600 x 1,735 um)
 ===========  =============  ===============  =======================
 
-The outline is taken from the upper cell estimate, so that 63% holds at the
-floorplan. The clock tree and timing repair add another 15 to 20% of cell
+The first synthesis at full size (run S1 in runs/) gave 111,993 cells and
+2.63 mm2 with the macros. The floorplan script sizes the outline from that
+netlist, with flops counted at their scan-flop size, which gives a core of
+2,619.36 x 1,746.36 um (4.57 mm2) at 62.9% utilization. The clock tree and timing repair add another 15 to 20% of cell
 area after the outline is fixed. The LEF's macro areas (0.096 and
 0.093 mm2) exceed the approximate figures of the statement of work (0.07 and
 0.08 mm2), which is why the core is larger than the 4 mm2 stated there.

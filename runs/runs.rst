@@ -1,0 +1,17 @@
+===========
+Run table
+===========
+
+Each run of the layout that decided something is listed below, with the
+commit it ran on and its record. Slacks are at the slow corner for setup and
+at the fast corner for hold, in ns. Area is the placed standard-cell area.
+
+=====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
+Run    Commit    Stage reached   Cells       WNS       TNS     Hold      Overflow  DRC    Area (mm2)  Record
+=====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
+S1     a474046   synthesis       111,993     -         -       -         -         -      1.69        synthesis.rst
+P1     a474046   placement       111,993     +0.088    0       -         4 edges   -      2.00        placement.rst
+=====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
+
+Overflow in P1 is the placement-time estimate of global routing (edges over
+capacity by one track), not a global route.
