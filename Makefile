@@ -15,7 +15,7 @@ comma := ,
 include tools/tools.mk
 
 .PHONY: all ci synth synth-units floorplan place picture early equivalence check-floorplan \
-        check-floorplan-fails signoff-rtl bench clean FORCE
+        check-floorplan-fails signoff-rtl bench cts route gds check-clock clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -37,6 +37,12 @@ SYNTH_INPUTS     := design.json $(RTL_FILES) tools/synth.tcl flow/settings.tcl f
 FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
                     flow/constraints/$(DESIGN).sdc
 PLACE_INPUTS     := flow/settings.tcl flow/place.tcl flow/constraints/$(DESIGN).sdc
+LAYOUT_INPUTS    := flow/settings.tcl flow/corners.tcl flow/constraints/$(DESIGN).sdc \
+                    flow/constraints/$(DESIGN)_shift.sdc
+CTS_INPUTS       := $(LAYOUT_INPUTS) flow/clock_groups.tcl flow/cts.tcl
+ROUTE_INPUTS     := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/route.tcl $(wildcard signoff/pending)
+FINISH_INPUTS    := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/finish.tcl $(wildcard signoff/pending)
+GDS_INPUTS       := flow/settings.tcl scripts/merge_gds.py
 
 $(BUILD)/synth.stamp: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS))
@@ -46,6 +52,18 @@ $(BUILD)/floorplan.stamp: FORCE | $(BUILD)/1_synth.v
 
 $(BUILD)/place.stamp: FORCE | $(BUILD)/2_3_pdn.odb
 	$(call content_stamp,$(BUILD)/2_3_pdn.odb $(PLACE_INPUTS))
+
+$(BUILD)/cts.stamp: FORCE | $(BUILD)/3_place.def
+	$(call content_stamp,$(BUILD)/3_place.odb $(CTS_INPUTS))
+
+$(BUILD)/route.stamp: FORCE | $(BUILD)/4_cts.def
+	$(call content_stamp,$(BUILD)/4_cts.odb $(ROUTE_INPUTS))
+
+$(BUILD)/finish.stamp: FORCE | $(BUILD)/5_2_route.def
+	$(call content_stamp,$(BUILD)/5_2_route.odb $(FINISH_INPUTS))
+
+$(BUILD)/gds.stamp: FORCE | $(BUILD)/6_final.def
+	$(call content_stamp,$(BUILD)/6_final.def $(GDS_INPUTS))
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -96,6 +114,49 @@ doc/layout.png: $(BUILD)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(call run_openroad,flow/picture.tcl,$(BUILD)/logs/picture.log)
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+cts: $(BUILD)/4_cts.def
+
+$(BUILD)/4_cts.def: $(BUILD)/cts.stamp
+	$(call run_layout,flow/cts.tcl,$(BUILD)/logs/4_cts.log)
+
+# -----------------------------------------------------------------------------
+# Routing, fill and final views
+# -----------------------------------------------------------------------------
+
+# Routing and the final step fail on a routed layout check that misses.
+# Only router DRC markers and negative slack may stand, where signoff/pending
+# lists them.
+route: $(BUILD)/6_final.def
+
+$(BUILD)/5_2_route.def: $(BUILD)/route.stamp
+	$(call run_layout,flow/route.tcl,$(BUILD)/logs/5_route.log)
+
+$(BUILD)/6_final.def: $(BUILD)/finish.stamp
+	$(call run_layout,flow/finish.tcl,$(BUILD)/logs/6_finish.log)
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+KIT_DIR  := $(shell echo 'source flow/settings.tcl; puts $$platform_dir' | tclsh)
+KIT_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lef $$macro_lef]' | tclsh)
+KIT_GDS  := $(KIT_DIR)/gds/sg13g2_stdcell.gds \
+            $(shell echo 'source flow/settings.tcl; puts "$$sram_dir/gds/$$sram_1p.gds $$sram_dir/gds/$$sram_2p.gds"' | tclsh)
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.stamp
+	klayout -zz -r scripts/merge_gds.py \
+	    -rd def_file=$(BUILD)/6_final.def -rd top=$(DESIGN) -rd out_file=$@ \
+	    -rd tech_file=$(KIT_DIR)/sg13g2.lyt -rd map_file=$(KIT_DIR)/sg13g2.map \
+	    -rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
+	    > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
+	tail -1 $(BUILD)/logs/6_gds.log
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -118,6 +179,11 @@ check-floorplan-fails: $(BUILD)/3_place.def
 	    echo "floorplan check passed a pin on the wrong edge"; exit 1; fi
 	grep -q 'port stream_tvalid lies on the west edge' $(BUILD)/logs/check_moved_pin.log
 	echo "floorplan check caught the moved pin"
+
+check-clock: $(BUILD)/6_final.def
+	CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef \
+	    $(call run_layout,scripts/check_clock.tcl,$(BUILD)/logs/check_clock.log)
+	grep -v '^\[' $(BUILD)/logs/check_clock.log
 
 signoff-rtl:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants

@@ -1,0 +1,94 @@
+# -----------------------------------------------------------------------------
+# route.tcl
+# Global route, antenna repair and detailed route
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/corners.tcl
+source flow/layout_checks.tcl
+
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_checked_views
+
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# -----------------------------------------------------------------------------
+# Tracks
+# -----------------------------------------------------------------------------
+
+# The floorplan put Metal1 to Metal5 on the cells' grid and left TopMetal2
+# without tracks
+check_tracks
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# Metal2 and Metal3 carry the pin access, so they keep the most room.
+# global_route stops on overflow, so detailed routing never starts on it.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
+
+global_route -congestion_report_file $build_dir/5_1_congestion.rpt
+
+estimate_parasitics -global_routing
+report_corner_timing
+
+# -----------------------------------------------------------------------------
+# Repair on global routes
+# -----------------------------------------------------------------------------
+
+# Routing and extraction take some 0.07 ns of hold from the SRAM inputs at
+# the fast corner, so hold is repaired to 0.15 ns here
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.15
+detailed_placement
+global_route -end_incremental
+
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_placement
+global_route -end_incremental
+
+check_placement -verbose
+check_antennas
+
+estimate_parasitics -global_routing
+report_corner_timing
+
+write_db $build_dir/5_1_grt.odb
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+# Detailed routing is long, so it starts only when setup is nearly met
+set worst_setup [worst_slack max]
+if {$worst_setup < -0.1} {
+    error [format "setup misses by %.3f ns on global routes, too far for detailed routing" $worst_setup]
+}
+
+detailed_route \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer \
+    -output_drc $build_dir/5_2_route_drc.rpt \
+    -verbose 1
+
+check_antennas
+
+write_db  $build_dir/5_2_route.odb
+write_def $build_dir/5_2_route.def
+
+check_router_drc $build_dir/5_2_route_drc.rpt
+check_routed
+layout_verdict "detailed route"
