@@ -36,3 +36,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after placement"
+
+# Power from the workload run, over the steady window that it prints
+[power]
+workload = "test=workload"
+from_ns  = "workload_from_ns"
+to_ns    = "workload_to_ns"
