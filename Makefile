@@ -194,7 +194,8 @@ bench: signoff-rtl
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: signoff-rtl synth equivalence floorplan place early check-floorplan check-floorplan-fails
+ci: signoff-rtl reset-xcheck synth equivalence floorplan place early check-floorplan \
+    check-floorplan-fails route gds check-clock
 
 clean:
 	rm -rf $(BUILD)
