@@ -950,6 +950,18 @@ module gimpo_det_tb;
                 note(group);
     endtask
 
+    // The capture of an apply clears the sticky overflow and overlap bits
+    task automatic expect_sticky_clear(string group);
+        bit [31:0] value;
+        read_status(value);
+        for (int lane = 0; lane < LANES; lane++)
+            if (value[ST_OVERLAP + lane] || value[ST_FIFO_OVERFLOW + lane])
+                fail(group, $sformatf("lane %0d sticky bits still set after an apply: STATUS 0x%03h", lane,
+                                      value[9:0]));
+            else
+                note(group);
+    endtask
+
     task automatic wait_apply_done(string group);
         bit [31:0] value;
         int        polls;
@@ -1918,18 +1930,25 @@ module gimpo_det_tb;
         wait_frame(tx_frame[0] + 40);
         ready_percent = 100;
 
-        // Ratio 8 with gaps in the input and a stall of one dwell and a half
+        // Ratio 8 with gaps in the input and a stall of one dwell and a half.
+        // The overlap bits set above must clear at the capture and stay clear
+        // until the stall overlaps again.
         cfg = fast_config(1'b0, 1, 24);
-        apply_config(cfg, "backpressure");
+        expect_overlap("backpressure apply");
+        apply_config(cfg, "backpressure apply");
+        expect_sticky_clear("backpressure apply");
         gap_percent = 10;
         start_traffic();
         wait_frame(10);
+        check_status("backpressure apply");
         stall_begin();
         wait_frame(46);
         stop_after(33);
         stall_release();
         drain_stream(6000, "backpressure");
         stall_end_settled();
+        check_status("backpressure");
+        expect_overlap("backpressure");
         start_traffic();
         wait_frame(60);
         gap_percent = 0;
@@ -2096,55 +2115,60 @@ module gimpo_det_tb;
         stop_after(255);
         drain_stream(3000, "extremes ties");
 
-        // Record FIFO overflow inside an end phase: in frame 12 at R = 4 the
-        // bins 3, 7, 11 and so on end their windows and their dwells, so
-        // sending only those gives a record on every cycle, and dwell ends
-        // are lost. The order is outside the specified one, so the readings
-        // of lane 0 are unspecified until the next apply, but its packet
-        // must still hold every bin once.
+        // Record FIFO overflow inside an end phase, in each lane in turn: in
+        // frame 12 at R = 4 the bins 3, 7, 11 and so on end their windows and
+        // their dwells, so sending only those gives a record on every cycle,
+        // and dwell ends are lost. The order is outside the specified one, so
+        // the readings of both lanes are unspecified until the next apply,
+        // but each packet must still hold every bin once and end by itself.
         cfg = fast_config(1'b0, 0, 12);
-        apply_config(cfg, "extremes overflow");
-        start_traffic();
-        wait_frame(12);
-        stop_after(2);
-        drain_stream(2000, "extremes overflow");
-        for (int lane = 0; lane < LANES; lane++) begin
-            hyp[lane][0].core_reset();
-            lane_unchecked[lane] = 1'b1;
-        end
-        for (int b = 3; b < BINS; b++) begin
-            if (b % 4 == 3)
-                raw_queue[0].push_back('{bin: 8'(b), sample: 18'(5000 + 100 * b)});
-            raw_queue[1].push_back('{bin: 8'(b), sample: 18'(3000 + b)});
-        end
-        for (int frame = 13; frame <= 14; frame++)
-            for (int lane = 0; lane < LANES; lane++)
-                for (int b = 0; b < BINS; b++)
-                    raw_queue[lane].push_back('{bin: 8'(b), sample: 18'(4000 + 10 * b + lane)});
-        wait_core(1200);
-        begin
+        for (int burst_lane = 0; burst_lane < LANES; burst_lane++) begin
             bit [31:0] value;
+            apply_config(cfg, "extremes overflow");
+            start_traffic();
+            wait_frame(12);
+            stop_after(2);
+            drain_stream(2000, "extremes overflow");
+            for (int lane = 0; lane < LANES; lane++) begin
+                hyp[lane][0].core_reset();
+                lane_unchecked[lane] = 1'b1;
+            end
+            for (int b = 3; b < BINS; b++)
+                for (int lane = 0; lane < LANES; lane++)
+                    if (lane != burst_lane)
+                        raw_queue[lane].push_back('{bin: 8'(b), sample: 18'(3000 + b)});
+                    else if (b % 4 == 3)
+                        raw_queue[lane].push_back('{bin: 8'(b), sample: 18'(5000 + 100 * b)});
+            for (int frame = 13; frame <= 14; frame++)
+                for (int lane = 0; lane < LANES; lane++)
+                    for (int b = 0; b < BINS; b++)
+                        raw_queue[lane].push_back('{bin: 8'(b), sample: 18'(4000 + 10 * b + lane)});
+            wait_core(1200);
             read_status(value);
-            if (!value[ST_FIFO_OVERFLOW] || value[ST_FIFO_OVERFLOW + 1])
-                fail("extremes overflow", $sformatf("fifo_overflow bits 0x%0h after a burst on lane 0 alone",
-                                                    value[ST_FIFO_OVERFLOW +: 2]));
+            if (!value[ST_FIFO_OVERFLOW + burst_lane] || value[ST_FIFO_OVERFLOW + 1 - burst_lane])
+                fail("extremes overflow", $sformatf("fifo_overflow bits 0x%0h after a burst on lane %0d alone",
+                                                    value[ST_FIFO_OVERFLOW +: 2], burst_lane));
             else
                 note("extremes overflow");
+
+            // The lost dwell ends still mark their bins, so both packets
+            // close before any apply cuts them
+            if (unchecked_count[0] != 0 || unchecked_count[1] != 0)
+                fail("extremes overflow", $sformatf("burst on lane %0d: end-phase packets incomplete, %0d and %0d words",
+                                                    burst_lane, unchecked_count[0], unchecked_count[1]));
+            for (int lane = 0; lane < LANES; lane++)
+                unchecked_ends[lane] = 1'b1;
+            apply_config(cfg, "extremes overflow");
+            expect_sticky_clear("extremes overflow");
+            drain_stream(3000, "extremes overflow");
+            wait_core(1500);
+            if (lane_unchecked[0] || lane_unchecked[1])
+                fail("extremes overflow", "the packet cut by the apply never ended with tlast");
+            start_traffic();
+            wait_frame(16);
+            stop_after(255);
+            check_status("extremes overflow");
         end
-        if (unchecked_count[0] != 0 || unchecked_count[1] != 0)
-            fail("extremes overflow", $sformatf("end-phase packets incomplete: %0d and %0d words",
-                                                unchecked_count[0], unchecked_count[1]));
-        for (int lane = 0; lane < LANES; lane++)
-            unchecked_ends[lane] = 1'b1;
-        apply_config(cfg, "extremes overflow");
-        drain_stream(3000, "extremes overflow");
-        wait_core(1500);
-        if (lane_unchecked[0] || lane_unchecked[1])
-            fail("extremes overflow", "the packet cut by the apply never ended with tlast");
-        start_traffic();
-        wait_frame(16);
-        stop_after(255);
-        check_status("extremes overflow");
 
         // Full-scale input at R = 64 in zero span, with peak ties at the
         // last positions of the window
