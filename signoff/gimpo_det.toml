@@ -2,9 +2,12 @@
 # gimpo_det.toml
 # Sign-off configuration of the detector bank
 # -----------------------------------------------------------------------------
-include  = "signoff/gimpo_det.limits.toml"
+include  = ["signoff/gimpo_det.limits.toml", "signoff/gimpo_det.sources.toml"]
 design   = "design.json"
 patience = 3
+
+[vars]
+activity = "workload"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -37,8 +40,31 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after placement"
 
-# Power from the workload run, over the steady window that it prints
+# Power from the workload run, over the steady window that it prints.
+# The idle figure comes from the same check with -D activity=idle.
 [power]
-workload = "test=workload"
-from_ns  = "workload_from_ns"
-to_ns    = "workload_to_ns"
+workload = "test=$activity"
+from_ns  = "${activity}_from_ns"
+to_ns    = "${activity}_to_ns"
+
+# Crossings between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request", "u_config.core_acknowledge", "u_config.core_config_request",
+          "u_config.core_configured", "u_config.core_dropped", "u_config.core_fifo_overflow",
+          "u_config.core_overlap", "u_config.core_readout_busy"]
+reason = "apply request and acknowledge toggles, the configuration request and the status levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.cfg_zero_span", "u_ring.cfg_lane_enable", "u_ring.cfg_det_enable", "u_ring.cfg_ratio",
+          "u_ring.cfg_dwell", "u_ring.cfg_k_charge", "u_ring.cfg_k_discharge", "u_ring.cfg_k_qp_meter",
+          "u_ring.cfg_k_avg", "u_ring.cfg_k_rms"]
+reason = "the ring refuses configuration writes while an apply is pending, so the registers are stable when the capture, enabled by the synchronized request toggle, samples them"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets with synchronized release; ring_rst_n also resets the core half of the apply handshake"
