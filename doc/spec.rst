@@ -172,6 +172,11 @@ start of each frame. At the start of a frame in which ``C >= N``:
 * otherwise the lane sets its overlap bit and checks again at the start of the
   next frame (the dwell is extended for every bin of the lane).
 
+The check is made when the lane accepts the sample of bin 255 that ends the
+frame before. Its outcome depends on the readouts only under back-pressure,
+since without it every readout of a dwell is issued within a few cycles of
+the bin's end.
+
 Without back-pressure the end phases therefore start at frames
 ``N - 1``, ``2N - 1``, ``3N - 1`` and so on, and bin b ends its k-th dwell at
 its first window that ends at or after ``kN`` frames. The packet of a dwell
@@ -280,6 +285,10 @@ and so keep the sweep's dead bands (section 5.5). The charge step runs on
 every record. The lane keeps three block sums, cleared at the start of each
 block:
 
+Note that ``k_charge`` in zero span is a per-record coefficient, for an
+update period of ``R * 6.25 ns``, while ``k_discharge`` and the meters' k are
+per block, as in a sweep.
+
 * ``SX``, the sum of s over the block's records,
 * ``SQ``, the sum of xsq over the block's records,
 * ``SC``, the sum of the charge state c read by each of the block's records
@@ -309,7 +318,9 @@ is not part of any block.
 A recursion step rounds to zero while ``|k * (x - s)| < 2^31``, so each meter
 stops short of its input by a dead band. A time constant tau at an update
 period T gives ``k = 2^32 * (1 - exp(-T / tau))``. A bin is updated once per
-window, so T is ``R * 256 * 6.25 ns = R * 1.6 us`` in sweep. In zero span the
+window, so T is ``R * 256 * 6.25 ns = R * 1.6 us`` in a sweep at full input
+rate. With idle cycles between samples T is the actual frame period times R,
+and the host computes k from it. In zero span the
 meters and the discharge run once per block, which gives the same T. The dead
 bands are listed below for the CISPR band C/D time constants (charge 1 ms,
 discharge 550 ms, QP meter 160 ms, average meter 160 ms, RMS meter 160 ms);
