@@ -63,3 +63,51 @@ printf -- '-v %s\n' $(3) >> $(1)/files.f && \
 poppy sim -f $(1)/files.f --top $(4) -nospecify --seed 1 > $(1)/sim.log 2>&1 \
     || { tail -30 $(1)/sim.log; exit 1; }
 endef
+
+# Equivalence of the routed netlist. The scan outputs come off the
+# reference, which gatesyn writes again from the RTL, and off a copy of the
+# netlist, where they stay as wires. With scan_en and test_mode held low the
+# chains and the reset bypass take no part. The final netlist holds no fill
+# or tap cells, so none are removed.
+define run_equivalence_final
+rm -rf $(1) && mkdir -p $(1)/in && \
+gatesyn ref --top $(DESIGN) $(foreach lib,$(3),--lib $(lib)) --remove-port scan_out \
+    --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(4) > $(1)/ref.log 2>&1 \
+    || { tail -20 $(1)/ref.log; exit 1; }; \
+sed -e '1,/);/{/^ *scan_out,$$/d}' \
+    -e 's/^\( *\)output\( *\[[0-9]*:0\]\)\{0,1\} scan_out;/\1wire\2 scan_out;/' \
+    $(2) > $(1)/in/$(DESIGN).v && \
+! sed -n '1,/);/p' $(1)/in/$(DESIGN).v | grep -qw scan_out && \
+grep -q '^ *wire.* scan_out;' $(1)/in/$(DESIGN).v \
+    || { echo "scan_out is still a port of the netlist copy"; exit 1; }; \
+cp -r $(5)/stages $(1)/in/ && \
+{ echo "input_paths:"; \
+  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+  echo "  - ['in/$(DESIGN).v', 'in/reference.v.boxes']"; \
+  echo "verilog_design1_top: '$(DESIGN)'"; \
+  echo "verilog_design2_top: '$(DESIGN)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(3),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['core_clk', 'ring_clk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: 1800"; \
+  echo "report_json: 'report.json'"; } > $(1)/job.yaml && \
+cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+    || { tail -20 eqcheck.log; exit 1; }; \
+tail -1 eqcheck.log
+endef
+
+# Scan shift on a netlist: poppy runs the harness with the kit's cell and
+# SRAM models and their timing left out, and takes the chain plusargs
+# from a file. It exits 1 on $error.
+define run_scan_shift
+printf '%s\n' $(2) > $(1)/files.f && \
+printf -- '-v %s\n' $(3) >> $(1)/files.f && \
+poppy sim -f $(1)/files.f -f $(5) --top $(4) -nospecify --threads $(THREADS) --seed 1 \
+    > $(1)/sim.log 2>&1 || { tail -30 $(1)/sim.log; exit 1; }
+endef
