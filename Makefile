@@ -221,3 +221,68 @@ reset-xcheck:
 	rm -rf $(XCHECK) && mkdir -p $(XCHECK)
 	$(call run_four_state,$(XCHECK),$(RTL_FILES) tests/reset_xcheck_tb.sv,$(SIM_MODELS),reset_xcheck_tb)
 	scripts/reset_xcheck $(XCHECK)/sim.log
+
+# -----------------------------------------------------------------------------
+# Feed points and idle power
+# -----------------------------------------------------------------------------
+
+POWER ?= build/power
+
+.PHONY: feed-points check-idle-power
+
+feed-points: $(BUILD)/6_final.def
+	python3 scripts/feed_points.py --def $(BUILD)/6_final.def --out signoff/$(DESIGN).sources.toml
+
+# The power check runs twice, once on each activity. Both are standard-cell
+# power on the routed netlist with extracted parasitics.
+check-idle-power: $(BUILD)/6_final.def
+	signoff run $(SIGNOFF) --only power --out $(POWER)/full
+	signoff run $(SIGNOFF) --only power -D activity=idle --out $(POWER)/idle
+	python3 scripts/check_idle_power.py $(POWER)/full/report.json $(POWER)/idle/report.json
+
+# -----------------------------------------------------------------------------
+# Equivalence of the routed netlist
+# -----------------------------------------------------------------------------
+
+.PHONY: equivalence-final
+
+equivalence-final: $(BUILD)/6_final.v
+	$(call run_equivalence_final,$(BUILD)/equivalence_final,$(BUILD)/6_final.v,$(SLOW_LIBS),$(RTL_FILES),$(BUILD)/synth)
+
+# -----------------------------------------------------------------------------
+# Scan shift on the routed netlist
+# -----------------------------------------------------------------------------
+
+SCAN_SHIFT   ?= $(BUILD)/scan_shift
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+
+.PHONY: scan-shift
+
+# Every chain must pass its pattern with exactly the netlist's length
+scan-shift: $(SCAN_NETLIST)
+	rm -rf $(SCAN_SHIFT) && mkdir -p $(SCAN_SHIFT)
+	scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_SHIFT)/chains.f
+	$(call run_scan_shift,$(SCAN_SHIFT),tests/scan_shift_tb.sv $(SCAN_NETLIST),$(SIM_MODELS),scan_shift_tb,$(SCAN_SHIFT)/chains.f)
+	grep '^SCAN' $(SCAN_SHIFT)/sim.log
+	grep -q '^SCAN PASS' $(SCAN_SHIFT)/sim.log
+
+# -----------------------------------------------------------------------------
+# TopMetal2 check
+# -----------------------------------------------------------------------------
+
+.PHONY: check-top-metal2 check-top-metal2-fails
+
+# TopMetal2 stays free for the level above, so the block must draw nothing on it
+check-top-metal2: $(BUILD)/6_final.gds
+	klayout -b -r scripts/check_top_metal2.py -rd gds_file=$(BUILD)/6_final.gds
+
+# The check must catch one rectangle added on TopMetal2
+check-top-metal2-fails: $(BUILD)/6_final.gds
+	mkdir -p $(BUILD)/logs
+	klayout -b -r tests/cases/top_metal2_shape.py \
+	    -rd in_file=$(BUILD)/6_final.gds -rd out_file=$(BUILD)/top_metal2_shape.gds
+	if klayout -b -r scripts/check_top_metal2.py -rd gds_file=$(BUILD)/top_metal2_shape.gds \
+	    > $(BUILD)/logs/check_top_metal2_shape.log 2>&1; then \
+	    echo "TopMetal2 check passed a shape on TopMetal2"; exit 1; fi
+	grep -q '^check_top_metal2: 1 shapes on TopMetal2$$' $(BUILD)/logs/check_top_metal2_shape.log
+	echo "TopMetal2 check caught the added shape"

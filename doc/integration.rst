@@ -53,8 +53,11 @@ Item              Assumed
 TopMetal2 straps  horizontal, VDD and VSS alternating
 width             10 um
 pitch             a strap of each net every 100 um, 50 um between neighbours
+offset            centre lines of VDD at 50 um and of VSS at 100 um above the
+                  block's lower edge
 feed points       every crossing of a TopMetal2 strap with a TopMetal1 pin of
-                  its net, about 17 straps x 34 pins for each net
+                  its net where the whole strap width lies on the pin, 612 for
+                  VDD (18 straps x 34 pins) and 595 for VSS (17 x 35)
 ================  ===========================================================
 
 The static IR drop of the block is held to 3% of the supply on each rail from

@@ -26,7 +26,8 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"merge_gds: {def_file} has no cell {top}")
+    print(f"merge_gds: {def_file} has no cell {top}")
+    sys.exit(1)
 
 # Cell views from the LEF make way for the kit's layouts. The via cells
 # that the DEF reader built stay.
@@ -49,7 +50,8 @@ for cell in merged.each_cell():
         print(f"merge_gds: cell {cell.name} is placed nowhere")
         errors += 1
 if errors:
-    sys.exit(f"merge_gds: {errors} fault(s), no GDS written")
+    print(f"merge_gds: {errors} fault(s), no GDS written")
+    sys.exit(1)
 
 merged.write(out_file)
 print(f"merge_gds: wrote {out_file} with {merged.cells()} cells")
