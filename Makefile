@@ -14,7 +14,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all ci synth synth-units floorplan place picture early equivalence check-floorplan \
+.PHONY: all ci signoff synth synth-units floorplan place picture early equivalence check-floorplan \
         check-floorplan-fails signoff-rtl bench cts route gds check-clock clean FORCE
 .DELETE_ON_ERROR:
 
@@ -137,6 +137,9 @@ $(BUILD)/5_2_route.def: $(BUILD)/route.stamp
 $(BUILD)/6_final.def: $(BUILD)/finish.stamp
 	$(call run_layout,flow/finish.tcl,$(BUILD)/logs/6_finish.log)
 
+# The final netlist and parasitics come with the final DEF
+$(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.def ;
+
 # -----------------------------------------------------------------------------
 # GDS
 # -----------------------------------------------------------------------------
@@ -195,7 +198,17 @@ bench: signoff-rtl
 # -----------------------------------------------------------------------------
 
 ci: signoff-rtl reset-xcheck synth equivalence floorplan place early check-floorplan \
-    check-floorplan-fails route gds check-clock
+    check-floorplan-fails route gds check-clock equivalence-final scan-shift \
+    check-top-metal2 check-top-metal2-fails
+
+# The whole sign-off run and the project's own checks of what it does not
+# measure, on a layout rebuilt from the committed files
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) -k reset-xcheck check-clock equivalence-final scan-shift check-top-metal2 \
+	    check-idle-power || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
