@@ -13,6 +13,7 @@ S1     a474046   synthesis       111,993     -         -       -         -      
 P1     a474046   placement       111,993     +0.088    0       -         4 edges   -      2.00        placement.rst
 C1     a474046   routed          111,993     +0.466    0       +0.063    0         0      2.05        routing.rst
 C5     30514fd   routed, GDS     111,993     +0.326    0       +0.082    0         0      2.07        routing.rst
+W1     b375ef4   sign-off        111,983     +0.286    0       +0.085    0         0      2.07        signoff_first.rst
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
 
 Overflow in P1 is the placement-time estimate of global routing (edges over

@@ -16,39 +16,52 @@ lane 1 in the north half, lane pins west, stream pins east, ring pins north.
 ## Status
 
 The RTL, the reference model and the testbench are complete at full size,
-and the block is placed on its designed floorplan. It is **not signed off**:
-clock trees, routing, GDS and the whole sign-off run are not part of this
-release. The figures below come from commit a474046 unless a row names
-another run.
+and the block is routed to GDS on its designed floorplan. It is **not signed
+off**: the one whole sign-off run so far (run W1, commit b375ef4, layout of
+commit 30514fd) ended in SIGNOFF FAIL with 26 checks passed and three
+failed (crossings, rtl, record). The crossings have been listed since and
+pass on their own; the other two stand in signoff/pending. The figures below
+name the run that made them (records in runs/).
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.19 ns uncertainty | 160 MHz | WNS +0.088 ns, TNS 0 (ideal clocks) | P1 placement | met at placement |
-| Placement timing mark | WNS no worse than -0.31 ns | +0.088 ns | P1 | met |
-| Ring clock | 50 MHz | no failing path at placement | P1 | met at placement |
-| Samples per lane per cycle | at least 1.0 | 1.000 | testbench, test=workload | met |
-| Detector updates per lane per cycle | at least 0.25 | 0.250 | testbench, test=zerospan | met |
-| Cells | about 105,000 (limit 210,000) | 111,993 | S1 synthesis | met |
-| Outline | 3:2 at 63% starting utilization | core 2,619.36 x 1,746.36 um, 62.9% | S1, P1 | met |
-| Pin edges, macro orientation, layers | lanes west, stream east, ring north, scan south; no 90-degree rotation; Metal1 to TopMetal1 | floorplan check passes | P1, `make check-floorplan` | met |
-| Equivalence, synthesized netlist against RTL | proved | EQUIVALENT | CI, `make equivalence` | met |
-| Setup and hold at slow and fast corners, both modes, routed | positive | not measured | - | open |
-| Static IR drop | 3% per rail | not measured | - | open |
-| Idle standard-cell power | at most 15% of full load | not measured | - | open |
-| Sign-off | SIGNOFF PASS | not run whole | - | open |
+| Core clock, setup at the slow corner, 5% OCV, 0.19 ns uncertainty | 160 MHz | +0.286 ns, both modes | W1 | met |
+| Hold at the fast corner, 0.05 ns uncertainty | positive | +0.085 ns | W1 | met |
+| Ring clock 50 MHz, scan shift 25 MHz | positive slack | met in both modes | W1 | met |
+| Port budgets (lanes 2.8 ns, stream 3.1 ns, ring 8 ns, shift 25%) | as stated | sdc and constrained checks pass | W1 | met |
+| Samples per lane per cycle | at least 1.0 | 1.000 | test=workload | met |
+| Detector updates per lane per cycle | at least 0.25 | 0.250 | test=zerospan | met |
+| Static IR drop | 3% per rail | 0.086% VDD, 0.054% VSS at the TopMetal2 feed points | `--only power,ir` on C5 | met |
+| Idle standard-cell power | at most 15% of full load | 7.28 mW against 164.26 mW, 4.4% | `make check-idle-power` on C5 | met |
+| Outline | 3:2 at 63% starting utilization | core 2,619.36 x 1,746.36 um at 62.9%, die 2,679.84 x 1,806.84 um | S1, P1 | met, frozen |
+| Cells | about 105,000 (limit 210,000) | 111,983 | W1 | met |
+| Edges, macro orientation, layers | lanes west, stream east, ring north; no 90-degree rotation; Metal1 to TopMetal1, nothing on TopMetal2 | floorplan and TopMetal2 checks pass | P1, C5 | met |
+| DRC and LVS | clean | DRC 3 of 3 with extra rules, LVS 11 of 11 | W1 | met |
+| Clock skew within a lane, SRAM capture skew | 150 ps; 0.1 to 0.3 ns | 102 ps; 0.16 to 0.22 ns (slow) | C5, `make check-clock` | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (rtl, record open) | W1 | open |
+
+## RTL freeze
+
+RTL is frozen at commit 20b8a64 (the last change to rtl/), with the outline
+that 63% starting utilization gives: a core of 2,619.36 x 1,746.36 um in a
+die of 2,679.84 x 1,806.84 um. From here an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/spec.rst), the interface (doc/interface.rst),
 the review table (doc/design_review.rst), the bit-exact reference model, the
-RTL of every unit, the testbench with its twelve runs, coverage and mutants,
-synthesis with equivalence, the floorplan, scan swap and stitching, the power
-grid and placement, and `signoff run --early` on the placed layout.
+RTL of every unit, the testbench with its twelve runs, coverage (99.3% of
+lines, 98.4% of branches) and mutants, synthesis and routed-netlist
+equivalence, floorplan, scan (17 chains, shift simulation), clock trees,
+routing, GDS, and the project's own checks of clock skew, idle power, feed
+points, TopMetal2 and four-state reset.
 
-Open: clock-tree synthesis, routing, the GDS, the whole sign-off run in both
-modes, the power, IR-drop, skew and scan-shift checks of the project's own,
-and RTL freeze. Each open sign-off item will stand in signoff/pending once the
-whole run has been made.
+Open: the sign-off command's rtl check, which cannot pair the restructured
+engine registers with the RTL (listed as retimed, with the equivalence proof
+standing in), and the record of the main figures (runs/signoff.csv), both in
+signoff/pending until the next whole run. Three mutants survive that change
+no port (tests/README.rst, section 8).
 
 ## Building and testing
 
@@ -57,11 +70,14 @@ The test command that `.ci/run` calls is
     make ci
 
 which runs `signoff run signoff/gimpo_det.toml --only lock,design,bench,coverage,mutants`,
-synthesis, the equivalence proof of the netlist against the RTL, floorplan,
-placement, `signoff run --early` on the placed DEF, and the floorplan check
-with its deliberate failure case. Other targets are `make place`,
-`make picture`, `make reset-xcheck` (four-state reset simulation) and
-`make synth-units` (cells by unit).
+the four-state reset check, synthesis with its equivalence proof, floorplan,
+placement, `signoff run --early` on the placed DEF, the floorplan check with
+its deliberate failure case, clock trees, routing, GDS, the clock check, the
+equivalence proof of the routed netlist, the scan shift simulation and the
+TopMetal2 check with its failure case (about 15 minutes at 4 threads).
+`make signoff` rebuilds the layout, runs the whole sign-off command (about
+70 minutes) and the project's own checks, the idle power check among them.
+Other targets are `make place`, `make picture` and `make synth-units`.
 
 The project needs the `signoff` command, which is its sign-off, the IHP SG13G2
 kit in `$PDK_ROOT`, OpenROAD, KLayout and Verilator. The tools that
