@@ -108,7 +108,7 @@ place: $(BUILD)/3_place.def
 $(BUILD)/3_place.def: $(BUILD)/place.stamp
 	$(call run_layout,flow/place.tcl,$(BUILD)/logs/3_place.log)
 
-picture: doc/layout.png
+picture: doc/layout.png doc/layout_routed.png
 
 doc/layout.png: $(BUILD)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(call run_openroad,flow/picture.tcl,$(BUILD)/logs/picture.log)
@@ -158,6 +158,10 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 	    -rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
 	    > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
 	tail -1 $(BUILD)/logs/6_gds.log
+
+doc/layout_routed.png: $(BUILD)/6_final.gds scripts/picture_gds.py
+	klayout -zz -r scripts/picture_gds.py -rd gds_file=$(BUILD)/6_final.gds \
+	    -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd out_file=$@
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -7,10 +7,10 @@ sends one 64-bit reading per bin and dwell to the trace memory on an
 AXI4-Stream. It is one flat block in IHP SG13G2 at 160 MHz, with ten SRAMs and
 about 112,000 cells, configured over a byte-wide register ring at 50 MHz.
 
-<img src="doc/layout.png" alt="Placed layout" width="420">
+<img src="doc/layout_routed.png" alt="Routed layout" width="480">
 
-The picture shows the placed block (run P1): the SRAM rows on the north and
-south edges and back to back on the spine, lane 0 in the south half and
+The picture shows the routed block (run C5, GDS): the SRAM rows on the north
+and south edges and back to back on the spine, lane 0 in the south half and
 lane 1 in the north half, lane pins west, stream pins east, ring pins north.
 
 ## Status
