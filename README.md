@@ -19,9 +19,13 @@ The RTL, the reference model and the testbench are complete at full size,
 and the block is routed to GDS on its designed floorplan. It is **not signed
 off**: the one whole sign-off run so far (run W1, commit b375ef4, layout of
 commit 30514fd) ended in SIGNOFF FAIL with 26 checks passed and three
-failed (crossings, rtl, record). The crossings have been listed since and
-pass on their own; the other two stand in signoff/pending. The figures below
-name the run that made them (records in runs/).
+failed (crossings, rtl, record). Each of the three has passed since in a run
+of its own on the same layout: crossings 5 of 5 once listed, rtl 7 of 7 with
+the restructured units listed as retimed, and record once runs/signoff.csv
+was written by `signoff run --record`. No whole run has been made on the
+current commit, so signoff/pending lists nothing and the verdict stands at
+FAIL until one is made. The figures below name the run that made them
+(records in runs/).
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -31,14 +35,14 @@ name the run that made them (records in runs/).
 | Port budgets (lanes 2.8 ns, stream 3.1 ns, ring 8 ns, shift 25%) | as stated | sdc and constrained checks pass | W1 | met |
 | Samples per lane per cycle | at least 1.0 | 1.000 | test=workload | met |
 | Detector updates per lane per cycle | at least 0.25 | 0.250 | test=zerospan | met |
-| Static IR drop | 3% per rail | 0.086% VDD, 0.054% VSS at the TopMetal2 feed points | `--only power,ir` on C5 | met |
+| Static IR drop | 3% per rail | 0.086% VDD, 0.054% VSS at the TopMetal2 feed points | `--only power,ir` on C5, and R1 | met |
 | Idle standard-cell power | at most 15% of full load | 7.28 mW against 164.26 mW, 4.4% | `make check-idle-power` on C5 | met |
 | Outline | 3:2 at 63% starting utilization | core 2,619.36 x 1,746.36 um at 62.9%, die 2,679.84 x 1,806.84 um | S1, P1 | met, frozen |
 | Cells | about 105,000 (limit 210,000) | 111,983 | W1 | met |
 | Edges, macro orientation, layers | lanes west, stream east, ring north; no 90-degree rotation; Metal1 to TopMetal1, nothing on TopMetal2 | floorplan and TopMetal2 checks pass | P1, C5 | met |
 | DRC and LVS | clean | DRC 3 of 3 with extra rules, LVS 11 of 11 | W1 | met |
 | Clock skew within a lane, SRAM capture skew | 150 ps; 0.1 to 0.3 ns | 102 ps; 0.16 to 0.22 ns (slow) | C5, `make check-clock` | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (rtl, record open) | W1 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in W1; its three failures pass since in runs of their own | W1 | open |
 
 ## RTL freeze
 
@@ -57,11 +61,12 @@ equivalence, floorplan, scan (17 chains, shift simulation), clock trees,
 routing, GDS, and the project's own checks of clock skew, idle power, feed
 points, TopMetal2 and four-state reset.
 
-Open: the sign-off command's rtl check, which cannot pair the restructured
-engine registers with the RTL (listed as retimed, with the equivalence proof
-standing in), and the record of the main figures (runs/signoff.csv), both in
-signoff/pending until the next whole run. Three mutants survive that change
-no port (tests/README.rst, section 8).
+Open: a whole sign-off run on the current commit, which `make signoff` makes
+in about 90 minutes. The rtl check rests on random runs for 2,834 of its
+54,217 compare points, in the units listed as retimed, whose equivalence the
+routed-netlist proof covers. Three mutants survive that change no port
+(tests/README.rst, section 8). The TopMetal2 strap pitch behind the feed
+points is an assumption for the chip team to confirm (doc/integration.rst).
 
 ## Building and testing
 
