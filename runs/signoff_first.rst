@@ -57,7 +57,9 @@ the whole routed netlist with the RTL is proved separately (``make
 equivalence-final``: EQUIVALENT, 1 min 40 s), the equiv check of the command
 passed 6 of 6, and every testbench run passed on both netlists (gatesim 24
 of 24). The units are listed under ``[[retimed]]``, so that what they feed
-rests on the command's random runs.
+rests on the command's random runs. The rtl check then passed 7 of 7 in a run
+of its own (20 min 29 s), with 2,834 of its 54,217 compare points resting on
+20,000 random cycles.
 
 **record.** No ``runs/signoff.csv`` existed yet. It is written with
 ``--record``.
