@@ -76,4 +76,4 @@ reason = "asynchronous resets with synchronized release; ring_rst_n also resets 
 [[retimed]]
 registers = ["g_lane*.u_lane.u_engine.*", "g_lane*.u_lane.u_dec.*", "g_lane*.u_lane.u_sched.*",
              "u_readout.*"]
-reason    = "synthesis restructured the engine's bypass selects, the multipliers' partial products and the readout's buffer flags; eqcheck proves the routed netlist equal to the RTL"
+reason    = "synthesis restructured the engine's bypass selects, the multipliers' partial products and the readout's buffer flags; the equivalence checker proves the routed netlist equal to the RTL (make equivalence-final)"
