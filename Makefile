@@ -178,7 +178,8 @@ check-floorplan: $(BUILD)/3_place.def
 	    $(call run_openroad,scripts/check_floorplan.tcl,$(BUILD)/logs/check_placed.log)
 	grep -v '^\[' $(BUILD)/logs/check_placed.log
 
-# The check must catch a stream pin moved to the west edge
+# The check must catch a stream pin moved to the west edge and a die one
+# site wider than the fixed outline
 check-floorplan-fails: $(BUILD)/3_place.def
 	$(call run_openroad,tests/cases/moved_pin.tcl,$(BUILD)/logs/moved_pin.log)
 	if CHECK_STAGE=placed CHECK_DEF=$(BUILD)/moved_pin.def \
@@ -186,6 +187,12 @@ check-floorplan-fails: $(BUILD)/3_place.def
 	    echo "floorplan check passed a pin on the wrong edge"; exit 1; fi
 	grep -q 'port stream_tvalid lies on the west edge' $(BUILD)/logs/check_moved_pin.log
 	echo "floorplan check caught the moved pin"
+	$(call run_openroad,tests/cases/wider_die.tcl,$(BUILD)/logs/wider_die.log)
+	if CHECK_STAGE=placed CHECK_DEF=$(BUILD)/wider_die.def \
+	    $(call run_openroad,scripts/check_floorplan.tcl,$(BUILD)/logs/check_wider_die.log); then \
+	    echo "floorplan check passed a die that differs from the fixed outline"; exit 1; fi
+	grep -q 'die (0.00 0.00 2680.32 1806.84) differs from the fixed outline' $(BUILD)/logs/check_wider_die.log
+	echo "floorplan check caught the wider die"
 
 check-clock: $(BUILD)/6_final.def
 	CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef \

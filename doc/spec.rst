@@ -748,12 +748,14 @@ registers that drive their inputs and capture their outputs are scan flops.
 14.1 Outline
 ------------
 
-The core is a rectangle of 3:2 (width to height). It is sized by the
-floorplan script for a starting utilization of 63%, from the macro area and
-the cell area of the synthesized netlist, with every flop counted at the size
-of its scan twin. The outline is fixed at RTL freeze. The planning estimate
-of section 17 gives a core of about 2,600 x 1,735 um. Signal routing uses
-Metal2 to TopMetal1, and the block draws nothing on TopMetal2.
+The core is a rectangle of 3:2 (width to height), 2,619.36 x 1,746.36 um
+(5,457 sites of 0.48 um by 462 rows of 3.78 um), inside a margin of 30.24 um
+that keeps its corner on the site, row and track grids. The die is therefore
+2,679.84 x 1,806.84 um (4,842,070 um2). The core was derived from the first
+full-size netlist, as section 17 shows, and is fixed at RTL freeze: the
+floorplan settings hold these numbers, and the floorplan check fails when the
+placed die or core differs from them. Signal routing uses Metal2 to
+TopMetal1, and the block draws nothing on TopMetal2.
 
 14.2 Macros
 -----------
@@ -922,8 +924,8 @@ is built, and sign-off on the routed design replaces every figure here.
 ==============
 
 The area budget is listed below. The macro areas are the LEF's. The cell
-figures are estimates and are replaced by the synthesized netlist, from which
-the floorplan script sizes the outline.
+figures are estimates and were replaced by the first synthesized netlist,
+from which the outline was derived.
 
 ===========  =============  ===============  =======================
 Item         Count          Area each (um2)  Area (mm2)
@@ -938,9 +940,10 @@ core at 63%  -              -                4.50 (2,600 x 1,735 um)
 ===========  =============  ===============  =======================
 
 The first synthesis at full size (run S1 in runs/) gave 111,993 cells and
-2.63 mm2 with the macros. The floorplan script sizes the outline from that
-netlist, with flops counted at their scan-flop size, which gives a core of
-2,619.36 x 1,746.36 um (4.57 mm2) at 62.9% utilization. The clock tree and timing repair add another 15 to 20% of cell
+2.63 mm2 with the macros. With flops counted at their scan-flop size, a
+starting utilization of 63% at 3:2, rounded to whole rows and sites, gives a
+core of 2,619.36 x 1,746.36 um (4.57 mm2) at 62.9% utilization. That core is
+fixed from RTL freeze on (section 14.1). The clock tree and timing repair add another 15 to 20% of cell
 area after the outline is fixed. The LEF's macro areas (0.096 and
 0.093 mm2) exceed the approximate figures of the statement of work (0.07 and
 0.08 mm2), which is why the core is larger than the 4 mm2 stated there.

@@ -24,7 +24,7 @@ set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
-# Outline from the netlist
+# Outline
 # -----------------------------------------------------------------------------
 
 # Flops are counted at the size of their scan twin, because the swap
@@ -46,26 +46,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core at the target utilization
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cell area    %10.0f um2" $cell_area]
+puts [format "macro area   %10.0f um2" $macro_area]
+puts [format "core         %10.2f x %.2f um" $core_width $core_height]
+puts [format "die          %10.2f x %.2f um" $die_width $die_height]
+puts [format "utilization  %10.1f %%" [expr {100 * $utilization}]]
+
+# The outline is fixed, so a netlist that has outgrown it stops here
+if {$utilization > $max_utilization} {
+    error [format "starting utilization %.1f %% exceeds %.0f %%" \
+        [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
+if {abs($core_width + 2 * $core_margin - $die_width) > 0.001 ||
+    abs($core_height + 2 * $core_margin - $die_height) > 0.001} {
+    error "die and core sizes in the settings disagree with the core margin"
+}
+
 foreach lib [[ord::get_db] getLibs] {
     if {[set site_object [$lib findSite $site]] ne "NULL"} {
         break
     }
 }
 set site_width [expr {double([$site_object getWidth]) / $dbu}]
-set row_height [expr {double([$site_object getHeight]) / $dbu}]
-
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-
-puts [format "cell area    %10.0f um2" $cell_area]
-puts [format "macro area   %10.0f um2" $macro_area]
-puts [format "core         %10.2f x %.2f um" $core_width $core_height]
-puts [format "die          %10.2f x %.2f um" $die_width $die_height]
-puts [format "utilization  %10.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -73,11 +73,15 @@ set dont_use {
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The core margin is the channel in front of the pins, 30.24 um so that the
-# core corner stays on the site, row and track grids
-set target_utilization 0.63
-set aspect_ratio       1.5
+# The outline is fixed at RTL freeze. The core margin is the channel in
+# front of the pins, 30.24 um so that the core corner stays on the site, row
+# and track grids.
+set core_width         2619.36
+set core_height        1746.36
 set core_margin        30.24
+set die_width          2679.84
+set die_height         1806.84
+set max_utilization    0.66
 set macro_halo_x       10.0
 set macro_halo_y       20.0
 set macro_west_gap     20.0

@@ -48,12 +48,22 @@ set core [$block getCoreArea]
 # Outline and utilization
 # -----------------------------------------------------------------------------
 
-set die_width  [microns [$die dx]]
-set die_height [microns [$die dy]]
-set aspect     [expr {$die_width / $die_height}]
-puts [format "die           %.2f x %.2f um, aspect %.3f" $die_width $die_height $aspect]
-if {abs($aspect - $aspect_ratio) > 0.05} {
-    fail [format "die aspect %.3f is not %.2f" $aspect $aspect_ratio]
+puts [format "die           %.2f x %.2f um at (%.2f, %.2f)" \
+    [microns [$die dx]] [microns [$die dy]] [microns [$die xMin]] [microns [$die yMin]]]
+puts [format "core          %.2f x %.2f um at (%.2f, %.2f)" \
+    [microns [$core dx]] [microns [$core dy]] [microns [$core xMin]] [microns [$core yMin]]]
+set fixed_die  [list 0 0 $die_width $die_height]
+set fixed_core [list $core_margin $core_margin \
+    [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+foreach {what box fixed} [list die $die $fixed_die core $core $fixed_core] {
+    set placed [lmap edge {xMin yMin xMax yMax} { microns [$box $edge] }]
+    foreach value $placed expected $fixed {
+        if {abs($value - $expected) > 0.0005} {
+            fail [format "%s (%s) differs from the fixed outline (%s)" $what \
+                [join [lmap v $placed { format %.2f $v }]] [join [lmap v $fixed { format %.2f $v }]]]
+            break
+        }
+    }
 }
 
 set cell_area  0.0
@@ -70,9 +80,9 @@ foreach inst [$block getInsts] {
 set core_area   [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization   %.1f %% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
-if {$stage eq "floorplan" && abs($utilization - 100 * $target_utilization) > 1.5} {
-    fail [format "utilization %.1f %% at the floorplan is not within 1.5 points of %.0f %%" \
-        $utilization [expr {100 * $target_utilization}]]
+if {$stage eq "floorplan" && $utilization > 100 * $max_utilization} {
+    fail [format "utilization %.1f %% at the floorplan exceeds %.0f %%" \
+        $utilization [expr {100 * $max_utilization}]]
 }
 
 # -----------------------------------------------------------------------------

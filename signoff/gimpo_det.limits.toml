@@ -67,3 +67,8 @@ min    = 1.0
 [[goal]]
 figure = "bench_updates_per_cycle"
 min    = 0.25
+
+# Outline, fixed at RTL freeze: die 2,679.84 x 1,806.84 um
+[[goal]]
+figure = "die_area_um2"
+max    = 4842100
