@@ -98,10 +98,10 @@ module det_engine (
     // Operation descriptors
     // -------------------------------------------------------------------------
 
-    logic       stage_valid   [0:9];
-    logic       stage_readout [0:7];
-    logic [7:0] stage_bin     [0:8];
-    logic       stage_last    [0:7];
+    logic       stage_valid   [9:0];
+    logic       stage_readout [7:0];
+    logic [7:0] stage_bin     [8:0];
+    logic       stage_last    [7:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -161,9 +161,9 @@ module det_engine (
     logic [8:0]  weight_offset;
     logic [19:0] record_sum;
     logic [8:0]  record_weight;
-    logic        record_sum_valid [0:2];
-    logic        record_block_end [0:2];
-    logic [17:0] record_peak      [0:2];
+    logic        record_sum_valid [2:0];
+    logic        record_block_end [2:0];
+    logic [17:0] record_peak      [2:0];
 
     // Position weight in units of 2^-8, 0.75 plus (Q + 1) / R. The low
     // eight bits of the full 16-bit fraction are always zero.
@@ -195,7 +195,7 @@ module det_engine (
     // -------------------------------------------------------------------------
 
     logic [191:0] final_word;
-    logic [31:0]  qp_charge_new [6:7];
+    logic [31:0]  qp_charge_new [7:6];
     logic [31:0]  qp_meter_new;
     logic [31:0]  avg_meter_new;
     logic [31:0]  rms_meter_new;
@@ -328,9 +328,9 @@ module det_engine (
     // result when the field is needed, and a readout stands for zero.
 
     // Final words passing stage 8 before the memory data arrive
-    logic [191:0] pending_word [0:2];
-    logic         pending_have [0:2];
-    logic         pending_hit  [0:2];
+    logic [191:0] pending_word [2:0];
+    logic         pending_have [2:0];
+    logic         pending_hit  [2:0];
 
     always_comb begin
         pending_hit[0] = stage_valid[8] && stage_bin[8] == op_bin;
@@ -404,7 +404,7 @@ module det_engine (
 
     // Held readings take stage 8 as it passes, up to their merge in stage 8.
     // Stage 7 never meets an operation on its bin there.
-    logic held_hit [4:6];
+    logic held_hit [6:4];
     logic held_merge_hit;
 
     always_comb begin
@@ -441,8 +441,8 @@ module det_engine (
     logic [40:0] charge_weight_product;
     logic [29:0] square_low;
     logic [29:0] square_high;
-    logic [19:0] avg_input [1:3];
-    logic [15:0] peak_code [1:7];
+    logic [19:0] avg_input [3:1];
+    logic [15:0] peak_code [7:1];
 
     always_ff @(posedge clk) begin
         charge_weight_product <= k_charge * record_weight;
@@ -532,15 +532,15 @@ module det_engine (
 
     logic signed [32:0] charge_difference;
     logic [31:0]        charge_coefficient;
-    logic [31:0]        charge_old [3:5];
+    logic [31:0]        charge_old [5:3];
     logic [31:0]        qp_input;
     logic [31:0]        rms_input;
     logic [95:0]        meter_carried;
-    logic [63:0]        held [3:7];
-    logic               qp_step [3:7];
-    logic               avg_step [3:7];
-    logic               rms_step [3:7];
-    logic               peak_step [3:7];
+    logic [63:0]        held [7:3];
+    logic               qp_step [7:3];
+    logic               avg_step [7:3];
+    logic               rms_step [7:3];
+    logic               peak_step [7:3];
 
     always_ff @(posedge clk) begin
         charge_difference  <= charge_difference_next;
@@ -606,9 +606,9 @@ module det_engine (
     logic signed [32:0] qp_difference;
     logic signed [32:0] avg_difference;
     logic signed [32:0] rms_difference;
-    logic [31:0]        qp_meter_old  [4:6];
-    logic [31:0]        avg_meter_old [4:6];
-    logic [31:0]        rms_meter_old [4:6];
+    logic [31:0]        qp_meter_old  [6:4];
+    logic [31:0]        avg_meter_old [6:4];
+    logic [31:0]        rms_meter_old [6:4];
 
     always_ff @(posedge clk) begin
         qp_difference    <= qp_step[3] ? {1'b0, qp_input} - {1'b0, qp_meter_read} : 33'd0;

@@ -9,7 +9,7 @@ module det_engine_mult (
     output logic signed [32:0] step
 );
 
-    logic signed [41:0] partial [0:3];
+    logic signed [41:0] partial [3:0];
 
     // Partial products on the coefficient bytes
     always_ff @(posedge clk) begin

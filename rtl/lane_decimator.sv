@@ -103,7 +103,7 @@ module lane_decimator
     // Position and coefficient select
     // -------------------------------------------------------------------------
 
-    logic [15:0] coefficient [64];
+    logic [15:0] coefficient [63:0];
     logic [5:0]  frame;
     logic [5:0]  span_position;
     logic [5:0]  position;

@@ -66,7 +66,7 @@ module lane_scheduler (
 
     localparam int RECORD_BITS = 55;
 
-    logic [RECORD_BITS-1:0] fifo_entry [8];
+    logic [RECORD_BITS-1:0] fifo_entry [7:0];
     logic [2:0]             fifo_write;
     logic [2:0]             fifo_read;
     logic [3:0]             fifo_count;
@@ -168,7 +168,7 @@ module lane_scheduler (
     logic [255:0] ended;
     logic [15:0]  group_any;
     logic [15:0]  group_many;
-    logic [3:0]   group_low [16];
+    logic [3:0]   group_low [15:0];
     logic [3:0]   first_group;
     logic         waiting_any;
     logic         waiting_many;

@@ -65,14 +65,14 @@ module readout #(
 
     // An entry takes the lane word without its power code, and the square
     // root later writes the RMS reading into bits 63:48
-    logic [63:0] buffer_word [LANES][DEPTH];
-    logic [7:0]  buffer_bin  [LANES][DEPTH];
-    logic        buffer_last [LANES][DEPTH];
+    logic [63:0] buffer_word [LANES-1:0][DEPTH-1:0];
+    logic [7:0]  buffer_bin  [LANES-1:0][DEPTH-1:0];
+    logic        buffer_last [LANES-1:0][DEPTH-1:0];
 
     // Pointers in order: written, root written back, read
-    pointer_t write_pointer [LANES];
-    pointer_t done_pointer  [LANES];
-    pointer_t read_pointer  [LANES];
+    pointer_t write_pointer [LANES-1:0];
+    pointer_t done_pointer  [LANES-1:0];
+    pointer_t read_pointer  [LANES-1:0];
 
     logic [LANES-1:0] read_waiting;
     logic             pop_valid;
@@ -96,8 +96,8 @@ module readout #(
     // A lane sends at most one word in four cycles, and the root takes one
     // code a cycle, so a waiting code is always taken before the next.
     logic [LANES-1:0]      code_waiting;
-    logic [15:0]           code_value [LANES];
-    logic [INDEX_BITS-1:0] code_index [LANES];
+    logic [15:0]           code_value [LANES-1:0];
+    logic [INDEX_BITS-1:0] code_index [LANES-1:0];
 
     logic  issue_valid;
     lane_t issue_lane;

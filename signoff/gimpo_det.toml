@@ -68,12 +68,3 @@ scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets with synchronized release; ring_rst_n also resets the core half of the apply handshake"
-
-# Equivalence of the routed netlist with the RTL is proved by the project's
-# own check (make equivalence-final). Register-by-register comparison cannot
-# follow the restructured bypass selects and the partial products in these
-# units, so what they feed rests on the random runs.
-[[retimed]]
-registers = ["g_lane*.u_lane.u_engine.*", "g_lane*.u_lane.u_dec.*", "g_lane*.u_lane.u_sched.*",
-             "u_readout.*"]
-reason    = "synthesis restructured the engine's bypass selects, the multipliers' partial products and the readout's buffer flags; the equivalence checker proves the routed netlist equal to the RTL (make equivalence-final)"
