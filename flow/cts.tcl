@@ -93,6 +93,11 @@ detailed_placement
 # Clock trees
 # -----------------------------------------------------------------------------
 
+# The tree builder clones a group buffer whose loads lie apart, which splits
+# the SRAM from its capture registers above the shared point, so the group
+# buffers are held
+set_dont_touch [get_cells sram_g*_root*]
+
 # The kit's fanout limit of 8 holds on clock nets too. The tree builder's
 # skew estimate falls short of what routing adds, so it aims at 60 ps to
 # keep each lane within 150 ps once routed.
@@ -152,6 +157,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "useful skew buffers: $skew_stages"
 
+# Timing repair must leave the skew stages as they are
+set_dont_touch [get_cells sram_g*_skew*]
+
 # -----------------------------------------------------------------------------
 # Timing repair with propagated clocks
 # -----------------------------------------------------------------------------
@@ -164,8 +172,9 @@ estimate_parasitics -placement
 report_corner_timing
 
 # Hold into the SRAMs needs 0.1 ns in hand at the fast corner, or sign-off
-# extraction takes it away
-repair_timing -setup -setup_margin 0.0
+# extraction takes it away. Setup is repaired to 0.2 ns, because detailed
+# routing and extraction take about 0.1 ns from the global-route figure.
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
 
 detailed_placement

@@ -42,9 +42,11 @@ report_corner_timing
 # -----------------------------------------------------------------------------
 
 # Routing and extraction take some 0.07 ns of hold from the SRAM inputs at
-# the fast corner, so hold is repaired to 0.15 ns here
+# the fast corner, so hold is repaired to 0.15 ns here. Setup is repaired to
+# 0.3 ns, so that the margin left after extraction stays near that of the
+# closed layout.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 global_route -end_incremental
