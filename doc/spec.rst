@@ -578,6 +578,12 @@ in issue order. The engine's bypass gives each operation the newest result of
 every older operation on the same bin that has not yet been written, so every
 operation behaves as if the memory were written at issue.
 
+The clear sweep of an apply (section 7.3), and of the apply that follows a
+core reset, writes zero to each of the 256 state addresses exactly once, in
+the three SRAMs together. No operation is issued while it runs. Every other
+state write is the write-back of an accepted operation, update or readout, L
+cycles after its issue. No state write falls outside these scheduled slots.
+
 11.3 Decimator loop
 -------------------
 
