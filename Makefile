@@ -210,15 +210,18 @@ bench: signoff-rtl
 
 ci: signoff-rtl reset-xcheck synth equivalence floorplan place early check-floorplan \
     check-floorplan-fails route gds check-clock equivalence-final scan-shift \
-    check-top-metal2 check-top-metal2-fails
+    check-top-metal2 check-top-metal2-fails check-views-fails
 
 # The whole sign-off run and the project's own checks of what it does not
-# measure, on a layout rebuilt from the committed files
-signoff: gds
+# measure, on a layout rebuilt from the committed files. SIGNOFF_FLAGS passes
+# --release or --record to the sign-off command.
+SIGNOFF_FLAGS ?=
+
+signoff: gds views
 	status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k reset-xcheck check-clock equivalence-final scan-shift check-top-metal2 \
-	    check-idle-power || status=1; \
+	    check-idle-power check-views || status=1; \
 	exit $$status
 
 clean:
@@ -310,3 +313,83 @@ check-top-metal2-fails: $(BUILD)/6_final.gds
 	    echo "TopMetal2 check passed a shape on TopMetal2"; exit 1; fi
 	grep -q '^check_top_metal2: 1 shapes on TopMetal2$$' $(BUILD)/logs/check_top_metal2_shape.log
 	echo "TopMetal2 check caught the added shape"
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEWS        ?= build/views
+VIEW_CHECK   ?= build/views_check
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEW_INPUTS  := flow/settings.tcl flow/corners.tcl flow/views_corners.tcl
+
+.PHONY: views check-views check-views-fails
+
+views: $(VIEWS)/$(DESIGN).gds $(VIEW_SDCS) $(VIEW_LIBS)
+
+$(VIEWS)/layout.stamp: FORCE | $(BUILD)/6_final.def
+	$(call content_stamp,$(BUILD)/6_final.odb $(VIEW_INPUTS) flow/views_layout.tcl)
+
+$(VIEWS)/sdc.stamp: FORCE | $(VIEWS)/$(DESIGN).lef
+	$(call content_stamp,$(VIEW_SPEFS) $(VIEW_INPUTS) flow/views_sdc.tcl \
+	    flow/constraints/$(DESIGN).sdc flow/constraints/$(DESIGN)_shift.sdc)
+
+$(VIEWS)/lib.stamp: FORCE | $(VIEWS)/$(DESIGN)_func.sdc
+	$(call content_stamp,$(VIEWS)/$(DESIGN)_func.sdc $(VIEW_SPEFS) $(VIEW_INPUTS) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Abstract, both netlists and the parasitics of every corner
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/layout.stamp
+	mkdir -p $(VIEWS)/logs
+	$(call run_layout,flow/views_layout.tcl,$(VIEWS)/logs/layout.log)
+
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(VIEW_SPEFS): $(VIEWS)/$(DESIGN).lef ;
+
+$(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/sdc.stamp
+	VIEW_MODE=func $(call run_layout,flow/views_sdc.tcl,$(VIEWS)/logs/sdc_func.log)
+	VIEW_MODE=shift $(call run_layout,flow/views_sdc.tcl,$(VIEWS)/logs/sdc_shift.log)
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_func.sdc ;
+
+# Each corner's model in a session of its own
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/lib.stamp
+	VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(VIEWS)/logs/lib_$*.log)
+	grep '^model ' $(VIEWS)/logs/lib_$*.log
+
+# The timer reads each constraint file with the routed netlist at every
+# corner, and times the compared ports on the routed block and on its model.
+# A session that stops leaves its log without the closing line, which the
+# check fails.
+check-views: views
+	rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)
+	for corner in $(VIEW_CORNERS); do \
+	    for mode in $(VIEW_MODES); do \
+	        CHECK_STEP=sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_VIEWS=$(VIEWS) CHECK_DIR=$(VIEW_CHECK) \
+	            $(call run_openroad,scripts/check_views.tcl,$(VIEW_CHECK)/sdc_$${mode}_$$corner.log); \
+	    done; \
+	    for step in block model; do \
+	        CHECK_STEP=$$step CHECK_CORNER=$$corner CHECK_VIEWS=$(VIEWS) CHECK_DIR=$(VIEW_CHECK) \
+	            $(call run_openroad,scripts/check_views.tcl,$(VIEW_CHECK)/$${step}_$$corner.log); \
+	    done; \
+	done; true
+	python3 scripts/check_views.py --views $(VIEWS) --logs $(VIEW_CHECK)
+
+# The check must catch an output pin of the abstract turned into an input
+check-views-fails: check-views
+	rm -rf $(VIEW_CHECK)/flipped && mkdir -p $(VIEW_CHECK)/flipped
+	for file in $(VIEWS)/*; do ln -s $$(realpath $$file) $(VIEW_CHECK)/flipped/; done
+	rm $(VIEW_CHECK)/flipped/$(DESIGN).lef
+	python3 tests/cases/flipped_pin.py $(VIEWS)/$(DESIGN).lef $(VIEW_CHECK)/flipped/$(DESIGN).lef stream_tvalid
+	if python3 scripts/check_views.py --views $(VIEW_CHECK)/flipped --logs $(VIEW_CHECK) \
+	    > $(VIEW_CHECK)/flipped.log 2>&1; then \
+	    echo "views check passed a flipped pin"; exit 1; fi
+	grep '^FAIL' $(VIEW_CHECK)/flipped.log
+	grep -q '^FAIL lef: stream_tvalid is input, netlist output' $(VIEW_CHECK)/flipped.log
+	echo "views check caught the flipped pin"
