@@ -8,44 +8,108 @@ GIMPO-DET detector bank: integration notes
 ``gimpo_det`` is the detector stage of the receiver's back-end ASIC. It sits
 between the FFT front end, which feeds its two lanes from the west, and the
 trace memory, which takes its reading stream at the east. It is hardened as
-one flat block in IHP SG13G2 with ten SRAMs and about 120,000 cells, on a
-core of about 2,600 x 1,735 um (GIMPO-DET specification, sections 14 and
-17). Its ports and registers are given in the GIMPO-DET interface, and its
-function in the GIMPO-DET specification.
+one flat block in IHP SG13G2 with ten SRAMs and about 111,000 synthesized
+cells, on a die of 2,679.84 x 1,806.84 um (GIMPO-DET specification, section
+14.1). Its ports and registers are given in the GIMPO-DET interface, and its
+function in the GIMPO-DET specification. The block is one flat level, so its
+timing is the flat timing of the routed netlist.
 
 2 Views
 =======
 
-The views below are built by make from a clean checkout of the block's
-repository. None is built yet.
+The views below are built by ``make views`` from a clean checkout of the
+block's repository, into ``build/views/``, from the routed database. The
+README names the run and commit of the layout that they were built from.
 
-=======  =======================================================  ==================
-View     Contents                                                 Corners or modes
-=======  =======================================================  ==================
-GDS      the routed block, merged with the kit's cell and SRAM    -
-         layouts
-LEF      the abstract: outline, signal pins on Metal2 and Metal3  -
-         at the edges, supply pins on TopMetal1, obstructions on
-         Metal1 to TopMetal1
-Liberty  timing and power of the block's ports against core_clk   slow 1.08 V 125 C,
-         and ring_clk, each corner written in a session of its    fast 1.32 V -40 C
-         own and from constraints without a driving cell
-netlist  flat Verilog of the routed block, scan chains stitched   -
-SPEF     extracted parasitics of the routed block                 slow, fast
-SDC      the block's constraints                                  func, shift
-=======  =======================================================  ==================
+=======  ============================  ==============================================  ==================
+View     Files                         Contents                                        Corners or modes
+=======  ============================  ==============================================  ==================
+GDS      gimpo_det.gds                 the routed block merged with the kit's cell     -
+                                       and SRAM layouts, as sign-off reads it
+LEF      gimpo_det.lef                 outline, signal pins with antenna values,       -
+                                       VDD and VSS pins on TopMetal1, obstructions
+                                       on Metal1 to TopMetal1
+Liberty  gimpo_det_slow.lib,           timing model of the ports against core_clk      slow 1.08 V 125 C,
+         gimpo_det_typical.lib,        and ring_clk, each corner written in a          typical 1.2 V 25 C,
+         gimpo_det_fast.lib            session of its own, from functional             fast 1.32 V -40 C
+                                       constraints without a driving cell on the
+                                       clock ports
+netlist  gimpo_det.v, gimpo_det_pg.v   flat Verilog of the routed block without and    -
+                                       with supply pins, scan chains stitched
+SPEF     gimpo_det_slow.spef,          extracted parasitics, capacitance scaled by     slow, typical,
+         gimpo_det_typical.spef,       1.12, 1.0 and 0.88                              fast
+         gimpo_det_fast.spef
+SDC      gimpo_det_func.sdc,           stand-alone constraints of each mode, for       func, shift
+         gimpo_det_shift.sdc           the routed netlist
+=======  ============================  ==============================================  ==================
 
-3 Supplies and power grid
+The kit gives one set of extraction rules for the router, so every SPEF is
+one extraction with its capacitance unit scaled, and resistance unchanged.
+That extraction reads about 4% more capacitance than the sign-off command's
+own, so setup at the slow corner reads about 0.1 ns worse with these files
+than in sign-off.
+
+The SDC files need nothing but a timer. Their port delays keep the
+``-reference_pin`` of the working constraints, resolved to one register
+clock pin of each clock, so the budgets follow the propagated clock at
+whichever corner the timer loads.
+
+The Liberty models hold the block's 5% early and late derates in their
+setup and hold arcs but not in the clock-to-output and clock-tree arcs. The
+chip must derate the models as it derates its own cells. The model writer
+drops exceptions given with ``-to``, so the models time ``scan_out`` in
+function without its maximum delay and hold exception. There is no model of
+the shift mode: scan is timed flat, with the netlist, SPEF and shift SDC.
+
+``make check-views`` compares the views. LEF, netlist and Liberty pins must
+be the same set with the same directions, the LEF outline must equal the
+frozen die, each SDC must read with the routed netlist at each corner with
+no unmatched object, and the models' setup and hold at the lane, stream and
+ring ports must agree with the routed block at the same corner within 10 ps
+optimistic and 50 ps pessimistic. Every one of the 84 port checks agreed
+within 7 ps except the hold at ``lane_valid[1]``, where the slow model is
+34 ps pessimistic.
+
+3 Pins
+======
+
+Every signal pin is a rectangle on the die edge, 0.2 um wide and 0.72 um
+deep (core_clk and core_rst_n 0.3 x 1.0 um). The pin map is listed below by
+edge, with positions along the edge in um from the lower or left die
+corner.
+
+==========  =========  ===============================================  ==================
+Edge        Layer      Pins                                             Position (um)
+==========  =========  ===============================================  ==================
+west        Metal3     lane 0: lane_valid[0], lane_bin[7:0],            312.9 to 609.0
+                       lane_sample[17:0]
+west        Metal3     core_clk, core_rst_n                             902.2 and 904.7
+west        Metal3     lane 1: lane_valid[1], lane_bin[15:8],           1,153.2 to 1,492.3
+                       lane_sample[35:18]
+east        Metal3     stream_tdata[63:0], stream_tuser[7:0],           724.9 to 825.7
+                       stream_tid, stream_tlast, stream_tvalid,
+                       stream_tready
+north       Metal2     ring_clk, ring_in_data[7:0], ring_in_valid,      2,545.0 to 2,572.3
+                       ring_out_data[7:0], ring_out_valid, ring_rst_n
+south       Metal2     scan_en, scan_out[16:0], test_mode,              2,545.0 to 2,648.6
+                       scan_in[16:0]
+==========  =========  ===============================================  ==================
+
+The LEF gives each pin's antenna area, so the chip's antenna repair can
+account for the block's side of a net.
+
+4 Supplies and power grid
 =========================
 
 The block has one supply pair, VDD and VSS, at 1.2 V. Its supply pins are
-vertical TopMetal1 straps, 5.0 um wide, with a strap of each net every
-75.6 um across the whole core (GIMPO-DET specification, section 15). The
-block draws nothing on TopMetal2.
+its vertical TopMetal1 straps, 5.0 um wide, with a strap of each net every
+75.6 um across the whole core: 34 straps of VDD and 35 of VSS (GIMPO-DET
+specification, section 15). The block draws nothing on TopMetal2.
 
 The chip joins the block from its own TopMetal2 straps, with a via at every
 crossing of a TopMetal2 strap and a TopMetal1 pin of the same net. The
-block's IR analysis assumes the chip grid below.
+block's IR analysis assumes the chip grid below, which the chip team must
+confirm or replace with its own.
 
 ================  ===========================================================
 Item              Assumed
@@ -60,16 +124,19 @@ feed points       every crossing of a TopMetal2 strap with a TopMetal1 pin of
                   VDD (18 straps x 34 pins) and 595 for VSS (17 x 35)
 ================  ===========================================================
 
-The static IR drop of the block is held to 3% of the supply on each rail from
-these feed points, at its full-load power. The drop of the chip's grid down to
-the feed points comes on top and must be held within the chip's own share.
-Where the chip's TopMetal2 straps are wider than 5 um and run side by side
-for more than 50 um, they must stand 5 um apart (rule TM2.bR of the kit).
+The limit of 3% static drop per rail applies from the chip's supply pads
+to every cell of the block. The block's own drop from the feed points is
+given in the README (below 0.1%). The chip's grid, from its pads down to
+the feed points, may therefore take the rest of the 3%, less whatever
+margin the chip keeps. Where the chip's TopMetal2 straps are wider than 5 um
+and run side by side for more than 50 um, they must stand 5 um apart (rule
+TM2.bR of the kit).
 
-The full-load and idle power figures come from testbench activity on the
-routed netlist and are given in the block's README once measured.
+The full-load and idle power figures, from testbench activity on the routed
+netlist, are given in the README and in the GIMPO-DET specification,
+section 15.
 
-4 Clocks
+5 Clocks
 ========
 
 The block needs the two clocks below.
@@ -83,40 +150,90 @@ core_clk  160 MHz    half the 320 MS/s ADC clock. The front end and the trace
 ring_clk  50 MHz     the ring controller, asynchronous to core_clk
 ========  =========  ===========================================================
 
-The port budgets count from the mean clock arrival at the block's port
-registers, and the Liberty views give the block's clock insertion delay. The
-chip's clock tree must balance that delay against the clocks of the front
-end and the trace memory. In scan shift the tester drives both clock ports at
-25 MHz.
+The insertion delays below are the block's clock trees from the port to
+the registers, from the project's clock check on the routed layout (one
+extraction, 5% derate not applied). The chip's clock tree must balance
+the mean against the clocks of the front end and the trace memory.
 
-5 Resets
+========  =======  ======================  ======================  =========
+Clock     Corner   Registers, min to max   Mean                    Skew
+========  =======  ======================  ======================  =========
+core_clk  slow     1.784 to 1.932 ns       1.844 to 1.894 ns       0.109 ns
+core_clk  fast     0.791 to 0.836 ns       0.813 to 0.826 ns       0.038 ns
+ring_clk  slow     1.008 to 1.031 ns       1.025 ns                0.023 ns
+ring_clk  fast     0.436 to 0.445 ns       0.442 ns                0.008 ns
+========  =======  ======================  ======================  =========
+
+The mean of core_clk is given for lane 0, lane 1 and the common logic,
+and the skew for the worst of the three. The SRAM capture registers are
+clocked 0.18 to 0.23 ns after their SRAM at the slow corner, on purpose. In
+scan shift the tester drives both clock ports at 25 MHz.
+
+6 Port budgets
+==============
+
+Port delays count from the mean arrival of the port's clock at the block's
+registers. The table lists what each budget leaves outside the block, at
+the slow corner with 0.19 ns of setup uncertainty, and the hold that the
+outside must keep (GIMPO-DET interface, section 2.2).
+
+=================  =====================================  ========  =================  =================  ==============
+Group              Ports                                  Clock     Outside (max)      Inside             Outside (min)
+=================  =====================================  ========  =================  =================  ==============
+lane inputs        lane_valid, lane_bin, lane_sample      core_clk  2.8 ns             3.26 ns            0 ns
+stream input       stream_tready                          core_clk  3.1 ns             2.96 ns            0 ns
+stream outputs     stream_tdata, tvalid, tlast, tid,      core_clk  3.1 ns             2.96 ns            0 ns
+                   tuser
+ring inputs        ring_in_data, ring_in_valid            ring_clk  8.0 ns             11.81 ns           0 ns
+ring outputs       ring_out_data, ring_out_valid          ring_clk  8.0 ns             11.81 ns           0 ns
+shift mode         every data port, scan_in, scan_out     40 ns     10.0 ns            29.81 ns           0 ns
+resets             core_rst_n, ring_rst_n                 none      within one core    -                  no hold check
+                                                                    period
+scan ports         scan_in, scan_out in function          none      held still,        -                  no hold check
+                                                                    unread
+=================  =====================================  ========  =================  =================  ==============
+
+Every input must be driven at least as strongly as an ``sg13g2_buf_4``, and
+every output must be loaded with at most 20 fF. The stream outputs are
+register outputs, and ``stream_tready`` reaches only the readout's holding
+registers.
+
+7 Resets
 ========
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and the
-block synchronizes their release. Each must be held for at least four cycles
-of its own clock with that clock running (25 ns and 80 ns). They need no
-order, and either can be asserted alone. A ring reset also needs
-``core_clk`` to run, because it resets the core half of the configuration
-handshake.
+block synchronizes their release. Each must be held for at least four
+cycles of its own clock with that clock running (25 ns and 80 ns). They need
+no order, and either can be asserted alone, with the effects below.
 
-After a core reset the block asks the ring node for its configuration, so it
-accepts no sample until ``ring_clk`` runs, ``ring_rst_n`` is released and
-the apply that follows has finished. The effects of each reset are given in
-the GIMPO-DET interface, section 8.
+==========  ==========================================================================
+Reset       Effect when asserted alone
+==========  ==========================================================================
+core_rst_n  clears the lanes, the readout and the core half of the configuration
+            handshake. After its release the block asks the ring node for its
+            configuration, so it accepts no sample until ``ring_clk`` runs,
+            ``ring_rst_n`` is released and the apply that follows has finished.
+ring_rst_n  returns the ring node's registers to their reset values and cancels a
+            pending apply. The core keeps its captured configuration, and samples,
+            readings and stream go on. It also resets the core half of the
+            handshake, so ``core_clk`` must run too.
+==========  ==========================================================================
 
-6 Scan and test
+The effects of each reset are given in full in the GIMPO-DET interface,
+section 8.
+
+8 Scan and test
 ===============
 
-The block has 17 scan chains, listed below. Their lengths are estimates
-until the chains are stitched.
+The block has 17 scan chains, listed below with their lengths in the routed
+netlist.
 
-=======================================  ===========  ============================
+=======================================  ===========  =============================
 Chains                                   Shift clock  Length
-=======================================  ===========  ============================
-scan_in[0] to [15], scan_out[0] to [15]  core_clk     about 630 flops each, within
-                                                      10% of each other
-scan_in[16], scan_out[16]                ring_clk     the ring node's flops
-=======================================  ===========  ============================
+=======================================  ===========  =============================
+scan_in[0] to [15], scan_out[0] to [15]  core_clk     1,003 or 1,004 flops each
+scan_in[16], scan_out[16]                ring_clk     277 flops, the ring node's
+=======================================  ===========  =============================
 
 The test controls must be driven as follows.
 
@@ -128,25 +245,40 @@ test_mode               0          1      1
 core_rst_n, ring_rst_n  as needed  1      1
 ======================  =========  =====  =======
 
-``scan_en`` opens every clock gate, and ``test_mode`` holds the block's
-synchronized resets released. Every chain starts and ends on a flop of its
-own clock with no lockup latch, so the chip adds one wherever it joins a
-block chain to a chain of another clock. The scan ports are given 25% of the
-40 ns shift period outside the block. The SRAMs have no test access, because
-their BIST inputs are tied inactive.
+A test starts with ``test_mode`` high, which holds the block's synchronized
+resets released, then shifts with ``scan_en`` high, drops ``scan_en`` for
+the capture clock pulses, and raises it again to shift out. ``scan_en``
+opens every clock gate. Every chain starts and ends on a flop of its own
+clock with no lockup latch, so the chip adds one wherever it joins a block
+chain to a chain of another clock. The scan ports are given 25% of the
+40 ns shift period outside the block.
 
-7 Ports
-=======
+9 Macros
+========
 
-The port budgets and the drive and load assumptions are given in the
-GIMPO-DET interface, section 2.2. The chip must deliver the lane inputs and
-``stream_tready`` within the external delays given there, capture the
-stream and ring outputs within them, drive every input at least as strongly
-as an ``sg13g2_buf_4``, and load each output with at most 20 fF. The lane
-inputs enter at the west edge beside each lane's decimator, the stream pins
-at the middle of the east edge, the ring pins at the north-east corner and
-the test pins at the south-east corner (GIMPO-DET specification,
-section 14.4).
+The block holds ten SRAMs of the kit, tied as listed below. They have no
+test access, and their BIST inputs are inactive.
 
-The LEF abstract carries no antenna values for the block's pins, so the chip
-must protect the nets that it routes to the block's inputs itself.
+===============================  =====  ===============================================
+Macro                            Count  Ties
+===============================  =====  ===============================================
+RM_IHPSG13_2P_256x32_c2_bm_bist  4      A_DLY and B_DLY to 1, as the datasheet asks,
+                                        A_REN and B_WEN to 0 (port A writes, port B
+                                        reads), A_BM to all ones, every BIST input to 0
+RM_IHPSG13_1P_256x64_c2_bm_bist  6      A_DLY to 1, A_BM to all ones, every BIST input
+                                        to 0
+===============================  =====  ===============================================
+
+10 Limitations and open items
+=============================
+
+The points below are known and are not closed by the block.
+
+* The TopMetal2 strap pitch of section 4 is an assumption, to be confirmed
+  by the chip.
+* The Liberty models leave the derate of their clock-to-output arcs to the
+  chip, and time ``scan_out`` without its function-mode exception.
+* The SPEF files read about 4% more capacitance than sign-off's extraction.
+* The sign-off comparison of the netlist with the RTL rests on random runs
+  for 1,765 arithmetic registers of the multipliers and products (runs/
+  in the block's repository, run T1).
