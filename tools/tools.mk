@@ -64,6 +64,18 @@ poppy sim -f $(1)/files.f --top $(4) -nospecify --seed 1 > $(1)/sim.log 2>&1 \
     || { tail -30 $(1)/sim.log; exit 1; }
 endef
 
+# Testbench runs with bound checkers: poppy compiles and runs each line
+# of the run list (a name, then its plusargs) in a process of its own, on
+# one thread, with THREADS runs side by side. A run that exits nonzero
+# gets a closing SIM EXIT line in its log.
+define run_bench_list
+printf '%s\n' $(2) > $(1)/files.f && \
+printf -- '-v %s\n' $(3) >> $(1)/files.f && \
+xargs -P $(THREADS) -L 1 sh -c \
+    'poppy sim -f $(1)/files.f --top $(4) -nospecify --threads 1 --build-threads 1 --seed 1 "$$@" \
+        > $(1)/$$0.log 2>&1 || echo "SIM EXIT $$?" >> $(1)/$$0.log' < $(5)
+endef
+
 # Equivalence of the routed netlist. The scan outputs come off the
 # reference, which gatesyn writes again from the RTL, and off a copy of the
 # netlist, where they stay as wires. With scan_en and test_mode held low the
