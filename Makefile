@@ -208,9 +208,9 @@ bench: signoff-rtl
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: signoff-rtl reset-xcheck synth equivalence floorplan place early check-floorplan \
-    check-floorplan-fails route gds check-clock equivalence-final scan-shift \
-    check-top-metal2 check-top-metal2-fails check-views-fails
+ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floorplan \
+    place early check-floorplan check-floorplan-fails route gds check-clock \
+    equivalence-final scan-shift check-top-metal2 check-top-metal2-fails check-views-fails
 
 # The whole sign-off run and the project's own checks of what it does not
 # measure, on a layout rebuilt from the committed files. SIGNOFF_FLAGS passes
@@ -220,8 +220,8 @@ SIGNOFF_FLAGS ?=
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k reset-xcheck check-clock equivalence-final scan-shift check-top-metal2 \
-	    check-idle-power check-views || status=1; \
+	$(MAKE) -k reset-xcheck lane-rules check-clock equivalence-final scan-shift \
+	    check-top-metal2 check-idle-power check-views || status=1; \
 	exit $$status
 
 clean:
@@ -248,6 +248,56 @@ reset-xcheck:
 	rm -rf $(XCHECK) && mkdir -p $(XCHECK)
 	$(call run_four_state,$(XCHECK),$(RTL_FILES) tests/reset_xcheck_tb.sv,$(SIM_MODELS),reset_xcheck_tb)
 	scripts/reset_xcheck $(XCHECK)/sim.log
+
+# -----------------------------------------------------------------------------
+# Lane rules
+# -----------------------------------------------------------------------------
+
+LANE_RULES     ?= build/lane_rules
+LANE_RULES_RTL ?= $(RTL_FILES)
+BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+RULE_MESSAGES  := \[state sweep\]\|\[state slots\]\|\[input hold\]
+RULE_CASES     := extra_clear_write load_without_valid
+
+.PHONY: lane-rules lane-rules-fails
+
+# Every run of the testbench, unchanged, with the rule checker bound into
+# both lanes. Each line of the run list is a name and the run's plusargs.
+lane-rules:
+	rm -rf $(LANE_RULES) && mkdir -p $(LANE_RULES)
+	python3 -c 'import json; [print("_".join(word.strip("+").replace("test=", "").replace("=", "") \
+	    for word in args.split() if not word.startswith("+verilator")), args) \
+	    for args in json.load(open("design.json"))["bench"]["plusargs"]]' > $(LANE_RULES)/runs.txt
+	$(call run_bench_list,$(LANE_RULES),$(LANE_RULES_RTL) $(BENCH_FILES) tests/lane_rules.sv,$(SIM_MODELS),gimpo_det_tb,$(LANE_RULES)/runs.txt)
+	@status=0; \
+	while read -r name args; do \
+	    log=$(LANE_RULES)/$$name.log; \
+	    verdict=$$(grep -o '^BENCH PASS\|^BENCH FAIL' $$log | tail -1); \
+	    code=$$(sed -n 's/^SIM EXIT //p' $$log); \
+	    messages=$$(grep -c '$(RULE_MESSAGES)' $$log); \
+	    lanes=$$(sed -n 's/^LANE RULES .*g_lane\[\([0-9]\)\].*: \([0-9]*\) sweeps.* \([0-9]*\) write-backs.*/lane \1 \2 sweeps \3 write-backs/p' $$log \
+	        | paste -sd';' - | sed 's/;/, /g'); \
+	    printf 'lane-rules %-14s %-12s exit %-3s %3d rule messages, %s\n' \
+	        $$name "$${verdict:-no verdict}" "$${code:-0}" $$messages "$$lanes"; \
+	    if [ "$$verdict" != "BENCH PASS" ] || [ -n "$$code" ] || [ $$messages -ne 0 ]; then status=1; fi; \
+	done < $(LANE_RULES)/runs.txt; \
+	exit $$status
+
+# Each case patches a scratch copy of the RTL so that lane 0 breaks one
+# rule, and must fail with the message named in its patch
+lane-rules-fails:
+	@for case in $(RULE_CASES); do \
+	    folder=build/lane_rules_fails/$$case; \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ && \
+	    patch -s -p1 -d $$folder < tests/cases/$$case.patch || exit 1; \
+	    expected=$$(sed -n 's/^# expect: //p' tests/cases/$$case.patch); \
+	    if $(MAKE) --no-print-directory lane-rules LANE_RULES=$$folder/runs \
+	        LANE_RULES_RTL="$(addprefix $$folder/,$(RTL_FILES))"; then \
+	        echo "lane rules passed the $$case case"; exit 1; fi; \
+	    grep -qF "$$expected" $$folder/runs/*.log \
+	        || { echo "lane rules missed '$$expected' in the $$case case"; exit 1; }; \
+	    echo "lane rules caught the $$case case: $$expected"; \
+	done
 
 # -----------------------------------------------------------------------------
 # Feed points and idle power

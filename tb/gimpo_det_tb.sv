@@ -1355,11 +1355,9 @@ module gimpo_det_tb;
         bit          refused;
         cfg = cispr_config(1'b0, 2, 64);
         apply_config(cfg, "idle");
-        for (int lane = 0; lane < LANES; lane++) begin
-            lane_valid[lane]            = 1'b0;
-            lane_bin[8*lane +: 8]       = '0;
-            lane_sample[18*lane +: 18]  = '0;
-        end
+
+        // Lane data toggles every cycle with lane_valid low
+        idle_garbage = 1'b1;
         $display("FIGURE idle_from_ns %0d", longint'($time));
         while (core_cycle < 40000) begin
             read_status(value);
