@@ -16,6 +16,16 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Setup repair takes out buffers that it finds useless, port buffers too,
+# which leaves a port to meet logic directly. The port nets are held, so
+# the buffers stay while their sizes may still change.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni {core_clk ring_clk}} {
+        $net setDoNotTouch true
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Root clock gates
 # -----------------------------------------------------------------------------

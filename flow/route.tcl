@@ -48,8 +48,17 @@ report_corner_timing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.15
+
+# The test controls are held by case analysis, so timing repair never sees
+# their nets. Their buffer trees are repaired again on global routes.
+repair_design -case_ports
 detailed_placement
 global_route -end_incremental
+
+# The port nets, held through timing repair, are freed for antenna diodes
+foreach bterm [[ord::get_db_block] getBTerms] {
+    [$bterm getNet] setDoNotTouch false
+}
 
 check_placement -verbose
 
