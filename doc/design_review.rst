@@ -49,13 +49,14 @@ R8    The 2,520 x 1,680 um outline needed 64 to     medium    The estimate is ab
       67% utilization against the 63% target.                 an unused Q_N are sg13g2_sdfrbpq_1, and the       placement run,
                                                               outline is sized from the first synthesis         floorplan check
                                                               (specification 14, 17).
-R9    Lane data toggling while lane_valid is low    medium    The input data registers load only when           test=idle, power
-      drove about 3,000 cells a lane, for an idle             lane_valid is high (specification 11.5).          figure not built
-      figure of 20 to 25% of full load.                                                                         yet
-R10   The 2P read path takes 6.09 of 6.25 ns, and   medium    Each SRAM and its capture registers share the     clock-tree run,
-      3 ns of unshared clock tree would add 0.31              last clock buffer, and the capture registers get  not built yet
-      ns of OCV.                                              0.1 to 0.3 ns of useful skew (specification 12,
-                                                              16).
+R9    Lane data toggling while lane_valid is low    medium    The input data registers load only when           test=idle (data
+      drove about 3,000 cells a lane, for an idle             lane_valid is high (specification 11.5).          toggling), lane
+      figure of 20 to 25% of full load.                                                                         rules, idle power
+                                                                                                                check (run W2)
+R10   The 2P read path takes 6.09 of 6.25 ns, and   medium    Each SRAM and its capture registers share the     clock check on
+      3 ns of unshared clock tree would add 0.31              last clock buffer, and the capture registers get  every routed
+      ns of OCV.                                              0.1 to 0.3 ns of useful skew (specification 12,   layout (C5, C7,
+                                                              16).                                              W2)
 S1    With the lane input stopped in mid-dwell, an  high      An apply ends every open dwell at once, reads it  test=apply
       apply waited for readouts that needed more              out and then clears (specification 7.3).
       samples.
@@ -74,11 +75,38 @@ S5    A tready stall longer than a dwell left the   medium    The lane extends i
 S6    Scan capture could reset the whole domain,    high      A test_mode input holds the synchronized resets   test=resets
       because the reset bypass ended with scan_en.            released in shift and capture (specification 9,   (scan hold);
                                                               13).                                              scan shift
-                                                                                                                simulation not
-                                                                                                                built yet
+                                                                                                                simulation of
+                                                                                                                the routed
+                                                                                                                netlist
 ====  ============================================  ========  ================================================  =================
 
-2 Budgets that closed
+2 Findings after layout
+=======================
+
+The findings below were made on the routed block, by the sign-off command
+or the project's own checks. Each is listed with its cause, its fix and the
+run that shows the fix.
+
+====  ============================================  ================================================  ==================
+Case  Failing case                                  Fix                                               Shown by
+====  ============================================  ================================================  ==================
+L1    The sign-off rtl check found 1,755 registers  Every unpacked array is declared descending, so   run T1 (rtl 7 of
+      whose next states differed from the RTL.      that the sign-off reader packs element i into     7, no register
+      Its reader packs a reset ascending array      bit i (runs/rtl_check.rst).                       differs)
+      with element 0 at the top bit, so names such
+      as stage_valid[0] meant other bits.
+L2    Two clock-check failures: the tree builder    The group and skew buffers are held               clock check on C7
+      cloned the group buffers of two SRAMs and     (dont_touch) through the tree and repairs.
+      split each from its capture registers.
+L3    Setup repair took out the buffer of           Port nets are held through timing repair, and     run W2
+      ring_rst_n, and the test_mode tree reached    the case-analysis nets are repaired again on
+      2.6 ns of slew at the slow corner.            global routes.
+L4    Two surviving mutants change no port: an      Both rules are stated (specification 11.2,        make lane-rules
+      extra clear write and input loads without     11.5) and checked by a checker bound into both    and its failure
+      lane_valid.                                   lanes with every testbench run.                   cases
+====  ============================================  ================================================  ==================
+
+3 Budgets that closed
 =====================
 
 The reviewers also recomputed the decimator loop (about 4.3 ns), each engine
