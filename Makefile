@@ -36,7 +36,7 @@ endef
 SYNTH_INPUTS     := design.json $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/constraints/$(DESIGN).sdc
 FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
                     flow/constraints/$(DESIGN).sdc
-PLACE_INPUTS     := flow/settings.tcl flow/place.tcl flow/constraints/$(DESIGN).sdc
+PLACE_INPUTS     := flow/settings.tcl flow/place.tcl flow/clock_groups.tcl flow/constraints/$(DESIGN).sdc
 LAYOUT_INPUTS    := flow/settings.tcl flow/corners.tcl flow/constraints/$(DESIGN).sdc \
                     flow/constraints/$(DESIGN)_shift.sdc
 CTS_INPUTS       := $(LAYOUT_INPUTS) flow/clock_groups.tcl flow/cts.tcl

@@ -17,6 +17,36 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 global_placement -timing_driven -density $place_density
 
+# The SRAM read path has the least slack of the block, and the placer can
+# leave a capture register hundreds of microns from its read-data pin. Each
+# capture register is moved in front of its pin, just past the halo, before
+# the chains are stitched and the cells legalized.
+source flow/clock_groups.tcl
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box      [$macro getBBox]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [pin_location "[$macro getName]/[[$iterm getMTerm] getName]"] pin_x pin_y
+        set offset [expr {$macro_halo_y + 4.0}]
+        set y [expr {$pin_y < $centre_y ? $pin_y - $offset : $pin_y + $offset}]
+        foreach register [read_data_loads [$iterm getNet]] {
+            place_inst -name [$register getName] -location [list $pin_x $y] -status PLACED
+            incr moved
+        }
+    }
+}
+puts "capture registers moved to their SRAM pins: $moved"
+
 source flow/scan_stitch.tcl
 
 write_db $build_dir/3_1_global.odb
