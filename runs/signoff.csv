@@ -6,16 +6,16 @@ gimpo_det,bench_samples_per_cycle,1
 gimpo_det,bench_updates_per_cycle,0.25
 gimpo_det,bench_workload_from_ns,112088
 gimpo_det,bench_workload_to_ns,419288
-gimpo_det,cell_area_um2,2.07223e+06
+gimpo_det,cell_area_um2,2.07749e+06
 gimpo_det,core_area_um2,4.57435e+06
 gimpo_det,die_area_um2,4.84204e+06
 gimpo_det,excepted_endpoints,912
 gimpo_det,exceptions,20
-gimpo_det,hold_slack_ns,0.085047
+gimpo_det,hold_slack_ns,0.074243
 gimpo_det,max_delays_ns,46.25
 gimpo_det,period_ns,6.25
-gimpo_det,power_mw,204.982
-gimpo_det,setup_slack_ns,0.286074
-gimpo_det,synth_cells,111983
+gimpo_det,power_mw,203.684
+gimpo_det,setup_slack_ns,0.309169
+gimpo_det,synth_cells,110969
 gimpo_det,timed_endpoints,68758
-gimpo_det,wire_length_um,5.5401e+06
+gimpo_det,wire_length_um,5.67537e+06
