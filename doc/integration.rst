@@ -66,9 +66,10 @@ be the same set with the same directions, the LEF outline must equal the
 frozen die, each SDC must read with the routed netlist at each corner with
 no unmatched object, and the models' setup and hold at the lane, stream and
 ring ports must agree with the routed block at the same corner within 10 ps
-optimistic and 50 ps pessimistic. Every one of the 84 port checks agreed
-within 7 ps except the hold at ``lane_valid[1]``, where the slow model is
-34 ps pessimistic.
+optimistic and 50 ps pessimistic. On the released layout every one of the
+84 port checks agreed within 9 ps except the hold at ``lane_valid[1]``,
+where the models are pessimistic by 29 ps (slow), 18 ps (typical) and
+14 ps (fast).
 
 3 Pins
 ======
@@ -151,22 +152,24 @@ ring_clk  50 MHz     the ring controller, asynchronous to core_clk
 ========  =========  ===========================================================
 
 The insertion delays below are the block's clock trees from the port to
-the registers, from the project's clock check on the routed layout (one
-extraction, 5% derate not applied). The chip's clock tree must balance
-the mean against the clocks of the front end and the trace memory.
+the registers of the released layout, from the project's clock check (one
+extraction, 5% derate not applied). The sign-off run gives a mean core_clk
+arrival of 2.276 ns at the slow corner, with its own extraction scaled to
+maximum RC. The chip's clock tree must balance the mean against the clocks
+of the front end and the trace memory.
 
 ========  =======  ======================  ======================  =========
 Clock     Corner   Registers, min to max   Mean                    Skew
 ========  =======  ======================  ======================  =========
-core_clk  slow     1.784 to 1.932 ns       1.844 to 1.894 ns       0.109 ns
-core_clk  fast     0.791 to 0.836 ns       0.813 to 0.826 ns       0.038 ns
-ring_clk  slow     1.008 to 1.031 ns       1.025 ns                0.023 ns
-ring_clk  fast     0.436 to 0.445 ns       0.442 ns                0.008 ns
+core_clk  slow     2.106 to 2.207 ns       2.160 to 2.184 ns       0.084 ns
+core_clk  fast     0.916 to 0.959 ns       0.942 to 0.949 ns       0.036 ns
+ring_clk  slow     0.988 to 1.022 ns       1.017 ns                0.035 ns
+ring_clk  fast     0.424 to 0.445 ns       0.441 ns                0.021 ns
 ========  =======  ======================  ======================  =========
 
 The mean of core_clk is given for lane 0, lane 1 and the common logic,
 and the skew for the worst of the three. The SRAM capture registers are
-clocked 0.18 to 0.23 ns after their SRAM at the slow corner, on purpose. In
+clocked 0.18 to 0.20 ns after their SRAM at the slow corner, on purpose. In
 scan shift the tester drives both clock ports at 25 MHz.
 
 6 Port budgets

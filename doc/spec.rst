@@ -866,7 +866,22 @@ chip's grid down to those crossings comes on top of the block's.
 The idle figure (no valid input, the ring running) must be at most 15% of the
 full-load figure (two lanes busy, R = 16, every detector). Both are
 standard-cell power from testbench activity on the routed netlist with
-extracted parasitics.
+extracted parasitics. In the idle run the lane data toggles while
+lane_valid is low, as the front end may drive it.
+
+The figures of the released layout are listed below. They come from the
+sign-off power check of run W2 at the typical corner (1.2 V, 25 C), counted
+over the window that each run prints, and the SRAM figures from the kit's
+typical SRAM models.
+
+=============  ==================  ===============  =========  =========
+Run            Window (ns)         Standard cells   SRAMs      Total
+=============  ==================  ===============  =========  =========
+test=workload  112,088 to 419,288  162.96 mW        40.73 mW   203.68 mW
+test=idle      9,687 to 250,527    7.63 mW          0.002 mW   7.63 mW
+=============  ==================  ===============  =========  =========
+
+Idle standard-cell power is therefore 4.7% of full load.
 
 16 Derived timing budgets
 =========================

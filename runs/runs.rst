@@ -15,6 +15,13 @@ C1     a474046   routed          111,993     +0.466    0       +0.063    0      
 C5     30514fd   routed, GDS     111,993     +0.326    0       +0.082    0         0      2.07        routing.rst
 W1     b375ef4   sign-off        111,983     +0.286    0       +0.085    0         0      2.07        signoff_first.rst
 R1     a31db4a   record          111,983     +0.286    0       +0.085    0         0      2.07        this page
+T1     eb841ec   rtl check       110,979     -         -       -         -         -      -           rtl_check.rst
+C6     eb841ec   routed          110,979     +0.008    0       +0.080    0         0      -           closure.rst
+C7     0dc38af   routed          110,969     +0.152    0       +0.072    0         0      2.08        closure.rst
+C8     e0e48b7   routed          110,969     +0.123    0       +0.071    0         0      2.08        closure.rst
+C9     b9ec0fd   routed, GDS     110,969     +0.309    0       +0.074    0         0      2.08        closure.rst
+R2     b9ec0fd   record          110,969     +0.309    0       +0.074    0         0      2.08        this page
+W2     8d72b49   release         110,969     +0.309    0       +0.074    0         0      2.08        release.rst
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
 
 Overflow in P1 is the placement-time estimate of global routing (edges over
@@ -22,6 +29,11 @@ capacity by one track), not a global route.
 
 runs/signoff.csv holds the main figures that the sign-off command's record
 check compares. It is written by the command itself (``signoff run ...
---record``), last by run R1, an ``--only`` run on layout C5 of the design,
-bench, size, placement, routing, slack, clocks, power, ir, exceptions and
-constrained checks, all of which passed (IR drop 0.086% at the feed points).
+--record``), last by run R2, an ``--only`` run on layout C9 (rebuilt from a
+clean checkout at b9ec0fd) of the design, bench, size, placement, routing,
+slack, clocks, power, ir, exceptions and constrained checks, all 11 of which
+passed. Run W2 compared its figures with that file and passed 22 of 22.
+
+Setup slack of C6 is the layout flow's report, since no sign-off timing ran
+on it; C7 to W2 give sign-off's. C6 to C8 are records of closure runs that
+were not kept (runs/closure.rst).
