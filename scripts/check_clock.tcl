@@ -247,23 +247,40 @@ foreach sdc [list $func_sdc $shift_sdc] {
     close $channel
 }
 
-set worst_slew 0.0
-set worst_pin  ""
-set tree_pins  [clock_tree_pins $block]
-foreach iterm $tree_pins {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set slew [get_property [get_pins $name] slew_max]
-    if {$slew > $worst_slew} {
-        set worst_slew $slew
-        set worst_pin  $name
+# Worst slew on the clock tree in every mode and corner
+proc scene_slew {name scene} {
+    with_output_to_variable text {
+        report_slews -scenes $scene -digits 6 $name
     }
-    if {$slew_limit ne "" && $slew > $slew_limit} {
-        fail [format "clock slew %.3f ns at %s, over the limit of %.3f" $slew $name $slew_limit]
+    set values [regexp -all -inline {[0-9]*\.?[0-9]+:[0-9]*\.?[0-9]+} $text]
+    if {[llength $values] == 0} {
+        error "no slew reported at $name in $scene: $text"
     }
+    tcl::mathfunc::max {*}[split [join $values :] :]
 }
+
+set tree_pins [lmap iterm [clock_tree_pins $block] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}]
 puts ""
-puts [format "clock tree pins %d, worst slew %.3f ns at %s (all scenes)" \
-    [llength $tree_pins] $worst_slew $worst_pin]
+puts [format "%-6s %-6s %9s  %s" mode corner "slew ns" "worst clock-tree pin ([llength $tree_pins] pins)"]
+dict for {scene mode_corner} $scene_names {
+    lassign $mode_corner mode corner
+    set worst_slew 0.0
+    set worst_pin  ""
+    foreach name $tree_pins {
+        set slew [scene_slew $name $scene]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin  $name
+        }
+        if {$slew_limit ne "" && $slew > $slew_limit} {
+            fail [format "clock slew %.3f ns at %s in mode %s at %s, over the limit of %.3f" \
+                $slew $name $mode $corner $slew_limit]
+        }
+    }
+    puts [format "%-6s %-6s %9.3f  %s" $mode $corner $worst_slew $worst_pin]
+}
 if {$slew_limit eq ""} {
     puts "no SDC limits the clock slew, so the slew is reported only"
 }
