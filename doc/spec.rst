@@ -902,7 +902,10 @@ RM_IHPSG13_1P_256x64_c2_bm_bist  A_DOUT  5.24       5.13       5.05 to 5.46
 ===============================  ======  =========  =========  ================
 
 The capture register's setup is 0.30 ns (``sg13g2_sdfrbpq_1``, pin D, with
-0.07 ns data slew and 0.2 ns clock slew). The SRAM input hold at the slow
+0.07 ns data slew and 0.2 ns clock slew). The budgets below leave no room
+for wire between the read-data pin and its capture register, so each
+capture register is placed in front of its pin, just past the macro halo,
+after global placement. The SRAM input hold at the slow
 corner reaches 1.02 ns on the data and mask pins and 0.94 ns on the address,
 and 0.42 ns at the fast corner.
 
