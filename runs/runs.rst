@@ -22,6 +22,7 @@ C8     e0e48b7   routed          110,969     +0.123    0       +0.071    0      
 C9     b9ec0fd   routed, GDS     110,969     +0.309    0       +0.074    0         0      2.08        closure.rst
 R2     b9ec0fd   record          110,969     +0.309    0       +0.074    0         0      2.08        this page
 W2     8d72b49   release         110,969     +0.309    0       +0.074    0         0      2.08        release.rst
+X1     8d72b49   DRC, extra      -           -         -       -         -         0      -           release.rst
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
 
 Overflow in P1 is the placement-time estimate of global routing (edges over
