@@ -283,5 +283,5 @@ The points below are known and are not closed by the block.
   chip, and time ``scan_out`` without its function-mode exception.
 * The SPEF files read about 4% more capacitance than sign-off's extraction.
 * The sign-off comparison of the netlist with the RTL rests on random runs
-  for 1,765 arithmetic registers of the multipliers and products (runs/
-  in the block's repository, run T1).
+  for 1,766 arithmetic registers of the multipliers and products, which its
+  proof leaves undecided (run W2 in the block's repository).

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run T1: cause of the rtl check's mismatches
-==========================================
+===========================================
 
 Run W1 failed the sign-off rtl check with 1,755 registers whose next states
 differed from the RTL and 1,760 undecided. The units were then listed under
@@ -103,4 +103,6 @@ difference. Those runs drive the ports at random and seldom configure the
 lanes over the ring, so they exercise little of the engines' arithmetic;
 the engines' products are compared with the reference model by every
 testbench run on the RTL, and the sign-off gatesim check runs the testbench
-on both netlists.
+on both netlists. In the release run W2, on the layout of the final flow,
+the check passed 7 of 7 again with 1,766 undecided registers of the same
+kinds.
