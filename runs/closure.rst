@@ -1,6 +1,6 @@
-===========================================
+============================================
 Runs C6 to C9: layout of the revised netlist
-===========================================
+============================================
 
 The RTL change of run T1 (unpacked arrays declared descending) left every
 register and function as it was, but synthesis gave 110,979 cells in place
