@@ -25,10 +25,12 @@ The check was run again on layout C5 without ``[[retimed]]`` (``signoff run
   differs registers g_lane[0].u_lane.u_engine.charge_difference[0]
   differs registers u_readout.buffer_last[0]
 
-Every one of them reads ``stage_valid`` or the readout's ``buffer_last``,
-either directly or through ``update``, ``pending_hit`` and the stage
-compares. ``stage_valid`` itself differed in all ten bits, although its
-next state is a plain shift (``stage_valid[k] <= stage_valid[k - 1]``).
+They are the engines' stage flags, selects and data words, which follow
+``stage_valid`` directly or through ``update``, ``pending_hit`` and the stage
+compares, and the readout's ``buffer_last`` and ``stream_tlast``. The
+registers were grouped by name, not traced one by one. ``stage_valid``
+itself differed in all ten bits, although its next state is a plain shift
+(``stage_valid[k] <= stage_valid[k - 1]``).
 
 The RTL was then read as the check reads it (read_slang, flattened, written
 out as Verilog). ``logic stage_valid [0:9]`` has an asynchronous reset, so
