@@ -443,3 +443,9 @@ check-views-fails: check-views
 	grep '^FAIL' $(VIEW_CHECK)/flipped.log
 	grep -q '^FAIL lef: stream_tvalid is input, netlist output' $(VIEW_CHECK)/flipped.log
 	echo "views check caught the flipped pin"
+
+# -----------------------------------------------------------------------------
+# ECO 1
+# -----------------------------------------------------------------------------
+
+include eco/eco1.mk
