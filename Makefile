@@ -5,7 +5,8 @@
 
 DESIGN    := gimpo_det
 BUILD     := build/flow
-SIGNOFF   := signoff/$(DESIGN).toml
+FINAL     ?= $(BUILD)
+SIGNOFF   ?= signoff/$(DESIGN).toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLOW_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 
@@ -194,10 +195,10 @@ check-floorplan-fails: $(BUILD)/3_place.def
 	grep -q 'die (0.00 0.00 2680.32 1806.84) differs from the fixed outline' $(BUILD)/logs/check_wider_die.log
 	echo "floorplan check caught the wider die"
 
-check-clock: $(BUILD)/6_final.def
-	CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef \
-	    $(call run_layout,scripts/check_clock.tcl,$(BUILD)/logs/check_clock.log)
-	grep -v '^\[' $(BUILD)/logs/check_clock.log
+check-clock: $(FINAL)/6_final.def
+	CHECK_DB=$(FINAL)/6_final.odb CHECK_SPEF=$(FINAL)/6_final.spef \
+	    $(call run_layout,scripts/check_clock.tcl,$(FINAL)/logs/check_clock.log)
+	grep -v '^\[' $(FINAL)/logs/check_clock.log
 
 signoff-rtl:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
@@ -210,18 +211,28 @@ bench: signoff-rtl
 
 ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floorplan \
     place early check-floorplan check-floorplan-fails route gds check-clock \
-    equivalence-final scan-shift check-top-metal2 check-top-metal2-fails check-views-fails
+    equivalence-final scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
+    check-feed-points check-feed-points-fails eco-rtl eco-equivalence eco eco-equivalence-final
 
 # The whole sign-off run and the project's own checks of what it does not
-# measure, on a layout rebuilt from the committed files. SIGNOFF_FLAGS passes
+# measure, on layouts rebuilt from the committed files. make signoff signs
+# off release 1.1, which is ECO 1 on the rebuilt release 1.0 layout, and
+# make signoff-1.0 signs off release 1.0 itself. SIGNOFF_FLAGS passes
 # --release or --record to the sign-off command.
 SIGNOFF_FLAGS ?=
+OWN_CHECKS    := reset-xcheck lane-rules check-clock equivalence-final scan-shift \
+                 check-top-metal2 check-feed-points check-idle-power check-views
 
-signoff: gds views
+signoff: eco eco-synth
 	status=0; \
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k reset-xcheck lane-rules check-clock equivalence-final scan-shift \
-	    check-top-metal2 check-idle-power check-views || status=1; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(ECO_OVERRIDES) $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+signoff-1.0: gds views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 clean:
@@ -244,18 +255,22 @@ SIM_MODELS := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/verilog/$(name).v) \
 
 .PHONY: reset-xcheck
 
+XCHECK_RTL ?= $(RTL_FILES)
+
 reset-xcheck:
 	rm -rf $(XCHECK) && mkdir -p $(XCHECK)
-	$(call run_four_state,$(XCHECK),$(RTL_FILES) tests/reset_xcheck_tb.sv,$(SIM_MODELS),reset_xcheck_tb)
+	$(call run_four_state,$(XCHECK),$(XCHECK_RTL) tests/reset_xcheck_tb.sv,$(SIM_MODELS),reset_xcheck_tb)
 	scripts/reset_xcheck $(XCHECK)/sim.log
 
 # -----------------------------------------------------------------------------
 # Lane rules
 # -----------------------------------------------------------------------------
 
-LANE_RULES     ?= build/lane_rules
-LANE_RULES_RTL ?= $(RTL_FILES)
-BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LANE_RULES        ?= build/lane_rules
+LANE_RULES_RTL    ?= $(RTL_FILES)
+LANE_RULES_DESIGN ?= design.json
+BENCH_FILES       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LANE_RULES_BENCH  ?= $(BENCH_FILES)
 RULE_MESSAGES  := \[state sweep\]\|\[state slots\]\|\[input hold\]
 RULE_CASES     := extra_clear_write load_without_valid
 
@@ -267,8 +282,8 @@ lane-rules:
 	rm -rf $(LANE_RULES) && mkdir -p $(LANE_RULES)
 	python3 -c 'import json; [print("_".join(word.strip("+").replace("test=", "").replace("=", "") \
 	    for word in args.split() if not word.startswith("+verilator")), args) \
-	    for args in json.load(open("design.json"))["bench"]["plusargs"]]' > $(LANE_RULES)/runs.txt
-	$(call run_bench_list,$(LANE_RULES),$(LANE_RULES_RTL) $(BENCH_FILES) tests/lane_rules.sv,$(SIM_MODELS),gimpo_det_tb,$(LANE_RULES)/runs.txt)
+	    for args in json.load(open("$(LANE_RULES_DESIGN)"))["bench"]["plusargs"]]' > $(LANE_RULES)/runs.txt
+	$(call run_bench_list,$(LANE_RULES),$(LANE_RULES_RTL) $(LANE_RULES_BENCH) tests/lane_rules.sv,$(SIM_MODELS),gimpo_det_tb,$(LANE_RULES)/runs.txt)
 	@status=0; \
 	while read -r name args; do \
 	    log=$(LANE_RULES)/$$name.log; \
@@ -305,14 +320,34 @@ lane-rules-fails:
 
 POWER ?= build/power
 
-.PHONY: feed-points check-idle-power
+.PHONY: feed-points check-feed-points check-feed-points-fails check-idle-power
 
 feed-points: $(BUILD)/6_final.def
 	python3 scripts/feed_points.py --def $(BUILD)/6_final.def --out signoff/$(DESIGN).sources.toml
 
+# The committed feed points must be those of the final layout's grid
+FEED_POINTS ?= signoff/$(DESIGN).sources.toml
+
+check-feed-points: $(FINAL)/6_final.def
+	mkdir -p $(FINAL)/feed_points
+	python3 scripts/feed_points.py --def $(FINAL)/6_final.def --out $(FINAL)/feed_points/$(DESIGN).sources.toml
+	diff -q $(FEED_POINTS) $(FINAL)/feed_points/$(DESIGN).sources.toml
+	echo "feed points match the grid of $(FINAL)/6_final.def"
+
+# The check must catch a feed point moved off its strap
+check-feed-points-fails: $(FINAL)/6_final.def
+	mkdir -p $(FINAL)/feed_points
+	sed '0,/"TopMetal1", \([0-9.]*\),/s//"TopMetal1", 1.000,/' signoff/$(DESIGN).sources.toml \
+	    > $(FINAL)/feed_points/moved.toml
+	if $(MAKE) --no-print-directory check-feed-points FEED_POINTS=$(FINAL)/feed_points/moved.toml \
+	    > $(FINAL)/feed_points/moved.log 2>&1; then \
+	    echo "feed point check passed a moved point"; exit 1; fi
+	grep -q 'differ' $(FINAL)/feed_points/moved.log
+	echo "feed point check caught the moved point"
+
 # The power check runs twice, once on each activity. Both are standard-cell
 # power on the routed netlist with extracted parasitics.
-check-idle-power: $(BUILD)/6_final.def
+check-idle-power: $(FINAL)/6_final.def
 	signoff run $(SIGNOFF) --only power --out $(POWER)/full
 	signoff run $(SIGNOFF) --only power -D activity=idle --out $(POWER)/idle
 	python3 scripts/check_idle_power.py $(POWER)/full/report.json $(POWER)/idle/report.json
@@ -323,15 +358,19 @@ check-idle-power: $(BUILD)/6_final.def
 
 .PHONY: equivalence-final
 
-equivalence-final: $(BUILD)/6_final.v
-	$(call run_equivalence_final,$(BUILD)/equivalence_final,$(BUILD)/6_final.v,$(SLOW_LIBS),$(RTL_FILES),$(BUILD)/synth)
+EQUIV_RTL   ?= $(RTL_FILES)
+EQUIV_SYNTH ?= $(BUILD)/synth
+EQUIV_OUT   ?= $(BUILD)/equivalence_final
+
+equivalence-final: $(FINAL)/6_final.v
+	$(call run_equivalence_final,$(EQUIV_OUT),$(FINAL)/6_final.v,$(SLOW_LIBS),$(EQUIV_RTL),$(EQUIV_SYNTH))
 
 # -----------------------------------------------------------------------------
 # Scan shift on the routed netlist
 # -----------------------------------------------------------------------------
 
-SCAN_SHIFT   ?= $(BUILD)/scan_shift
-SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_SHIFT   ?= $(FINAL)/scan_shift
+SCAN_NETLIST ?= $(FINAL)/6_final.v
 
 .PHONY: scan-shift
 
@@ -350,8 +389,8 @@ scan-shift: $(SCAN_NETLIST)
 .PHONY: check-top-metal2 check-top-metal2-fails
 
 # TopMetal2 stays free for the level above, so the block must draw nothing on it
-check-top-metal2: $(BUILD)/6_final.gds
-	klayout -b -r scripts/check_top_metal2.py -rd gds_file=$(BUILD)/6_final.gds
+check-top-metal2: $(FINAL)/6_final.gds
+	klayout -b -r scripts/check_top_metal2.py -rd gds_file=$(FINAL)/6_final.gds
 
 # The check must catch one rectangle added on TopMetal2
 check-top-metal2-fails: $(BUILD)/6_final.gds
@@ -376,13 +415,14 @@ VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).sp
 VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 VIEW_INPUTS  := flow/settings.tcl flow/corners.tcl flow/views_corners.tcl
+VIEW_ENV     := VIEW_DIR=$(VIEWS) VIEW_LAYOUT=$(FINAL)/6_final.odb
 
 .PHONY: views check-views check-views-fails
 
 views: $(VIEWS)/$(DESIGN).gds $(VIEW_SDCS) $(VIEW_LIBS)
 
-$(VIEWS)/layout.stamp: FORCE | $(BUILD)/6_final.def
-	$(call content_stamp,$(BUILD)/6_final.odb $(VIEW_INPUTS) flow/views_layout.tcl)
+$(VIEWS)/layout.stamp: FORCE | $(FINAL)/6_final.def
+	$(call content_stamp,$(FINAL)/6_final.odb $(VIEW_INPUTS) flow/views_layout.tcl)
 
 $(VIEWS)/sdc.stamp: FORCE | $(VIEWS)/$(DESIGN).lef
 	$(call content_stamp,$(VIEW_SPEFS) $(VIEW_INPUTS) flow/views_sdc.tcl \
@@ -391,26 +431,26 @@ $(VIEWS)/sdc.stamp: FORCE | $(VIEWS)/$(DESIGN).lef
 $(VIEWS)/lib.stamp: FORCE | $(VIEWS)/$(DESIGN)_func.sdc
 	$(call content_stamp,$(VIEWS)/$(DESIGN)_func.sdc $(VIEW_SPEFS) $(VIEW_INPUTS) flow/views.tcl)
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+$(VIEWS)/$(DESIGN).gds: $(FINAL)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
 # Abstract, both netlists and the parasitics of every corner
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/layout.stamp
 	mkdir -p $(VIEWS)/logs
-	$(call run_layout,flow/views_layout.tcl,$(VIEWS)/logs/layout.log)
+	$(VIEW_ENV) $(call run_layout,flow/views_layout.tcl,$(VIEWS)/logs/layout.log)
 
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(VIEW_SPEFS): $(VIEWS)/$(DESIGN).lef ;
 
 $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/sdc.stamp
-	VIEW_MODE=func $(call run_layout,flow/views_sdc.tcl,$(VIEWS)/logs/sdc_func.log)
-	VIEW_MODE=shift $(call run_layout,flow/views_sdc.tcl,$(VIEWS)/logs/sdc_shift.log)
+	$(VIEW_ENV) VIEW_MODE=func $(call run_layout,flow/views_sdc.tcl,$(VIEWS)/logs/sdc_func.log)
+	$(VIEW_ENV) VIEW_MODE=shift $(call run_layout,flow/views_sdc.tcl,$(VIEWS)/logs/sdc_shift.log)
 
 $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_func.sdc ;
 
 # Each corner's model in a session of its own
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/lib.stamp
-	VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(VIEWS)/logs/lib_$*.log)
+	$(VIEW_ENV) VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(VIEWS)/logs/lib_$*.log)
 	grep '^model ' $(VIEWS)/logs/lib_$*.log
 
 # The timer reads each constraint file with the routed netlist at every

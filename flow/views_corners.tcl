@@ -3,7 +3,10 @@
 # Corners, Liberty and file names of the hand-off views
 # -----------------------------------------------------------------------------
 
-set view_dir     build/views
+# The make file names the layout and the output folder, release 1.0's
+# routed layout and build/views unless told otherwise
+set view_dir     [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]
+set view_layout  [expr {[info exists ::env(VIEW_LAYOUT)] ? $::env(VIEW_LAYOUT) : "$build_dir/6_final.odb"}]
 set view_corners {slow typical fast}
 set view_modes   {func shift}
 
@@ -41,7 +44,7 @@ proc view_sdc {mode} {
 
 # Reads the given corner, or all three with one scene each
 proc read_view_corners {corners} {
-    global build_dir
+    global view_layout
     if {[llength $corners] > 1} {
         define_corners {*}$corners
     }
@@ -54,7 +57,7 @@ proc read_view_corners {corners} {
             }
         }
     }
-    read_db $build_dir/6_final.odb
+    read_db $view_layout
     foreach corner $corners {
         if {[llength $corners] > 1} {
             read_spef -corner $corner [view_spef $corner]

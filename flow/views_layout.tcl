@@ -7,7 +7,7 @@ source flow/settings.tcl
 source flow/views_corners.tcl
 
 file mkdir $view_dir
-read_db $build_dir/6_final.odb
+read_db $view_layout
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
