@@ -73,7 +73,16 @@ reason = "asynchronous resets with synchronized release; ring_rst_n also resets 
 # Frozen release 1.0 layout
 # -----------------------------------------------------------------------------
 
+# The eight flops of ECO 1 are new sinks on existing leaf nets
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 adds cells to the routed release 1.0 layout and moves none"
+except = ["g_lane[0].u_lane.st_overload$_DFF_PP0_",
+          "g_lane[1].u_lane.st_overload$_DFF_PP0_",
+          "u_config.core_overload[0]$_DFF_PP0_",
+          "u_config.core_overload[1]$_DFF_PP0_",
+          "u_config.g_lane_status[0].g_sync.u_overload_sync.meta$_DFF_PP0_",
+          "u_config.g_lane_status[0].g_sync.u_overload_sync.q$_DFF_PP0_",
+          "u_config.g_lane_status[1].g_sync.u_overload_sync.meta$_DFF_PP0_",
+          "u_config.g_lane_status[1].g_sync.u_overload_sync.q$_DFF_PP0_"]
+reason = "ECO 1 adds its cells to the routed release 1.0 layout, moves none of its cells, and hangs its eight new flops on existing clock leaves"
