@@ -250,7 +250,13 @@ core_rst_n, ring_rst_n  as needed  1      1
 
 A test starts with ``test_mode`` high, which holds the block's synchronized
 resets released, then shifts with ``scan_en`` high, drops ``scan_en`` for
-the capture clock pulses, and raises it again to shift out. ``scan_en``
+the capture clock pulse, and raises it again to shift out. Each capture
+cycle must pulse exactly one of ``core_clk`` and ``ring_clk``, once, with
+the other held low, and the pulse must stand at least one shift period
+(40 ns) from the shift edges before and after it. The paths between the two
+clocks are bounded for setup only and have no hold check in any mode, so a
+capture that pulses both clocks together is not timed and is not allowed
+(GIMPO-DET specification, section 13.2). ``scan_en``
 opens every clock gate. Every chain starts and ends on a flop of its own
 clock with no lockup latch, so the chip adds one wherever it joins a block
 chain to a chain of another clock. The scan ports are given 25% of the

@@ -737,9 +737,20 @@ test_mode  0         1                               1, every synchronized reset
 ``test_mode`` is ORed into the output of every reset synchronizer, so scan
 data in the synchronizers never reach a reset pin. The tester also holds
 ``core_rst_n`` and ``ring_rst_n`` high. Capture runs at the tester clock, so
-the functional mode, whose period is shorter, covers its timing. Mode
-``shift`` times the chains with ``scan_en`` and ``test_mode`` at 1, and its
-ports are given 25% of the 40 ns period (section 18).
+the functional mode, whose period is shorter, covers its timing within each
+clock. Mode ``shift`` times the chains with ``scan_en`` and ``test_mode`` at
+1, and its ports are given 25% of the 40 ns period (section 18).
+
+Paths between ``core_clk`` and ``ring_clk`` are bounded for setup only
+(section 12.2), and no mode checks their hold. A capture cycle must
+therefore pulse exactly one of the two clocks, once, while the other is held
+low. The capture pulse must come at least one shift period (40 ns) after the
+last shift edge of either clock, and the first shift edge after it at least
+one shift period later. Every path between the clocks then launches and
+captures on edges of different clocks at least 40 ns apart, which the
+functional bound of one core period covers, and no edge of the launching
+clock falls near the capturing edge. A capture that pulses both clocks
+together is not allowed, because no mode of the block times it.
 
 13.3 SRAMs
 ----------

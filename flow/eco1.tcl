@@ -626,55 +626,104 @@ foreach inst $new_flops {
 }
 
 # -----------------------------------------------------------------------------
-# Fill, supplies and legalization
+# Legalization and global route
 # -----------------------------------------------------------------------------
 
-filler_placement -prefix ECO1_FILL_ $fill_cells
-global_connect
-
 # Legalization may move only the new cells
-foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
+proc legalize_new_cells {} {
+    global block start_status
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name]} {
-        $inst setPlacementStatus [dict get $start_status $name]
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_status $name]} {
+            $inst setPlacementStatus [dict get $start_status $name]
+        }
     }
+    check_placement -verbose
 }
-check_placement -verbose
+
+legalize_new_cells
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# -----------------------------------------------------------------------------
+# Repair of the changed nets
+# -----------------------------------------------------------------------------
+
+# Release 1.0 met every limit, so a slew, load or fanout violator or a
+# missed path can only come from the changed nets
+with_output_to_variable violators {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set setup_slack [worst_slack max]
+set hold_slack  [worst_slack min]
+puts "eco1: worst setup $setup_slack ns, worst hold $hold_slack ns on global routes"
+
+if {[string trim $violators] ne "" || $setup_slack < 0.1 || $hold_slack < 0.05} {
+    puts $violators
+
+    # Every other cell and net is held while the repairs run
+    set changed {}
+    foreach object [concat $new_insts $touched_nets] {
+        dict set changed $object 1
+    }
+    set held {}
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        if {![dict exists $changed $object] && ![$object isDoNotTouch]} {
+            $object setDoNotTouch true
+            lappend held $object
+        }
+    }
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0.1 -skip_cell_moves
+    repair_timing -hold -hold_margin 0.05 -skip_cell_moves
+    foreach object $held {
+        $object setDoNotTouch false
+    }
+
+    # Repair cells go into fill like the others
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_status [$inst getName]] && $inst ni $new_insts} {
+            lappend new_insts $inst
+            place_in_fill $inst [location $inst]
+        }
+    }
+    legalize_new_cells
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+} else {
+    puts "eco1: no limit broken and no path short of its margin, nothing to repair"
+}
 
 foreach inst $new_insts {
     lassign [location $inst] x y
     puts [format "eco1: cell %-58s %-17s at %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] $x $y]
 }
 puts "eco1: [llength $new_insts] cells added, [llength $removed_fill] fill cells removed"
-
-# -----------------------------------------------------------------------------
-# Global route and timing of the changed nets
-# -----------------------------------------------------------------------------
-
-global_route -end_incremental
-estimate_parasitics -global_routing
-
-set changed_pins {}
-foreach net $touched_nets {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend changed_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-}
-puts "eco1: [llength $touched_nets] nets changed, [llength $changed_pins] sink pins on them"
+puts "eco1: [llength $touched_nets] nets changed"
 
 report_corner_timing
 foreach inst $new_flops {
-    report_checks -path_delay max -to [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] \
-        -format end -digits 3
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    report_checks -path_delay max -to $inputs -format end -digits 3
+    report_checks -path_delay min -to $inputs -format end -digits 3
 }
+
+# -----------------------------------------------------------------------------
+# Fill and supplies
+# -----------------------------------------------------------------------------
+
+# What the new cells left of the fill under them is filled again
+filler_placement -prefix ECO1_FILL_ $fill_cells
+global_connect
+check_placement -verbose
 
 # -----------------------------------------------------------------------------
 # Detailed route
