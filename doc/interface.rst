@@ -17,7 +17,8 @@ sections 2 to 7, and is not repeated here.
 Each check named in this document has a run of the top-level testbench that
 covers it. The runs are ``workload``, ``zerospan``, ``idle``, ``resets``,
 ``apply``, ``backpressure``, ``overlap``, ``extremes``, ``boundary``,
-``ring`` and ``random`` (plusarg ``+test=NAME``).
+``ring`` and ``random`` (plusarg ``+test=NAME``), and from version 1.1
+``overload``.
 
 2 Ports
 =======
@@ -105,6 +106,9 @@ all of the following hold, and otherwise ignores it and sets its dropped bit
 
 A disabled lane ignores every sample and sets no bit. A lane sustains one
 accepted sample on every cycle.
+
+From version 1.1 an accepted sample at full scale (all 18 bits set, 262,143)
+sets the lane's overload bit (section 6.3). An ignored sample never sets it.
 
 3.2 Input order
 ---------------
@@ -270,8 +274,9 @@ leaves DWELL unchanged and sets write_refused.
 5.4 Read example
 ----------------
 
-The following table shows a read of ID (address 0x00), whose value is
-0x4744_0100.
+The following table shows a read of ID (address 0x00) in version 1.1, whose
+value is 0x4744_0101. In version 1.0 the value is 0x4744_0100, and the last
+data byte is 0x00.
 
 =====  =============  ============  ==============  =============  ===============================
 Cycle  ring_in_valid  ring_in_data  ring_out_valid  ring_out_data  Note
@@ -282,7 +287,7 @@ Cycle  ring_in_valid  ring_in_data  ring_out_valid  ring_out_data  Note
 3      1              0x00          1               0x47           data[31:24] replaced
 4      1              0x00          1               0x44           data[23:16] replaced
 5      1              0x00          1               0x01           data[15:8] replaced
-6      1              0x00          1               0x00           data[7:0] replaced
+6      1              0x00          1               0x01           data[7:0] replaced
 7      0              -             1               0x01           done
 8      0              -             0               -
 =====  =============  ============  ==============  =============  ===============================
@@ -299,7 +304,8 @@ writes. The registers are listed below.
 =======  ============  ======  ===========  ============================================
 Address  Name          Access  Reset        Contents
 =======  ============  ======  ===========  ============================================
-0x00     ID            R       0x4744_0100  block identifier 0x4744 and version 1.0
+0x00     ID            R       0x4744_0101  block identifier 0x4744 and version 1.1
+                                            (0x4744_0100 in version 1.0)
 0x01     CTRL          RW      0x0000_02F6  mode, enables and ratio (section 6.2)
 0x02     DWELL         RW      0x0000_0400  [23:0] dwell length N
 0x03     K_CHARGE      RW      0x4000_0000  k of the quasi-peak charge step
@@ -368,7 +374,18 @@ Bit    Name             Kind    Set when
 7      overlap 1        sticky  lane 1 extended a dwell, or a record joined a waiting readout
 8      dropped 0        sticky  enabled lane 0 ignored a valid sample
 9      dropped 1        sticky  enabled lane 1 ignored a valid sample
+10     overload 0       sticky  enabled lane 0 accepted a full-scale sample, from version 1.1
+11     overload 1       sticky  enabled lane 1 accepted a full-scale sample, from version 1.1
 =====  ===============  ======  ====================================================================
+
+Bits 10 and 11 read as zero in version 1.0. From version 1.1 they follow the
+rules above for the core's sticky bits, with the timing below.
+
+* An overload bit changes in the core two ``core_clk`` cycles after the
+  rising edge that transfers the full-scale sample (section 3.1).
+* A STATUS read whose address byte arrives at the third rising edge of
+  ``ring_clk`` after that change, or later, returns the bit set.
+* A write of ones to STATUS and a ring reset leave the bits set.
 
 6.4 Refused writes
 ------------------
@@ -442,10 +459,11 @@ core reset, invalid     If the registers hold an invalid configuration when the 
                         The request waits for the next accepted write to APPLY, and until
                         then core_configured stays low and every enabled lane ignores its
                         samples.
-ring reset alone        ring_out_valid is low and ring bytes are ignored. The registers     resets
-                        take their reset values, write_refused clears, and a pending apply
-                        is cancelled. The core keeps its captured configuration, and
-                        samples, readings and stream go on.
+ring reset alone        ring_out_valid is low and ring bytes are ignored. The registers     resets,
+                        take their reset values, write_refused clears, and a pending apply  overload
+                        is cancelled. The core keeps its captured configuration and its
+                        status bits, and samples, readings and stream go on. From
+                        version 1.1 the overload bits are kept as well.
 ring reset in an apply  No capture commits. If the lanes had begun to flush, the flushed    resets
                         packets stand, and the lanes clear their memories and restart on
                         the configuration that the core holds. No apply follows the ring
@@ -473,7 +491,8 @@ byte after ring reset    A byte in the first ring_clk cycle after ring_rst_n ris
                          its header, and the rest passes on as a short run with no
                          action. A packet whose header arrives at the fourth rising
                          edge or later is always taken.
-read after core reset    Served at once, with the core's bits of STATUS at zero.       resets
+read after core reset    Served at once, with the core's bits of STATUS at zero, and   resets,
+                         from version 1.1 the overload bits too.                       overload
 =======================  ============================================================  ======
 
 9 Requests that meet
@@ -520,15 +539,16 @@ long tready stall        The lane's 8 buffered words wait and its readouts stop.
                          set. No word is lost or sent twice, and every packet still
                          holds 256 words with tlast.
 sample in clear sweep    The sample is ignored and dropped is set (section 7, step 4).   apply
-sample in apply          A sample in steps 1 to 3 of an apply is ignored. dropped is     apply
-                         set, and cleared again at the capture.
+sample in apply          A sample in steps 1 to 3 of an apply is ignored. dropped is     apply,
+                         set, and cleared again at the capture. From version 1.1 a       overload
+                         full-scale sample in steps 1 to 4 sets no overload bit.
 two lanes' words         Words of both lanes are served in turn. The order between       workload,
                          lanes is free, and the order within a lane is the order of      backpressure
                          issue.
 same bin in decimator    Each sample counts as if the bin's partial sums were written    zerospan
                          before the next read, also with the same bin on every cycle.
-status change and read   A STATUS read returns the synchronized value. Whether a read    ring
-                         just after a core change shows it is free, and the change
+status change and read   A STATUS read returns the synchronized value. Whether a read    ring,
+                         just after a core change shows it is free, and the change       overload
                          shows within three ring_clk cycles.
 two ring packets         Packets cannot meet, because they arrive one after the other.   ring
                          A refusal and a write-1-to-clear of write_refused take effect

@@ -363,7 +363,8 @@ register is 32 bits, and unused bits read as zero.
 =======  ============  ======  ===============  ===================================================
 Address  Name          Access  Reset            Contents
 =======  ============  ======  ===============  ===================================================
-0x00     ID            R       0x4744_0100      block identifier and version
+0x00     ID            R       0x4744_0101      block identifier and version, 0x4744_0100 in
+                                                version 1.0
 0x01     CTRL          RW      0x0000_02F6      [0] zero_span, [2:1] lane enable, [7:4] detector
                                                 enable {rms, avg, qp, peak}, [10:8] ratio code
 0x02     DWELL         RW      0x0000_0400      [23:0] N, frames in sweep, samples in zero span
@@ -400,7 +401,11 @@ Bit    Name               Set when
 5:4    fifo_overflow      a record found lane 0 (bit 4) or lane 1 (bit 5) FIFO full
 7:6    overlap            a dwell of lane 0 or 1 was extended, or a record joined a waiting readout
 9:8    dropped            an enabled lane ignored a valid sample (section 7.4)
+11:10  overload           lane 0 (bit 10) or lane 1 (bit 11) took a full-scale sample (section 7.5),
+                          from version 1.1
 =====  =================  =======================================================================
+
+In version 1.0 bits 10 and 11 read as zero.
 
 7.3 Apply
 ---------
@@ -435,6 +440,22 @@ An enabled lane ignores a valid sample, and sets its dropped bit, while the
 core is in reset or has no configuration, during the apply sequence, and in
 sweep before the first sample of bin 0. A disabled lane ignores every sample
 and sets no bit.
+
+7.5 Overload
+------------
+
+From version 1.1 each lane has an overload bit in STATUS (bit 10 for lane 0,
+bit 11 for lane 1). It is set when the lane accepts a sample at full scale,
+with all 18 bits set (262,143). A sample that the lane ignores, whether it is
+disabled or drops the sample as in section 7.4, never sets the bit. The bit is
+sticky like the dropped bit. It is cleared by a core reset and at the capture
+of each apply. Neither a write to STATUS nor a ring reset clears it.
+
+The bit reaches STATUS through a two-stage synchronizer, as bits 3 to 9 do.
+It changes in the core two core_clk cycles after the rising edge that
+transfers the sample, and a change shows in STATUS within three ring_clk
+cycles. A STATUS read whose address byte arrives at the third rising edge of
+ring_clk after the change, or later, therefore returns the bit set.
 
 8 Ring protocol
 ===============
@@ -501,6 +522,10 @@ reset alone never starts an apply. No port accepts or sends a transfer while
 the logic behind it is in reset or clearing: ``stream_tvalid`` is low and
 lane samples are dropped.
 
+From version 1.1 the overload bits (section 7.5) follow the same reset rules
+as the other core status bits. A core reset clears them, and a ring reset
+leaves them set in the core.
+
 In test mode (``test_mode`` high) every synchronized reset is held released,
 so that scan shift and capture never reset the flops.
 
@@ -558,6 +583,7 @@ clear_start                               in   1         one-cycle pulse at the 
 flushed                                   out  1         samples stopped, readouts issued, pipelines drained
 clearing                                  out  1         the clear sweep is running
 st_fifo_overflow, st_overlap, st_dropped  out  1         sticky status bits
+st_overload                               out  1         sticky overload bit, from version 1.1
 rd_valid                                  out  1         one readout word, one cycle
 rd_word                                   out  64        {rms power code, avg_max, qp_max, peak_hold}
 rd_bin, rd_last                           out  8, 1      bin, last word of the lane's dwell
