@@ -331,7 +331,10 @@ FEED_POINTS ?= signoff/$(DESIGN).sources.toml
 check-feed-points: $(FINAL)/6_final.def
 	mkdir -p $(FINAL)/feed_points
 	python3 scripts/feed_points.py --def $(FINAL)/6_final.def --out $(FINAL)/feed_points/$(DESIGN).sources.toml
-	diff -q $(FEED_POINTS) $(FINAL)/feed_points/$(DESIGN).sources.toml
+	grep -v '^#' $(FEED_POINTS) > $(FINAL)/feed_points/committed.txt
+	grep -v '^#' $(FINAL)/feed_points/$(DESIGN).sources.toml > $(FINAL)/feed_points/written.txt
+	cmp -s $(FINAL)/feed_points/committed.txt $(FINAL)/feed_points/written.txt \
+	    || { echo "feed points of $(FEED_POINTS) differ from those of $(FINAL)/6_final.def"; exit 1; }
 	echo "feed points match the grid of $(FINAL)/6_final.def"
 
 # The check must catch a feed point moved off its strap

@@ -13,7 +13,7 @@ ECO_BENCH    := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_SCRIPTS  := flow/eco1.tcl flow/settings.tcl flow/corners.tcl flow/layout_checks.tcl \
                 flow/constraints/$(DESIGN).sdc flow/constraints/$(DESIGN)_shift.sdc
 
-.PHONY: eco eco-source eco-synth eco-rtl eco-equivalence eco-equivalence-final eco-checks \
+.PHONY: eco eco-source eco-synth eco-rtl eco-equivalence eco-equivalence-final eco-checks eco-layers \
         signoff-1.0
 
 # -----------------------------------------------------------------------------
@@ -104,3 +104,9 @@ ECO_OVERRIDES := FINAL=$(ECO_FLOW) SIGNOFF=$(ECO_SIGNOFF) \
 eco-checks: $(ECO_FLOW)/6_final.gds $(ECO)/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) reset-xcheck lane-rules check-clock \
 	    equivalence-final scan-shift check-top-metal2 check-feed-points check-idle-power check-views
+
+# Layers that the ECO changed, against release 1.0's GDS
+eco-layers: $(ECO_FLOW)/6_final.gds $(BUILD)/6_final.gds
+	klayout -b -r scripts/layer_changes.py -rd before=$(BUILD)/6_final.gds -rd after=$(ECO_FLOW)/6_final.gds \
+	    -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $(ECO_FLOW)/layer_changes.txt
+	tail -1 $(ECO_FLOW)/layer_changes.txt

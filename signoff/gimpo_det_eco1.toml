@@ -86,3 +86,24 @@ except = ["g_lane[0].u_lane.st_overload$_DFF_PP0_",
           "u_config.g_lane_status[1].g_sync.u_overload_sync.meta$_DFF_PP0_",
           "u_config.g_lane_status[1].g_sync.u_overload_sync.q$_DFF_PP0_"]
 reason = "ECO 1 adds its cells to the routed release 1.0 layout, moves none of its cells, and hangs its eight new flops on existing clock leaves"
+
+# ECO size, bounds derived in the ECO record from the size of the change
+[[goal]]
+figure = "cells_added"
+max    = 45
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 180
