@@ -14,7 +14,7 @@ ECO_SCRIPTS  := flow/eco1.tcl flow/settings.tcl flow/corners.tcl flow/layout_che
                 flow/constraints/$(DESIGN).sdc flow/constraints/$(DESIGN)_shift.sdc
 
 .PHONY: eco eco-source eco-synth eco-rtl eco-equivalence eco-equivalence-final eco-checks eco-layers \
-        signoff-1.0
+        eco-views eco-check-views signoff-1.0
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -100,6 +100,13 @@ ECO_OVERRIDES := FINAL=$(ECO_FLOW) SIGNOFF=$(ECO_SIGNOFF) \
                  LANE_RULES_BENCH="$(ECO_BENCH)" LANE_RULES_DESIGN=$(ECO)/design.json \
                  SCAN_SHIFT=$(ECO_FLOW)/scan_shift POWER=$(ECO)/power \
                  VIEWS=$(ECO)/views VIEW_CHECK=$(ECO)/views_check
+
+# Hand-off views of the ECO layout, into build/eco/views
+eco-views: $(ECO_FLOW)/6_final.gds
+	$(MAKE) --no-print-directory $(ECO_OVERRIDES) views
+
+eco-check-views: $(ECO_FLOW)/6_final.gds
+	$(MAKE) --no-print-directory $(ECO_OVERRIDES) check-views
 
 eco-checks: $(ECO_FLOW)/6_final.gds $(ECO)/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) reset-xcheck lane-rules check-clock \
