@@ -19,3 +19,23 @@ gimpo_det,setup_slack_ns,0.309169
 gimpo_det,synth_cells,110969
 gimpo_det,timed_endpoints,68758
 gimpo_det,wire_length_um,5.67537e+06
+gimpo_det_eco1,bench_cycles,72490
+gimpo_det_eco1,bench_idle_from_ns,9687
+gimpo_det_eco1,bench_idle_to_ns,250527
+gimpo_det_eco1,bench_samples_per_cycle,1
+gimpo_det_eco1,bench_updates_per_cycle,0.25
+gimpo_det_eco1,bench_workload_from_ns,112088
+gimpo_det_eco1,bench_workload_to_ns,419288
+gimpo_det_eco1,cell_area_um2,2.0783e+06
+gimpo_det_eco1,core_area_um2,4.57435e+06
+gimpo_det_eco1,die_area_um2,4.84204e+06
+gimpo_det_eco1,excepted_endpoints,920
+gimpo_det_eco1,exceptions,20
+gimpo_det_eco1,hold_slack_ns,0.074252
+gimpo_det_eco1,max_delays_ns,46.25
+gimpo_det_eco1,period_ns,6.25
+gimpo_det_eco1,power_mw,203.752
+gimpo_det_eco1,setup_slack_ns,0.309168
+gimpo_det_eco1,synth_cells,111427
+gimpo_det_eco1,timed_endpoints,68798
+gimpo_det_eco1,wire_length_um,5.68935e+06
