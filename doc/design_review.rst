@@ -104,6 +104,14 @@ L3    Setup repair took out the buffer of           Port nets are held through t
 L4    Two surviving mutants change no port: an      Both rules are stated (specification 11.2,        make lane-rules
       extra clear write and input loads without     11.5) and checked by a checker bound into both    and its failure
       lane_valid.                                   lanes with every testbench run.                   cases
+L5    The integration notes gave the test port      A capture cycle pulses exactly one of the two     specification
+      values of capture but not which clocks        clocks, at least one shift period from the        13.2, integration
+      pulse. Paths between core_clk and ring_clk    shift edges around it, so no path between the     notes section 8
+      have no hold check in any mode, so a capture  clocks launches and captures near one edge.
+      that pulses both clocks is timed by nothing.
+L6    Release 1.0 holds no spare cells, so a        Listed among the limitations of the integration   ECO 1 record
+      change after the base layers are fixed        notes. ECO 1 placed new cells in fill and         (runs/eco1.rst)
+      cannot be metal-only.                         changed the base layers.
 ====  ============================================  ================================================  ==================
 
 3 Budgets that closed

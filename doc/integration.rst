@@ -14,12 +14,18 @@ cells, on a die of 2,679.84 x 1,806.84 um (GIMPO-DET specification, section
 function in the GIMPO-DET specification. The block is one flat level, so its
 timing is the flat timing of the routed netlist.
 
+These notes describe release 1.1, which is release 1.0 with ECO 1 applied to
+its routed layout. Section 11 lists what changed and which views the chip
+team must read again.
+
 2 Views
 =======
 
-The views below are built by ``make views`` from a clean checkout of the
-block's repository, into ``build/views/``, from the routed database. The
-README names the run and commit of the layout that they were built from.
+The views below are built from a clean checkout of the block's repository,
+from the routed database: ``make eco-views`` writes those of release 1.1
+into ``build/eco/views/``, and ``make views`` those of release 1.0 into
+``build/views/``. The README names the run and commit of the layout that
+they were built from.
 
 =======  ============================  ==============================================  ==================
 View     Files                         Contents                                        Corners or modes
@@ -66,10 +72,11 @@ be the same set with the same directions, the LEF outline must equal the
 frozen die, each SDC must read with the routed netlist at each corner with
 no unmatched object, and the models' setup and hold at the lane, stream and
 ring ports must agree with the routed block at the same corner within 10 ps
-optimistic and 50 ps pessimistic. On the released layout every one of the
-84 port checks agreed within 9 ps except the hold at ``lane_valid[1]``,
+optimistic and 50 ps pessimistic. On the release 1.0 layout every one of
+the 84 port checks agreed within 9 ps except the hold at ``lane_valid[1]``,
 where the models are pessimistic by 29 ps (slow), 18 ps (typical) and
-14 ps (fast).
+14 ps (fast). On the release 1.1 layout the largest difference of the 84
+checks is 29.3 ps, pessimistic (``make eco-check-views``).
 
 3 Pins
 ======
@@ -229,14 +236,16 @@ section 8.
 ===============
 
 The block has 17 scan chains, listed below with their lengths in the routed
-netlist.
+netlist of release 1.1. ECO 1 put two flops into each of chains 7 and 8
+and four into chain 16.
 
-=======================================  ===========  =============================
-Chains                                   Shift clock  Length
-=======================================  ===========  =============================
-scan_in[0] to [15], scan_out[0] to [15]  core_clk     1,003 or 1,004 flops each
-scan_in[16], scan_out[16]                ring_clk     277 flops, the ring node's
-=======================================  ===========  =============================
+=================================================  ===========  =============================
+Chains                                             Shift clock  Length
+=================================================  ===========  =============================
+scan_in[0] to [15], scan_out[0] to [15] but 7, 8   core_clk     1,003 or 1,004 flops each
+scan_in[7], scan_out[7], scan_in[8], scan_out[8]   core_clk     1,005 flops each
+scan_in[16], scan_out[16]                          ring_clk     281 flops, the ring node's
+=================================================  ===========  =============================
 
 The test controls must be driven as follows.
 
@@ -291,3 +300,34 @@ The points below are known and are not closed by the block.
 * The sign-off comparison of the netlist with the RTL rests on random runs
   for 1,766 arithmetic registers of the multipliers and products, which its
   proof leaves undecided (run W2 in the block's repository).
+* The block holds no spare cells. A change after the base layers are fixed
+  therefore cannot be made in the metal layers alone: ECO 1 placed new
+  cells, and so changed the base layers as well as the metal and via layers
+  (section 11).
+
+11 Changes in release 1.1
+=========================
+
+Release 1.1 adds input overload status and changes nothing else that the
+chip sees at its ports. The changes are listed below.
+
+=====================  ====================================================================
+Item                   Change
+=====================  ====================================================================
+STATUS bits 10 and 11  ``overload 0`` and ``overload 1``: sticky, set when the lane takes a
+                       full-scale sample (262,143 counts), cleared by a core reset and at
+                       the capture of each apply, shown in STATUS within three ring_clk
+                       cycles (GIMPO-DET specification, section 7.5)
+ID                     0x4744_0101 (0x4744_0100 in release 1.0)
+scan chains            chains 7 and 8 two flops longer each (1,005 flops), chain 16 four
+                       flops longer (281 flops), section 8
+ports, pins, outline   unchanged
+=====================  ====================================================================
+
+ECO 1 was made on the routed release 1.0 layout: 37 cells were added in
+fill, no cell of release 1.0 moved, and the changed nets were routed again.
+The chip team must read again every view that holds the block's cells or
+wires: the GDS, the netlists, the SPEF files and the Liberty models. The
+LEF keeps its outline, pins and supply pins, and only the antenna values of
+the pins whose nets changed differ. The SDC files differ only in the
+register pins named by their ``-reference_pin``.
