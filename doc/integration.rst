@@ -328,6 +328,7 @@ ECO 1 was made on the routed release 1.0 layout: 37 cells were added in
 fill, no cell of release 1.0 moved, and the changed nets were routed again.
 The chip team must read again every view that holds the block's cells or
 wires: the GDS, the netlists, the SPEF files and the Liberty models. The
-LEF keeps its outline, pins and supply pins, and only the antenna values of
-the pins whose nets changed differ. The SDC files differ only in the
-register pins named by their ``-reference_pin``.
+LEF keeps its outline, its signal pins with their antenna values and its
+supply pins, and only its obstructions differ. The SDC files differ only in
+the register pins named by their ``-reference_pin``. These comparisons are
+between the views of runs V1 (release 1.0 rebuilt) and W3 (release 1.1).
