@@ -5,6 +5,11 @@
 
 THREADS ?= 4
 
+# eqcheck's search depends on its thread count: the ECO netlist that it
+# proves in two to three minutes at 4 and 8 threads ran out of its budget at
+# 6, so every proof runs at a fixed count
+EQUIV_THREADS := 4
+
 # Synthesis: gatesyn runs tools/synth.tcl with the output folder and the RTL
 define run_synthesis
 gatesyn tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 \
@@ -46,7 +51,7 @@ cp -r $(2)/$(DESIGN).v $(2)/reference.v $(2)/reference.v.boxes $(2)/stages $(1)/
   echo "clock: ['core_clk', 'ring_clk']"; \
   echo "control_rule: off"; \
   echo "hints: ['in/stages']"; \
-  echo "threads: $(THREADS)"; \
+  echo "threads: $(EQUIV_THREADS)"; \
   echo "budget_wall_s: 3600"; \
   echo "report_json: 'report.json'"; } > $(1)/job.yaml && \
 cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
@@ -106,7 +111,7 @@ cp -r $(5)/stages $(1)/in/ && \
   echo "control_rule: off"; \
   echo "constants: {scan_en: 0, test_mode: 0}"; \
   echo "hints: ['in/stages']"; \
-  echo "threads: $(THREADS)"; \
+  echo "threads: $(EQUIV_THREADS)"; \
   echo "budget_wall_s: 1800"; \
   echo "report_json: 'report.json'"; } > $(1)/job.yaml && \
 cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
