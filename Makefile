@@ -212,7 +212,8 @@ bench: signoff-rtl
 ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floorplan \
     place early check-floorplan check-floorplan-fails route gds check-clock \
     equivalence-final scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
-    check-feed-points check-feed-points-fails eco-rtl eco-equivalence eco eco-equivalence-final
+    check-feed-points check-feed-points-fails eco-rtl eco-equivalence eco eco-equivalence-final \
+    eco-equivalence-fails
 
 # The whole sign-off run and the project's own checks of what it does not
 # measure, on layouts rebuilt from the committed files. make signoff signs
@@ -226,7 +227,7 @@ OWN_CHECKS    := reset-xcheck lane-rules check-clock equivalence-final scan-shif
 signoff: eco eco-synth
 	status=0; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(ECO_OVERRIDES) $(OWN_CHECKS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 signoff-1.0: gds views

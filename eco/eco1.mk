@@ -13,7 +13,7 @@ ECO_BENCH    := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_SCRIPTS  := flow/eco1.tcl flow/settings.tcl flow/corners.tcl flow/layout_checks.tcl \
                 flow/constraints/$(DESIGN).sdc flow/constraints/$(DESIGN)_shift.sdc
 
-.PHONY: eco eco-source eco-synth eco-rtl eco-equivalence eco-equivalence-final eco-checks eco-layers \
+.PHONY: eco eco-source eco-synth eco-rtl eco-equivalence eco-equivalence-final eco-equivalence-fails eco-checks eco-layers \
         eco-views eco-check-views signoff-1.0
 
 # -----------------------------------------------------------------------------
@@ -88,9 +88,16 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.def $(GDS_INPUTS)
 eco-rtl: $(ECO)/design.json
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(ECO)/signoff_rtl
 
-eco-equivalence-final: $(ECO_FLOW)/6_final.v $(ECO)/synth/$(DESIGN).v
-	$(MAKE) --no-print-directory equivalence-final FINAL=$(ECO_FLOW) EQUIV_RTL="$(ECO_RTL)" \
-	    EQUIV_SYNTH=$(ECO)/synth EQUIV_OUT=$(ECO)/equivalence_final
+# The ECO netlist keeps release 1.0's synthesized structure, which a direct
+# proof against the patched RTL matches only in part: that proof ended in
+# under 3 min in two runs and ran out of its 1800 s budget in five others on
+# the same netlist. The proof is therefore made in two steps, the ECO
+# netlist against the resynthesized patched netlist, and that netlist
+# against the patched RTL (eco-equivalence).
+ECO_PROOF ?= $(ECO)/equivalence_final
+
+eco-equivalence-final: $(ECO_FLOW)/6_final.v $(ECO)/synth/$(DESIGN).v eco-equivalence
+	$(call run_equivalence_netlists,$(ECO_PROOF),$(ECO)/synth/$(DESIGN).v,$(ECO_FLOW)/6_final.v,$(SLOW_LIBS),$(ECO)/synth/reference.v.boxes)
 
 # The project's own checks, on the ECO layout and the patched sources
 ECO_OVERRIDES := FINAL=$(ECO_FLOW) SIGNOFF=$(ECO_SIGNOFF) \
@@ -108,12 +115,24 @@ eco-views: $(ECO_FLOW)/6_final.gds
 eco-check-views: $(ECO_FLOW)/6_final.gds
 	$(MAKE) --no-print-directory $(ECO_OVERRIDES) check-views
 
+ECO_OWN_CHECKS := $(filter-out equivalence-final,$(OWN_CHECKS))
+
 eco-checks: $(ECO_FLOW)/6_final.gds $(ECO)/synth/$(DESIGN).v
-	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) reset-xcheck lane-rules check-clock \
-	    equivalence-final scan-shift check-top-metal2 check-feed-points check-idle-power check-views
+	status=0; \
+	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence-final || status=1; \
+	exit $$status
 
 # Layers that the ECO changed, against release 1.0's GDS
 eco-layers: $(ECO_FLOW)/6_final.gds $(BUILD)/6_final.gds
 	klayout -b -r scripts/layer_changes.py -rd before=$(BUILD)/6_final.gds -rd after=$(ECO_FLOW)/6_final.gds \
 	    -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $(ECO_FLOW)/layer_changes.txt
 	tail -1 $(ECO_FLOW)/layer_changes.txt
+
+# The proof must fail on release 1.0's routed netlist, which lacks the change
+eco-equivalence-fails: $(BUILD)/6_final.v $(ECO)/synth/$(DESIGN).v
+	if $(MAKE) --no-print-directory eco-equivalence-final ECO_FLOW=$(BUILD) ECO_PROOF=$(ECO)/equivalence_fails \
+	    > $(ECO)/equivalence_fails.log 2>&1; then \
+	    echo "the ECO proof passed release 1.0's netlist"; exit 1; fi
+	grep -q 'Verdict: NOT-EQUIVALENT' $(ECO)/equivalence_fails.log
+	echo "the ECO proof caught release 1.0's netlist"
