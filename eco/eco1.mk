@@ -88,16 +88,14 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.def $(GDS_INPUTS)
 eco-rtl: $(ECO)/design.json
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(ECO)/signoff_rtl
 
-# The ECO netlist keeps release 1.0's synthesized structure, which a direct
-# proof against the patched RTL matches only in part: that proof ended in
-# under 3 min in two runs and ran out of its 1800 s budget in five others on
-# the same netlist. The proof is therefore made in two steps, the ECO
-# netlist against the resynthesized patched netlist, and that netlist
+# The ECO netlist keeps release 1.0's synthesized structure. A direct proof
+# of it against the patched RTL ended in under 3 min in two runs, ran out
+# of its 1800 s budget in two others and was stopped undecided in four
+# more, on the same netlist. The proof is therefore made in two steps, the
+# ECO netlist against the resynthesized patched netlist, and that netlist
 # against the patched RTL (eco-equivalence).
-ECO_PROOF ?= $(ECO)/equivalence_final
-
 eco-equivalence-final: $(ECO_FLOW)/6_final.v $(ECO)/synth/$(DESIGN).v eco-equivalence
-	$(call run_equivalence_netlists,$(ECO_PROOF),$(ECO)/synth/$(DESIGN).v,$(ECO_FLOW)/6_final.v,$(SLOW_LIBS),$(ECO)/synth/reference.v.boxes)
+	$(call run_equivalence_netlists,$(ECO)/equivalence_final,$(ECO)/synth/$(DESIGN).v,$(ECO_FLOW)/6_final.v,$(SLOW_LIBS),$(ECO)/synth/reference.v.boxes)
 
 # The project's own checks, on the ECO layout and the patched sources
 ECO_OVERRIDES := FINAL=$(ECO_FLOW) SIGNOFF=$(ECO_SIGNOFF) \
@@ -131,7 +129,7 @@ eco-layers: $(ECO_FLOW)/6_final.gds $(BUILD)/6_final.gds
 
 # The proof must fail on release 1.0's routed netlist, which lacks the change
 eco-equivalence-fails: $(BUILD)/6_final.v $(ECO)/synth/$(DESIGN).v
-	if $(MAKE) --no-print-directory eco-equivalence-final ECO_FLOW=$(BUILD) ECO_PROOF=$(ECO)/equivalence_fails \
+	if ( $(call run_equivalence_netlists,$(ECO)/equivalence_fails,$(ECO)/synth/$(DESIGN).v,$(BUILD)/6_final.v,$(SLOW_LIBS),$(ECO)/synth/reference.v.boxes) ) \
 	    > $(ECO)/equivalence_fails.log 2>&1; then \
 	    echo "the ECO proof passed release 1.0's netlist"; exit 1; fi
 	grep -q 'Verdict: NOT-EQUIVALENT' $(ECO)/equivalence_fails.log
