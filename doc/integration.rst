@@ -298,8 +298,8 @@ The points below are known and are not closed by the block.
   chip, and time ``scan_out`` without its function-mode exception.
 * The SPEF files read about 4% more capacitance than sign-off's extraction.
 * The sign-off comparison of the netlist with the RTL rests on random runs
-  for 1,766 arithmetic registers of the multipliers and products, which its
-  proof leaves undecided (run W2 in the block's repository).
+  for 1,765 arithmetic registers of the multipliers and products, which its
+  proof leaves undecided (run W4 in the block's repository, 1,766 in W2).
 * The block holds no spare cells. A change after the base layers are fixed
   therefore cannot be made in the metal layers alone: ECO 1 placed new
   cells, and so changed the base layers as well as the metal and via layers

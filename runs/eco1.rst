@@ -53,8 +53,8 @@ ring data inputs                a21o x3                        3       1,281 to 
 ==============================  =============================  ======  ==================
 
 Each new cell stands on fill that the script takes out: 75 fill cells of
-release 1.0 were removed, and the 40 gaps that the new cells left beside
-them were filled again (``ECO1_FILL_*``). Legalization ran with every cell
+release 1.0 were removed, and 40 new fill cells (``ECO1_FILL_*``) fill what
+the new cells left of them. Legalization ran with every cell
 of release 1.0 locked and moved nothing. The flops went into the chain link
 nearest to each of them, in a chain of their own clock, ahead of a flop that
 is not the first of its chain: two into each of chains 7 and 8 (1,005 flops
@@ -84,8 +84,8 @@ nets_rerouted  180    the 120 nets whose pins change, and half as many again    
                       for neighbours that the router moves aside
 =============  =====  ========================================================  ========
 
-The measured figures are those of run E1 (``--only logic,timing``); run W3
-gives the same.
+The measured figures are those of run E1 (``--only logic,timing``); runs W3
+and W4 gave the same.
 
 3 Layers changed
 ================
@@ -128,9 +128,111 @@ script itself or by an equivalence proof.
 5 Before and after
 ==================
 
-The table compares release 1.0 (run W2) with release 1.1 (run W3).
+The table compares release 1.0 (run W2, layout C9) with release 1.1 (run
+W4, ECO 1 on the same layout rebuilt). Both are whole sign-off runs with
+the release bars from a clean checkout.
 
-6 Not checked
+==============================  ========================  ========================
+Figure                          W2 (8d72b49)              W4 (266e592)
+==============================  ========================  ========================
+verdict                         SIGNOFF PASS, 30 passed   SIGNOFF PASS, 31 passed
+                                                          (frozen now judged)
+setup slack, slow, func         +0.309 ns                 +0.309 ns
+hold slack, fast                +0.074 ns                 +0.074 ns
+synthesized cells               110,969                   111,427 (patched RTL)
+registers                       16,328                    16,336
+routed cells added by the ECO   -                         37
+nets rerouted                   -                         142
+wire length                     5.68 m                    5.69 m
+power, workload, typical        203.68 mW                 203.75 mW (cells 163.02,
+                                                          SRAMs 40.73)
+idle power                      7.63 mW, 4.7%             7.68 mW, 4.7%
+static IR drop VDD, VSS         0.070%, 0.059%            0.070%, 0.059%
+clock skew, port skew (shift)   0.280, 0.193 ns           0.280, 0.193 ns
+coverage, lines and branches    99.3%, 98.4%              99.3%, 98.4%
+mutants, all and control        96.7%, 90%                96.7%, 90%
+rtl check                       7 of 7, 1,766 points on   7 of 7, 1,765 points on
+                                random runs               random runs
+==============================  ========================  ========================
+
+The setup and hold margins did not move, because the worst paths of the
+block are far from the change. The new paths have at least 1.18 ns of setup
+slack at the slow corner on global routes (the flags' next-state inputs),
+and the crossing from ``core_overload`` to the synchronizers has 5.5 ns
+against its bound. The mutant draw leaves the three survivors of release 1.0
+(tests/README.rst, section 8), and none of its mutants lay in the overload
+logic, which the faults of tests/README.rst, section 12, cover instead.
+
+6 Release runs
+==============
+
+Run W3 (``make signoff SIGNOFF_FLAGS="--release -j 6"`` on a clean checkout
+of 5130f80) ended in SIGNOFF PASS for gimpo_det_eco1, 31 passed, in 86 min
+30 s. Every own check passed but the project's direct proof of the ECO
+netlist against the patched RTL, which ran out of its 1800 s budget at 6
+threads:
+
+::
+
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted 204 compare points are
+  not decided: _8330_[13]@1, _8330_[14]@1, ...
+
+The same proof on a byte-identical netlist had ended EQUIVALENT in 1 min
+40 s at 8 threads and in about 3 min in the CI trial at 4 threads. Taking
+the thread count for the cause, every proof was set to 4 threads (266e592),
+and run W4 repeated the whole release run from a clean checkout of that
+commit. The sign-off command passed again:
+
+::
+
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS gimpo_det_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+W4's own checks passed (four-state reset and lane rules on the patched
+sources, clock check, scan shift of 17 chains and 16,336 flops, TopMetal2,
+feed points, idle power at 4.7%, and the views with 84 port checks and a
+largest difference of 29.3 ps), but the direct proof ran out of its budget
+again at 4 threads, with 239 points undecided. Four further attempts on the
+same netlist (8 and 4 threads with a 3600 s budget, with release 1.0's
+synthesis stages as further hints, and in the folder of the first passing
+run) were stopped undecided after 8 to 26 minutes. The thread count was not
+the cause. W4 took 88 min 9 s, 30 of them in the undecided proof. Its ECO
+DEF is byte-identical to W3's, and the ECO layout is the same when the
+script runs at 4 or 6 threads.
+
+The undecided points are multiplier partial products of the golden
+(``_8330_``, ``_8339_``), which the ECO netlist holds in the form that
+release 1.0's synthesis gave them, while the hints come from the synthesis
+of the patched RTL. The proof is therefore now made in two steps (eco/eco1.mk,
+6dab5c6): the ECO netlist against the resynthesized patched netlist, which
+has the same multipliers, and that netlist against the patched RTL. Run Q1
+made both on W4's build, at 6dab5c6's proof (``make eco-equivalence-final
+eco-equivalence-fails``), in 1 min 53 s:
+
+::
+
+  Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free
+  Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants:
+  scan_en=0, test_mode=0
+  the ECO proof caught release 1.0's netlist
+
+The second line is the ECO netlist against the resynthesized netlist (6 s
+of search), and the last is the failure case, release 1.0's routed netlist
+against the same reference, which ends NOT-EQUIVALENT. The release run
+itself did not include the two-step proof; Q1 ran it on the netlist that W4
+signed off.
+
+Run V1 (``make signoff-1.0`` on a clean checkout of 03c79d6, not a release
+run) rebuilt release 1.0 with the unchanged flow and signed it off with its
+own configuration: SIGNOFF PASS gimpo_det, 30 passed (frozen, rebuilt,
+levels and faults not applicable), with the kit's extra DRC rules, which a
+non-release run includes, 3 of 3; every own check passed, in 97 min 37 s.
+Run X2 (``signoff run --only drc`` on W3's ECO GDS, which differs from
+W4's only in the dates of its record headers) ran the extra rules on
+release 1.1: 3 of 3 in 61 min.
+
+7 Not checked
 =============
 
 The repair branch of the script did not run, since nothing needed repair.

@@ -23,6 +23,13 @@ C9     b9ec0fd   routed, GDS     110,969     +0.309    0       +0.074    0      
 R2     b9ec0fd   record          110,969     +0.309    0       +0.074    0         0      2.08        this page
 W2     8d72b49   release         110,969     +0.309    0       +0.074    0         0      2.08        release.rst
 X1     8d72b49   DRC, extra      -           -         -       -         -         0      -           release.rst
+E1     b94866d   ECO 1 layout    111,427     +0.309    0       +0.074    -         0      2.08        eco1.rst
+R3     42e05e3   record, ECO 1   111,427     +0.309    0       +0.074    -         0      2.08        this page
+V1     03c79d6   sign-off 1.0    110,969     +0.309    0       +0.074    0         0      2.08        eco1.rst
+W3     5130f80   release 1.1     111,427     +0.309    0       +0.074    0         0      2.08        eco1.rst
+X2     5130f80   DRC, extra      -           -         -       -         -         0      -           eco1.rst
+W4     266e592   release 1.1     111,427     +0.309    0       +0.074    0         0      2.08        eco1.rst
+Q1     6dab5c6   ECO proof       -           -         -       -         -         -      -           eco1.rst
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
 
 Overflow in P1 is the placement-time estimate of global routing (edges over
@@ -34,6 +41,17 @@ check compares. It is written by the command itself (``signoff run ...
 clean checkout at b9ec0fd) of the design, bench, size, placement, routing,
 slack, clocks, power, ir, exceptions and constrained checks, all 11 of which
 passed. Run W2 compared its figures with that file and passed 22 of 22.
+The figures of the ECO configuration, gimpo_det_eco1, were written by run
+R3, an ``--only`` run of the same checks and frozen on the ECO layout, and
+runs W3 and W4 compared their figures with them and passed 22 of 22. W3's
+own proof of the ECO netlist ran out of its budget, and so did W4's, so the
+proof is now made in two steps, which Q1 ran on W4's build (runs/eco1.rst,
+section 6). W4 is the release run of 1.1.
+
+From E1 on, the cells are those synthesized from the patched RTL, which the
+ECO netlist is proved equal to; the routed layout is release 1.0's with 37
+cells added. V1 rebuilt release 1.0 from 03c79d6 and signed it off again
+with its own configuration.
 
 Setup slack of C6 is the layout flow's report, since no sign-off timing ran
 on it; C7 to W2 give sign-off's. C6 to C8 are records of closure runs that
