@@ -6,7 +6,7 @@
 DESIGN    := gimpo_det
 BUILD     := build/flow
 FINAL     ?= $(BUILD)
-SIGNOFF   ?= signoff/$(DESIGN).toml
+SIGNOFF   ?= signoff/$(DESIGN)_175.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLOW_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 
@@ -212,27 +212,18 @@ bench: signoff-rtl
 ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floorplan \
     place early check-floorplan check-floorplan-fails route gds check-clock \
     equivalence-final scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
-    check-feed-points check-feed-points-fails eco-rtl eco-equivalence eco eco-equivalence-final \
-    eco-equivalence-fails
+    check-feed-points check-feed-points-fails
 
 # The whole sign-off run and the project's own checks of what it does not
-# measure, on layouts rebuilt from the committed files. make signoff signs
-# off release 1.1, which is ECO 1 on the rebuilt release 1.0 layout, and
-# make signoff-1.0 signs off release 1.0 itself. SIGNOFF_FLAGS passes
-# --release or --record to the sign-off command.
+# measure, on the layout rebuilt from the committed files. SIGNOFF_FLAGS
+# passes --release or --record to the sign-off command.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    := reset-xcheck lane-rules check-clock equivalence-final scan-shift \
                  check-top-metal2 check-feed-points check-idle-power check-views
 
-signoff: eco eco-synth
+signoff: gds views
 	status=0; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	exit $$status
-
-signoff-1.0: gds views
-	status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
@@ -487,9 +478,3 @@ check-views-fails: check-views
 	grep '^FAIL' $(VIEW_CHECK)/flipped.log
 	grep -q '^FAIL lef: stream_tvalid is input, netlist output' $(VIEW_CHECK)/flipped.log
 	echo "views check caught the flipped pin"
-
-# -----------------------------------------------------------------------------
-# ECO 1
-# -----------------------------------------------------------------------------
-
-include eco/eco1.mk

@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 6.25,
-      "target_ns": 6.25
+      "period_ns": 5.714,
+      "target_ns": 5.714
     },
     {
       "port": "ring_clk",
@@ -62,7 +62,7 @@
       "+test=overlap",
       "+test=extremes",
       "+test=boundary",
-      "+test=ring",
+      "+test=ring,overload",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -37,6 +37,7 @@ module config_sync #(
     output logic [1:0]       ring_status_fifo_overflow,
     output logic [1:0]       ring_status_overlap,
     output logic [1:0]       ring_status_dropped,
+    output logic [1:0]       ring_status_overload,
 
     // Captured configuration and apply sequence, in core_clk
     output logic             core_cfg_zero_span,
@@ -56,7 +57,8 @@ module config_sync #(
     input  logic [LANES-1:0] core_clearing,
     input  logic [LANES-1:0] core_st_fifo_overflow,
     input  logic [LANES-1:0] core_st_overlap,
-    input  logic [LANES-1:0] core_st_dropped
+    input  logic [LANES-1:0] core_st_dropped,
+    input  logic [LANES-1:0] core_st_overload
 );
 
     // =========================================================================
@@ -286,6 +288,7 @@ module config_sync #(
     logic [LANES-1:0] core_fifo_overflow;
     logic [LANES-1:0] core_overlap;
     logic [LANES-1:0] core_dropped;
+    logic [LANES-1:0] core_overload;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -293,11 +296,13 @@ module config_sync #(
             core_fifo_overflow <= '0;
             core_overlap       <= '0;
             core_dropped       <= '0;
+            core_overload      <= '0;
         end else begin
             core_readout_busy  <= core_state == STATE_HOLD && !core_abort && !(&core_flushed);
             core_fifo_overflow <= core_st_fifo_overflow;
             core_overlap       <= core_st_overlap;
             core_dropped       <= core_st_dropped;
+            core_overload      <= core_st_overload;
         end
     end
 
@@ -337,10 +342,18 @@ module config_sync #(
                 .d     (core_dropped[lane]),
                 .q     (ring_status_dropped[lane])
             );
+
+            bit_sync u_overload_sync (
+                .clk   (ring_clk),
+                .rst_n (ring_rst_n),
+                .d     (core_overload[lane]),
+                .q     (ring_status_overload[lane])
+            );
         end else begin : g_absent
             assign ring_status_fifo_overflow[lane] = 1'b0;
             assign ring_status_overlap[lane]       = 1'b0;
             assign ring_status_dropped[lane]       = 1'b0;
+            assign ring_status_overload[lane]      = 1'b0;
         end
     end
 

@@ -35,6 +35,7 @@ module det_lane (
     output logic        st_fifo_overflow,
     output logic        st_overlap,
     output logic        st_dropped,
+    output logic        st_overload,
 
     // Readout
     output logic        rd_valid,
@@ -81,6 +82,7 @@ module det_lane (
     logic        lane_started;
     logic        dec_in_flight;
     logic        dropped_event;
+    logic        overload_event;
     logic        dwell_overlap_event;
     logic        readout_pending;
     logic [7:0]  rec_bin;
@@ -112,6 +114,7 @@ module det_lane (
         .busy            (dec_busy),
         .in_flight       (dec_in_flight),
         .dropped_event   (dropped_event),
+        .overload_event  (overload_event),
         .overlap_event   (dwell_overlap_event),
         .rec_valid       (rec_valid),
         .rec_bin         (rec_bin),
@@ -221,10 +224,12 @@ module det_lane (
             st_fifo_overflow <= 1'b0;
             st_overlap       <= 1'b0;
             st_dropped       <= 1'b0;
+            st_overload      <= 1'b0;
         end else begin
             st_fifo_overflow <= (st_fifo_overflow & ~clear_start) | overflow_event;
             st_overlap       <= (st_overlap & ~clear_start) | dwell_overlap_event | record_overlap_event;
             st_dropped       <= (st_dropped & ~clear_start) | dropped_event;
+            st_overload      <= (st_overload & ~clear_start) | overload_event;
         end
     end
 

@@ -90,6 +90,7 @@ module gimpo_det #(
     logic [1:0]  ring_status_fifo_overflow;
     logic [1:0]  ring_status_overlap;
     logic [1:0]  ring_status_dropped;
+    logic [1:0]  ring_status_overload;
     logic        core_acknowledge;
     logic        core_config_request;
 
@@ -117,7 +118,8 @@ module gimpo_det #(
         .status_core_configured (ring_status_core_configured),
         .status_fifo_overflow   (ring_status_fifo_overflow),
         .status_overlap         (ring_status_overlap),
-        .status_dropped         (ring_status_dropped)
+        .status_dropped         (ring_status_dropped),
+        .status_overload        (ring_status_overload)
     );
 
     // =========================================================================
@@ -142,6 +144,7 @@ module gimpo_det #(
     logic [LANES-1:0] lane_fifo_overflow;
     logic [LANES-1:0] lane_overlap;
     logic [LANES-1:0] lane_dropped;
+    logic [LANES-1:0] lane_overload;
 
     config_sync #(
         .LANES (LANES)
@@ -169,6 +172,7 @@ module gimpo_det #(
         .ring_status_fifo_overflow   (ring_status_fifo_overflow),
         .ring_status_overlap         (ring_status_overlap),
         .ring_status_dropped         (ring_status_dropped),
+        .ring_status_overload        (ring_status_overload),
         .core_cfg_zero_span          (core_cfg_zero_span),
         .core_cfg_lane_enable        (core_cfg_lane_enable),
         .core_cfg_det_enable         (core_cfg_det_enable),
@@ -186,7 +190,8 @@ module gimpo_det #(
         .core_clearing               (lane_clearing),
         .core_st_fifo_overflow       (lane_fifo_overflow),
         .core_st_overlap             (lane_overlap),
-        .core_st_dropped             (lane_dropped)
+        .core_st_dropped             (lane_dropped),
+        .core_st_overload            (lane_overload)
     );
 
     // =========================================================================
@@ -225,6 +230,7 @@ module gimpo_det #(
             .st_fifo_overflow (lane_fifo_overflow[i]),
             .st_overlap       (lane_overlap[i]),
             .st_dropped       (lane_dropped[i]),
+            .st_overload      (lane_overload[i]),
             .rd_valid         (lane_rd_valid[i]),
             .rd_word          (lane_rd_word[64*i +: 64]),
             .rd_bin           (lane_rd_bin[8*i +: 8]),

@@ -33,6 +33,7 @@ module lane_decimator
     output logic        busy,
     output logic        in_flight,
     output logic        dropped_event,
+    output logic        overload_event,
     output logic        overlap_event,
 
     // Record
@@ -98,6 +99,10 @@ module lane_decimator
                   & (cfg_zero_span | started | (sample_bin == 8'd0));
 
     assign dropped_event = sample_valid & cfg_lane_enable & ~accept;
+
+    // Version 1.1: a taken sample at full scale (all 18 bits set) means that
+    // the front end has clipped
+    assign overload_event = accept & (&sample_value);
 
     // -------------------------------------------------------------------------
     // Position and coefficient select

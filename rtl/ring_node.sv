@@ -34,7 +34,8 @@ module ring_node (
     input  logic        status_core_configured,
     input  logic [1:0]  status_fifo_overflow,
     input  logic [1:0]  status_overlap,
-    input  logic [1:0]  status_dropped
+    input  logic [1:0]  status_dropped,
+    input  logic [1:0]  status_overload
 );
 
     localparam logic [5:0]  NODE_ID = 6'h01;
@@ -53,7 +54,8 @@ module ring_node (
     localparam logic [7:0]  ADDRESS_APPLY       = 8'h08;
     localparam logic [7:0]  ADDRESS_STATUS      = 8'h09;
 
-    localparam logic [31:0] ID_VALUE = 32'h4744_0100;
+    // Version 1.1
+    localparam logic [31:0] ID_VALUE = 32'h4744_0101;
 
     // -------------------------------------------------------------------------
     // Core synchronizers
@@ -101,7 +103,8 @@ module ring_node (
     logic [31:0] status_value;
     logic [31:0] read_value;
 
-    assign status_value = {22'd0,
+    assign status_value = {20'd0,
+                           status_overload,
                            status_dropped,
                            status_overlap,
                            status_fifo_overflow,

@@ -27,7 +27,7 @@ package det_model_pkg;
     localparam bit [7:0] ADDR_APPLY       = 8'h08;
     localparam bit [7:0] ADDR_STATUS      = 8'h09;
 
-    localparam bit [31:0] ID_VALUE        = 32'h4744_0100;
+    localparam bit [31:0] ID_VALUE        = 32'h4744_0101;
     localparam bit [31:0] CTRL_RESET      = 32'h0000_02F6;
     localparam bit [31:0] DWELL_RESET     = 32'h0000_0400;
     localparam bit [31:0] K_CHARGE_RESET  = 32'h4000_0000;
@@ -41,6 +41,9 @@ package det_model_pkg;
     localparam int ST_FIFO_OVERFLOW   = 4;
     localparam int ST_OVERLAP         = 6;
     localparam int ST_DROPPED         = 8;
+    localparam int ST_OVERLOAD        = 10;
+
+    localparam bit [17:0] FULL_SCALE  = 18'h3_FFFF;
 
     localparam bit [7:0] RING_NODE = 8'h01;
     localparam bit [1:0] OP_WRITE  = 2'b01;
@@ -296,6 +299,7 @@ package det_model_pkg;
         // Status and counts
         bit          overlap;
         bit          dropped;
+        bit          overload;
         bit          fifo_overflow;
         bit [31:0]   charge_before;
         longint      samples_accepted;
@@ -345,6 +349,7 @@ package det_model_pkg;
         function void clear_status();
             overlap       = 1'b0;
             dropped       = 1'b0;
+            overload      = 1'b0;
             fifo_overflow = 1'b0;
         endfunction
 
@@ -416,6 +421,8 @@ package det_model_pkg;
                 end
                 sweep_sample(bin, x);
             end
+            if (x == FULL_SCALE)
+                overload = 1'b1;
             samples_accepted++;
             return 1'b1;
         endfunction
@@ -669,12 +676,13 @@ package det_model_pkg;
             return 1'b1;
         endfunction
 
-        function bit [9:0] status_bits();
-            bit [9:0] bits;
+        function bit [11:0] status_bits();
+            bit [11:0] bits;
             bits = '0;
             bits[ST_FIFO_OVERFLOW + lane] = fifo_overflow;
             bits[ST_OVERLAP + lane]       = overlap;
             bits[ST_DROPPED + lane]       = dropped;
+            bits[ST_OVERLOAD + lane]      = overload;
             return bits;
         endfunction
 
@@ -731,6 +739,7 @@ package det_model_pkg;
             expected         = other.expected;
             overlap          = other.overlap;
             dropped          = other.dropped;
+            overload         = other.overload;
             fifo_overflow    = other.fifo_overflow;
             samples_accepted = other.samples_accepted;
             records          = other.records;
@@ -790,7 +799,7 @@ package det_model_pkg;
                 ADDR_APPLY:       return 32'd0;
                 ADDR_STATUS: begin
                     bit [31:0] value;
-                    value = core_status & 32'h0000_03FA;
+                    value = core_status & 32'h0000_0FFA;
                     value[ST_APPLY_PENDING] = apply_pending;
                     value[ST_WRITE_REFUSED] = write_refused;
                     return value;

@@ -12,7 +12,7 @@ if {![info exists ::clock_tree_built]} {
 
 source /opt/signoff/sdc.tcl
 
-set core_period 6.25
+set core_period 5.714
 set ring_period 20.0
 
 # -----------------------------------------------------------------------------

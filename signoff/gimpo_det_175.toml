@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# gimpo_det.toml
-# Sign-off configuration of the detector bank
+# gimpo_det_175.toml
+# Sign-off configuration of the detector bank, 175 MHz speed grade (release 2.0)
 # -----------------------------------------------------------------------------
-include  = ["signoff/gimpo_det.limits.toml", "signoff/gimpo_det.sources.toml"]
+include  = ["signoff/gimpo_det_175.limits.toml", "signoff/gimpo_det.sources.toml"]
 design   = "design.json"
 patience = 3
 
@@ -51,7 +51,7 @@ to_ns    = "${activity}_to_ns"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.request", "u_config.core_acknowledge", "u_config.core_config_request",
-          "u_config.core_configured", "u_config.core_dropped", "u_config.core_fifo_overflow",
+          "u_config.core_configured", "u_config.core_dropped", "u_config.core_fifo_overflow", "u_config.core_overload",
           "u_config.core_overlap", "u_config.core_readout_busy"]
 reason = "apply request and acknowledge toggles, the configuration request and the status levels, each through a two-stage synchronizer"
 
