@@ -19,9 +19,12 @@ gatesyn tools/synth.tcl -units $(1) $(2) > $(1)/units.log 2>&1 \
     || { tail -30 $(1)/units.log; exit 1; }
 endef
 
-# Layout: laypnr runs each OpenROAD script from the project root
+# Layout: laypnr runs each OpenROAD script from the project root, with its
+# own settings in tools/layout_hooks.tcl
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 define run_layout
-laypnr -threads $(THREADS) -no_init -exit -log $(2) $(1) > /dev/null \
+LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_init -exit -log $(2) $(1) > /dev/null \
     || { tail -30 $(2); exit 1; }
 endef
 
