@@ -35,13 +35,13 @@ define content_stamp
 endef
 
 SYNTH_INPUTS     := design.json $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/constraints/$(DESIGN).sdc
-FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/drop_in_1.1.toml \
                     flow/constraints/$(DESIGN).sdc
 PLACE_INPUTS     := flow/settings.tcl flow/place.tcl flow/clock_groups.tcl flow/constraints/$(DESIGN).sdc
 LAYOUT_INPUTS    := flow/settings.tcl flow/corners.tcl flow/constraints/$(DESIGN).sdc \
                     flow/constraints/$(DESIGN)_shift.sdc
-CTS_INPUTS       := $(LAYOUT_INPUTS) flow/clock_groups.tcl flow/cts.tcl
-ROUTE_INPUTS     := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/route.tcl $(wildcard signoff/pending)
+CTS_INPUTS       := $(LAYOUT_INPUTS) flow/clock_groups.tcl flow/cts.tcl $(LAYOUT_HOOKS)
+ROUTE_INPUTS     := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/route.tcl $(LAYOUT_HOOKS) $(wildcard signoff/pending)
 FINISH_INPUTS    := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/finish.tcl $(wildcard signoff/pending)
 GDS_INPUTS       := flow/settings.tcl scripts/merge_gds.py
 
@@ -478,3 +478,52 @@ check-views-fails: check-views
 	grep '^FAIL' $(VIEW_CHECK)/flipped.log
 	grep -q '^FAIL lef: stream_tvalid is input, netlist output' $(VIEW_CHECK)/flipped.log
 	echo "views check caught the flipped pin"
+
+# -----------------------------------------------------------------------------
+# Drop-in footprint
+# -----------------------------------------------------------------------------
+
+# Release 2.0 takes the place of release 1.1 in the chip, so its outline,
+# pins, macros and TopMetal1 straps must be exactly those of release 1.1
+DROP_IN       ?= flow/drop_in_1.1.toml
+DROP_IN_CHECK ?= build/drop_in
+CHECK_DROP_IN := python3 scripts/drop_in.py check --reference $(DROP_IN) --kit-lef $(KIT_LEFS)
+
+.PHONY: drop-in check-drop-in check-drop-in-fails
+
+# RELEASE_DEF and RELEASE_LEF are release 1.1's routed DEF and abstract,
+# from a clean checkout of commit 266e592 after make eco-views
+# (build/eco/flow/6_final.def and build/eco/views/gimpo_det.lef)
+drop-in:
+	test -n "$(RELEASE_DEF)" -a -n "$(RELEASE_LEF)" \
+	    || { echo "drop-in needs RELEASE_DEF and RELEASE_LEF from a rebuild of commit 266e592"; exit 1; }
+	python3 scripts/drop_in.py write --def $(RELEASE_DEF) --lef $(RELEASE_LEF) --kit-lef $(KIT_LEFS) \
+	    --release 1.1 --commit 266e592 --out $(DROP_IN)
+
+check-drop-in: $(FINAL)/6_final.def $(VIEWS)/$(DESIGN).lef
+	$(CHECK_DROP_IN) --def $(FINAL)/6_final.def --lef $(VIEWS)/$(DESIGN).lef
+
+# On a layout that passes, the check must catch a stream pin moved 10.5 um
+# south and an SRAM moved one site east, and report nothing else
+check-drop-in-fails: $(FINAL)/6_final.def $(VIEWS)/$(DESIGN).lef
+	rm -rf $(DROP_IN_CHECK) && mkdir -p $(DROP_IN_CHECK)
+	python3 tests/cases/drop_in_moves.py --def $(FINAL)/6_final.def --lef $(VIEWS)/$(DESIGN).lef \
+	    --out $(DROP_IN_CHECK)/moved_pin --pin stream_tvalid --by 0 -10.5
+	if $(CHECK_DROP_IN) --def $(DROP_IN_CHECK)/moved_pin/6_final.def --lef $(DROP_IN_CHECK)/moved_pin/$(DESIGN).lef \
+	    > $(DROP_IN_CHECK)/moved_pin.log 2>&1; then \
+	    echo "drop-in check passed a moved pin"; exit 1; fi
+	grep '^FAIL' $(DROP_IN_CHECK)/moved_pin.log
+	grep -qF 'FAIL def pin stream_tvalid: Metal3 (2679.120 815.120 2679.840 815.320) placed at (2679.480, 815.220) N, release 1.1 Metal3 (2679.120 825.620 2679.840 825.820) placed at (2679.480, 825.720) N' $(DROP_IN_CHECK)/moved_pin.log
+	grep -qF 'FAIL lef pin stream_tvalid: Metal3 (2679.120 815.120 2679.840 815.320), release 1.1 Metal3 (2679.120 825.620 2679.840 825.820)' $(DROP_IN_CHECK)/moved_pin.log
+	grep -q '^FAIL def east edge: 76 pins, release 1.1 76; place [0-9]* holds stream_tvalid' $(DROP_IN_CHECK)/moved_pin.log
+	test $$(grep -c '^FAIL' $(DROP_IN_CHECK)/moved_pin.log) -eq 4
+	echo "drop-in check caught the moved pin"
+	python3 tests/cases/drop_in_moves.py --def $(FINAL)/6_final.def --lef $(VIEWS)/$(DESIGN).lef \
+	    --out $(DROP_IN_CHECK)/moved_macro --macro 'g_lane[1].u_lane.u_engine.u_s2.u_macro' --by 0.48 0
+	if $(CHECK_DROP_IN) --def $(DROP_IN_CHECK)/moved_macro/6_final.def --lef $(DROP_IN_CHECK)/moved_macro/$(DESIGN).lef \
+	    > $(DROP_IN_CHECK)/moved_macro.log 2>&1; then \
+	    echo "drop-in check passed a moved macro"; exit 1; fi
+	grep '^FAIL' $(DROP_IN_CHECK)/moved_macro.log
+	grep -qF 'FAIL def macro g_lane[1].u_lane.u_engine.u_s2.u_macro: RM_IHPSG13_1P_256x64_c2_bm_bist at (1305.120, 908.460) FS, release 1.1 RM_IHPSG13_1P_256x64_c2_bm_bist at (1304.640, 908.460) FS' $(DROP_IN_CHECK)/moved_macro.log
+	test $$(grep -c '^FAIL' $(DROP_IN_CHECK)/moved_macro.log) -eq 1
+	echo "drop-in check caught the moved macro"

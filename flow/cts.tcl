@@ -119,56 +119,151 @@ clock_tree_synthesis \
 report_cts
 
 # -----------------------------------------------------------------------------
-# Useful skew on SRAM capture registers
+# SRAM clock lead
 # -----------------------------------------------------------------------------
 
-# The read path has about 0.1 ns to spare, so the capture registers are
-# clocked after their SRAM. Each stage puts one more buffer in front of the
-# capture registers of every leaf net, and a group takes stages until the
-# estimate reaches the target. The tree alone leaves 0 to 0.15 ns between
-# them, depending on how it balanced the group, so a fixed count of stages
-# could leave some groups outside 0.1 to 0.3 ns.
-set skew_target 0.15
-set skew_stages 0
-
-proc add_skew_stage {group} {
-    global block skew_stages
-    lassign $group macro clock_pins capture_pins
-    set name [clock_group_name $macro]
-    set leaves {}
-    foreach pin $capture_pins {
-        dict lappend leaves [[[$block findITerm $pin] getNet] getName] $pin
-    }
-    dict for {net pins} $leaves {
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
-            -buffer_name ${name}_skew -net_name ${name}_capture
-        incr skew_stages
-    }
-}
+# The read path misses the period by up to 0.41 ns on shared clock timing, so
+# each SRAM's clock pins are moved off the balanced leaves onto a branch
+# higher up the path to its capture registers, through a buffer of their
+# own beside the macro. The capture registers stay balanced with the logic
+# behind them, and only the tree below the tap is unshared. Delay stages
+# then trim the lead into its window.
+set lead_low   0.45
+set lead_high  0.60
+set lead_aim   0.53
+set lead_stage 0.10
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-for {set pass 0} {$pass < 3} {incr pass} {
-    set short {}
-    foreach group $groups {
-        set skew [capture_skew $group slow]
-        puts [format "pass %d  %-12s capture skew %.3f ns" $pass [clock_group_name [lindex $group 0]] $skew]
-        if {$skew < $skew_target} {
-            lappend short $group
+
+proc mean_latency {pins scene} {
+    set times [lmap pin $pins {clock_latency [get_pins $pin] core_clk $scene}]
+    if {"" in $times} {
+        error "core_clk does not reach every pin of $pins"
+    }
+    expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
+}
+
+proc sram_lead {group scene} {
+    lassign $group macro clock_pins capture_pins
+    set sram    [lmap pin $clock_pins {clock_latency [get_pins $pin] core_clk $scene}]
+    set capture [lmap pin $capture_pins {clock_latency [get_pins $pin] core_clk $scene}]
+    expr {[tcl::mathfunc::min {*}$capture] - [tcl::mathfunc::max {*}$sram]}
+}
+
+# Clock inputs of the drivers above a pin, nearest first, as full pin names
+proc clock_path_inputs {pin_name} {
+    global block
+    set inputs {}
+    set net [[$block findITerm $pin_name] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set input ""
+        foreach name {A CLK} {
+            set term [$driver findITerm $name]
+            if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+                set input $term
+                break
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        lappend inputs "[$driver getName]/[[$input getMTerm] getName]"
+        set net [$input getNet]
+    }
+    return $inputs
+}
+
+# Instance that drives a pin's net
+proc clock_driver {pin_name} {
+    global block
+    foreach term [[[$block findITerm $pin_name] getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
         }
     }
-    if {[llength $short] == 0} {
-        break
-    }
-    foreach group $short {
-        add_skew_stage $group
-    }
-    estimate_parasitics -placement
+    error "nothing drives $pin_name"
 }
-puts "useful skew buffers: $skew_stages"
 
-# Timing repair must leave the skew stages as they are
-set_dont_touch [get_cells sram_g*_skew*]
+set lead_buffers 0
+foreach group $groups {
+    lassign $group macro clock_pins capture_pins
+    set name    [clock_group_name $macro]
+    set capture [mean_latency $capture_pins slow]
+
+    # Deepest branch on the capture registers' path that lies far enough
+    # ahead of them, counting one buffer between the tap and the SRAM
+    set tap ""
+    foreach input [clock_path_inputs [lindex $capture_pins 0]] {
+        set time [clock_latency [get_pins $input] core_clk slow]
+        if {$time ne "" && $capture - $time >= $lead_aim + 0.15} {
+            set tap [[[$block findITerm $input] getNet] getName]
+            break
+        }
+    }
+    if {$tap eq ""} {
+        error "no branch lies $lead_aim ns ahead of the capture registers of [$macro getName]"
+    }
+
+    lassign [pin_location [lindex $clock_pins 0]] pin_x pin_y
+    set box      [$macro getBBox]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set offset   [expr {$macro_halo_y + 4.0}]
+    set y [expr {$pin_y < $centre_y ? $pin_y - $offset : $pin_y + $offset}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $clock_pins] \
+        -location [list $pin_x $y] -buffer_name ${name}_lead -net_name ${name}_lead_clock
+    set lead_input [[clock_driver [lindex $clock_pins 0]] findITerm A]
+    $lead_input disconnect
+    $lead_input connect [$block findNet $tap]
+    incr lead_buffers
+    estimate_parasitics -placement
+
+    # Delay stages between the lead buffer and the SRAM until the lead is
+    # under the window's top
+    set stages 0
+    set lead [sram_lead $group slow]
+    while {$lead > $lead_high - 0.03 && $stages < 6} {
+        if {$lead - $lead_stage < $lead_aim - 0.04 && $lead <= $lead_high - 0.01} {
+            break
+        }
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $clock_pins] \
+            -location [list $pin_x $y] -buffer_name ${name}_lead -net_name ${name}_lead_clock
+        incr stages
+        incr lead_buffers
+        estimate_parasitics -placement
+        set before $lead
+        set lead [sram_lead $group slow]
+        set lead_stage [expr {($lead_stage + $before - $lead) / 2}]
+    }
+
+    # A last stage that took the lead too far down is made faster
+    if {$stages > 0 && $lead < $lead_aim - 0.04} {
+        set stage [clock_driver [lindex $clock_pins 0]]
+        foreach master {sg13g2_buf_4 sg13g2_buf_8} {
+            $stage swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set lead [sram_lead $group slow]
+            if {$lead >= $lead_aim - 0.04} {
+                break
+            }
+        }
+    }
+    puts [format "%-12s tap %-40s stages %d  lead %.3f ns slow" $name $tap $stages $lead]
+}
+detailed_placement
+puts "SRAM lead buffers: $lead_buffers"
+
+# Timing repair must leave the lead branches as they are
+set_dont_touch [get_cells sram_g*_lead*]
 
 # -----------------------------------------------------------------------------
 # Timing repair with propagated clocks
@@ -184,6 +279,7 @@ report_corner_timing
 # Hold into the SRAMs needs 0.1 ns in hand at the fast corner, or sign-off
 # extraction takes it away. Setup is repaired to 0.2 ns, because detailed
 # routing and extraction take about 0.1 ns from the global-route figure.
+layout_hook repair
 repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
 

@@ -46,12 +46,18 @@ report_corner_timing
 # 0.3 ns, so that the margin left after extraction stays near that of the
 # closed layout.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.15
 
 # The test controls are held by case analysis, so timing repair never sees
-# their nets. Their buffer trees are repaired again on global routes.
+# their nets. Their buffer trees are repaired again on global routes, ahead
+# of timing repair, because the buffers that this step adds cost setup.
 repair_design -case_ports
+
+# Hold cells on the SRAM inputs also take setup from their paths, so setup
+# is repaired once more behind them
+layout_hook repair
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin 0.15
+repair_timing -setup -setup_margin 0.2
 detailed_placement
 global_route -end_incremental
 

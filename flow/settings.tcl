@@ -44,6 +44,17 @@ proc read_timing_views {libs {sdc flow/constraints/gimpo_det.sdc}} {
     source $rc_file
 }
 
+# Settings of the layout tool that have no OpenROAD command are kept with
+# the tool, in the file that LAYOUT_HOOKS names. A step calls them by name.
+proc layout_hook {name} {
+    if {[info procs hook_$name] eq "" && [info exists ::env(LAYOUT_HOOKS)]} {
+        source $::env(LAYOUT_HOOKS)
+    }
+    if {[info procs hook_$name] ne ""} {
+        hook_$name
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Cells
 # -----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # check_clock.tcl
-# Clock skew, latency and SRAM useful skew
+# Clock skew, latency and SRAM clock lead
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -17,10 +17,12 @@ read_spef $parasitics
 
 set block [ord::get_db_block]
 
-# Skew limits
-set lane_skew_limit  0.150
-set useful_skew_low  0.100
-set useful_skew_high 0.300
+# Skew limit and SRAM clock lead windows (slow and fast corner)
+set lane_skew_limit 0.150
+set lead_window {
+    slow {0.450 0.600}
+    fast {0.000 0.600}
+}
 
 set failures 0
 proc fail {message} {
@@ -50,21 +52,14 @@ proc mean {values} {
 # -----------------------------------------------------------------------------
 
 set groups [sram_groups $block]
-set capture {}
-foreach group $groups {
-    lassign $group macro clock_pins capture_pins
-    foreach pin $capture_pins {
-        dict set capture $pin 1
-    }
-}
 
 # Register clock pins by clock and region: each lane, and the logic common
-# to both lanes. Macros, clock gates and capture registers are left out.
+# to both lanes. Macros and clock gates are left out.
 set sinks {}
 foreach clock {core_clk ring_clk} {
     foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
         set name [string map {[ \\[ ] \\]} [get_full_name $pin]]
-        if {[[[[$block findITerm $name] getInst] getMaster] isBlock] || [dict exists $capture $name]} {
+        if {[[[[$block findITerm $name] getInst] getMaster] isBlock]} {
             continue
         }
         if {[regexp {^g_lane\\\[(\d+)\\\]\.} $name -> lane]} {
@@ -110,7 +105,7 @@ dict for {scene mode_corner} $scene_names {
 }
 
 # -----------------------------------------------------------------------------
-# SRAM capture registers
+# SRAM clock lead
 # -----------------------------------------------------------------------------
 
 # The driver chain of a clock pin, nearest first
@@ -141,31 +136,82 @@ proc clock_drivers {iterm} {
     return $chain
 }
 
-# The SRAM and its capture registers must share the group buffer, and the
-# capture registers must be clocked after the SRAM by the useful skew
-puts ""
-puts [format "%-6s %-6s %-40s %9s %9s %9s %9s" \
-    mode corner SRAM "sram ns" "capture" "skew min" "skew max"]
-foreach group $groups {
-    lassign $group macro clock_pins capture_pins
-    set name [clock_group_name $macro]
-    set roots {}
-    foreach pin [concat $clock_pins $capture_pins] {
-        set root ""
-        foreach driver [clock_drivers [$block findITerm $pin]] {
-            if {[string match ${name}_root* [$driver getName]]} {
-                set root [$driver getName]
+# Nets on the clock path above a pin, nearest first
+proc clock_path_nets {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    foreach driver [clock_drivers $iterm] {
+        lappend nets [$net getName]
+        set net "NULL"
+        foreach pin {A CLK} {
+            set input [$driver findITerm $pin]
+            if {$input ne "NULL"} {
+                set net [$input getNet]
                 break
             }
         }
-        dict set roots $root 1
+        if {$net eq "NULL"} {
+            break
+        }
     }
-    if {[dict size $roots] != 1 || [dict exists $roots ""]} {
-        fail "[$macro getName] and its capture registers do not share one group buffer"
+    return $nets
+}
+
+# The SRAM's clock leaves its capture registers' path at one tap, through
+# its own lead buffers, so the tree above the tap is shared
+puts ""
+puts [format "%-12s %-40s %7s %9s" group tap buffers "capture"]
+set taps {}
+foreach group $groups {
+    lassign $group macro clock_pins capture_pins
+    set name [clock_group_name $macro]
+    set tap ""
+    set buffers 0
+    foreach pin $clock_pins {
+        set iterm [$block findITerm $pin]
+        set net [$iterm getNet]
+        set pin_tap ""
+        set pin_buffers 0
+        foreach driver [clock_drivers $iterm] {
+            if {![string match ${name}_lead* [$driver getName]]} {
+                set pin_tap [$net getName]
+                break
+            }
+            incr pin_buffers
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$pin_buffers == 0 || $pin_tap eq "" || ($tap ne "" && $pin_tap ne $tap)} {
+            fail "[$macro getName] pin $pin has no lead branch of its own"
+            set tap ""
+            break
+        }
+        set tap $pin_tap
+        set buffers $pin_buffers
+    }
+    if {$tap eq ""} {
+        continue
+    }
+    set shared 0
+    foreach pin $capture_pins {
+        if {$tap in [clock_path_nets [$block findITerm $pin]]} {
+            incr shared
+        }
+    }
+    puts [format "%-12s %-40s %7d %5d of %d" $name $tap $buffers $shared [llength $capture_pins]]
+    if {$shared != [llength $capture_pins]} {
+        fail "[$macro getName] taps $tap, which [expr {[llength $capture_pins] - $shared}] of its capture registers lie outside"
     }
 }
+
+# The lead is the earliest capture register's latency less the latest SRAM
+# clock pin's, and the widest is the latest capture register's less the
+# earliest SRAM pin's. Both must lie in the corner's window.
+puts ""
+puts [format "%-6s %-6s %-12s %9s %9s %9s %9s %13s" \
+    mode corner group "sram ns" "capture" "lead min" "lead max" window]
 dict for {scene mode_corner} $scene_names {
     lassign $mode_corner mode corner
+    lassign [dict get $lead_window $corner] low high
     foreach group $groups {
         lassign $group macro clock_pins capture_pins
         set sram_times [lmap pin $clock_pins {clock_latency [get_pins $pin] core_clk $scene}]
@@ -174,20 +220,14 @@ dict for {scene mode_corner} $scene_names {
             fail "[$macro getName] has a clock pin that core_clk does not reach in $scene"
             continue
         }
-        set sram_latency [tcl::mathfunc::max {*}$sram_times]
-        set least [expr {[tcl::mathfunc::min {*}$capture_times] - $sram_latency}]
+        set least [expr {[tcl::mathfunc::min {*}$capture_times] - [tcl::mathfunc::max {*}$sram_times]}]
         set most  [expr {[tcl::mathfunc::max {*}$capture_times] - [tcl::mathfunc::min {*}$sram_times]}]
-        puts [format "%-6s %-6s %-40s %9.3f %9.3f %9.3f %9.3f" \
-            $mode $corner [clock_group_name $macro] $sram_latency [mean $capture_times] $least $most]
-        # The read path binds at the slow corner, where the range is held.
-        # At the fast corner the skew shrinks with the cells and must only
-        # stay positive.
-        if {$corner eq "slow" && ($least < $useful_skew_low || $most > $useful_skew_high)} {
-            fail [format "%s capture skew %.3f to %.3f ns in mode %s at %s, outside %.1f to %.1f" \
-                [$macro getName] $least $most $mode $corner $useful_skew_low $useful_skew_high]
-        } elseif {$least < 0} {
-            fail [format "%s capture registers clocked %.3f ns before the SRAM in mode %s at %s" \
-                [$macro getName] [expr {-$least}] $mode $corner]
+        puts [format "%-6s %-6s %-12s %9.3f %9.3f %9.3f %9.3f %6.3f-%.3f" \
+            $mode $corner [clock_group_name $macro] [tcl::mathfunc::max {*}$sram_times] \
+            [mean $capture_times] $least $most $low $high]
+        if {$least < $low || $most > $high} {
+            fail [format "%s clock lead %.3f to %.3f ns in mode %s at %s, outside %.3f to %.3f" \
+                [$macro getName] $least $most $mode $corner $low $high]
         }
     }
 }
