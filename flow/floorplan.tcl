@@ -233,51 +233,33 @@ foreach {key spans} $row_spans {
 # Pins
 # -----------------------------------------------------------------------------
 
-proc port_bits {block pattern} {
-    set names {}
-    foreach bterm [$block getBTerms] {
-        if {[regexp $pattern [$bterm getName]]} {
-            lappend names [$bterm getName]
-        }
+# The block drops into the chip where release 1.1 sits, so every signal pin
+# takes its release 1.1 layer, shape and place from the drop-in footprint:
+# lane pins on the west edge between each lane's decimator SRAMs, core_clk
+# and core_rst_n at the middle of the west edge, stream pins at the middle
+# of the east edge, ring pins north-east and test pins south-east.
+set footprint [open flow/drop_in_1.1.toml]
+set placed_pins 0
+foreach line [split [read $footprint] \n] {
+    if {![regexp {name = "([^"]+)",.* layer = "(\w+)", rect = \[([-0-9.]+), ([-0-9.]+), ([-0-9.]+), ([-0-9.]+)\], position = \[([-0-9.]+), ([-0-9.]+)\]} \
+              $line -> name layer x0 y0 x1 y1 x y]} {
+        continue
     }
-    return $names
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed_pins
 }
+close $footprint
 
-# Each lane's inputs enter the west edge beside its own decimator, in the
-# band between its two decimator SRAMs
-set lane_width {lane_valid 1 lane_bin 8 lane_sample 18}
-set lane_ports {}
-foreach name [port_bits $block {^lane_}] {
-    regexp {^(\w+)\[(\d+)\]$} $name -> port bit
-    dict lappend lane_ports [expr {$bit / [dict get $lane_width $port]}] $name
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] eq "SIGNAL"} {
+        incr signal_pins
+    }
 }
-dict for {lane names} $lane_ports {
-    set lower [lsort -real -index 1 [list \
-        [dict get $boxes $lane u_dec.u_d0] [dict get $boxes $lane u_dec.u_d1]]]
-    set band_bottom [expr {[lindex $lower 0 3] + $macro_halo_y}]
-    set band_top    [expr {[lindex $lower 1 1] - $macro_halo_y}]
-    set_io_pin_constraint -pin_names $names -region left:$band_bottom-$band_top
+if {$placed_pins != $signal_pins} {
+    error "the drop-in footprint places $placed_pins pins, the netlist has $signal_pins"
 }
-
-# The core clock and reset enter at the middle of the west edge, in the
-# gap between the spine rows
-place_pin -pin_name core_clk   -layer $pin_layer_h -location [list 0 [expr {$centre_y - 1.26}]] -pin_size {1.0 0.3}
-place_pin -pin_name core_rst_n -layer $pin_layer_h -location [list 0 [expr {$centre_y + 1.26}]] -pin_size {1.0 0.3}
-
-# Stream pins at the middle of the east edge, next to the readout
-set_io_pin_constraint -pin_names [port_bits $block {^stream_}] \
-    -region right:[expr {$centre_y - 250}]-[expr {$centre_y + 250}]
-
-# Ring pins at the north-east, past the end of lane 1's edge row, and the
-# test pins in the matching gap at the south-east
-set east_of_rows 0.0
-foreach macro $placed {
-    set east_of_rows [expr {max($east_of_rows, [lindex $macro 3] + $macro_halo_x)}]
-}
-set pin_end [expr {$die_width - $core_margin}]
-set_io_pin_constraint -pin_names [port_bits $block {^ring_}] -region top:$east_of_rows-$pin_end
-set_io_pin_constraint -pin_names [port_bits $block {^(scan_|test_mode)}] -region bottom:$east_of_rows-$pin_end
-
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 1.0
+puts "signal pins placed from the drop-in footprint: $placed_pins"
 
 write_db $build_dir/2_1_floorplan.odb
