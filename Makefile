@@ -16,7 +16,7 @@ comma := ,
 include tools/tools.mk
 
 .PHONY: all ci signoff synth synth-units floorplan place picture early equivalence check-floorplan \
-        check-floorplan-fails signoff-rtl bench cts route gds check-clock clean FORCE
+        check-floorplan-fails signoff-rtl bench cts route gds check-clock check-clock-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -200,6 +200,19 @@ check-clock: $(FINAL)/6_final.def
 	    $(call run_layout,scripts/check_clock.tcl,$(FINAL)/logs/check_clock.log)
 	grep -v '^\[' $(FINAL)/logs/check_clock.log
 
+# The check must catch an SRAM whose clock pins hang on its capture
+# registers' leaf, with no lead
+check-clock-fails: $(FINAL)/6_final.def
+	CHECK_DB=$(FINAL)/6_final.odb CASE_DB=$(FINAL)/no_lead.odb \
+	    $(call run_layout,tests/cases/no_lead.tcl,$(FINAL)/logs/no_lead.log)
+	if CHECK_DB=$(FINAL)/no_lead.odb CHECK_SPEF=$(FINAL)/6_final.spef \
+	    $(call run_layout,scripts/check_clock.tcl,$(FINAL)/logs/check_clock_no_lead.log); then \
+	    echo "clock check passed an SRAM without lead"; exit 1; fi
+	grep '^FAIL' $(FINAL)/logs/check_clock_no_lead.log
+	grep -q '^FAIL: g_lane\[0\].u_lane.u_dec.u_d0.u_macro pin .* has no lead branch of its own' $(FINAL)/logs/check_clock_no_lead.log
+	grep -q '^FAIL: g_lane\[0\].u_lane.u_dec.u_d0.u_macro clock lead .* at slow, outside 0.450 to 0.600' $(FINAL)/logs/check_clock_no_lead.log
+	echo "clock check caught the SRAM without lead"
+
 signoff-rtl:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
@@ -210,7 +223,7 @@ bench: signoff-rtl
 # -----------------------------------------------------------------------------
 
 ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floorplan \
-    place early check-floorplan check-floorplan-fails route gds check-clock \
+    place early check-floorplan check-floorplan-fails route gds check-clock check-clock-fails \
     equivalence-final scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
     check-feed-points check-feed-points-fails
 
