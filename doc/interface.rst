@@ -8,7 +8,7 @@ GIMPO-DET detector bank: interface
 ``gimpo_det`` takes one envelope sample a cycle on each of its two lanes,
 sends one 64-bit reading word per bin at the end of each dwell on an
 AXI4-Stream, and is configured over a byte-wide register ring. The lanes and
-the stream run on ``core_clk`` (160 MHz). The ring runs on ``ring_clk``
+the stream run on ``core_clk`` (175 MHz). The ring runs on ``ring_clk``
 (50 MHz), which is asynchronous to ``core_clk``. This document gives what is
 seen at the ports and in the registers. The function behind it (filter,
 dwell and detector arithmetic) is given in the GIMPO-DET specification,
@@ -32,7 +32,7 @@ The ports are listed below. Lane i uses bit i of ``lane_valid``, bits
 ================  ===  =====  ==========  =====  ==========================================================
 Port              Dir  Width  Clock       Edge   Function
 ================  ===  =====  ==========  =====  ==========================================================
-core_clk          in   1      -           west   core clock, 6.25 ns
+core_clk          in   1      -           west   core clock, 5.714 ns
 core_rst_n        in   1      async       west   core reset, active low, release synchronized
 lane_valid        in   2      core_clk    west   a sample is present on the lane
 lane_bin          in   16     core_clk    west   bin of the sample within its lane (0 to 255)
@@ -344,9 +344,9 @@ DWELL     [23:0]       N: frames in sweep, samples in zero span
 The reset value of CTRL selects sweep, both lanes, every detector and
 R = 16. Each k is an unsigned fraction of 2^32. For a time constant tau at an
 update period T it is ``round(2^32 * (1 - exp(-T / tau)))``. T is
-``R * 1.6 us`` for K_DISCHARGE and the three meters in both modes, and for
+``R * 1.463 us`` for K_DISCHARGE and the three meters in both modes, and for
 K_CHARGE in sweep. In zero span the charge steps on every record, so T for
-K_CHARGE is ``R * 6.25 ns`` there. The values for the CISPR band C/D time
+K_CHARGE is ``R * 5.714 ns`` there. The values for the CISPR band C/D time
 constants are in the specification's dead-band table (section 5.5).
 
 A configuration is valid when the ratio code is 4 or less, ``N >= 3R``, and

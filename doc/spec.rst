@@ -9,7 +9,8 @@ The detector bank ``gimpo_det`` takes envelope samples from the FFT front end,
 decimates them per bin, runs the CISPR 16 peak, quasi-peak, CISPR-average and
 RMS-average detectors on the decimated samples, and sends one reading word
 per bin to the trace memory at the end of each dwell. It is one flat block in
-IHP SG13G2, clocked at 160 MHz.
+IHP SG13G2, clocked at 175 MHz in release 2.0. Releases 1.0 and 1.1, the
+160 MHz grade, are the same function on the layout of their own commits.
 
 The block is built from ``LANES`` lanes (2 in this release). Each lane owns
 256 bins and contains a decimator, a scheduler and a detector engine. The
@@ -286,7 +287,7 @@ every record. The lane keeps three block sums, cleared at the start of each
 block:
 
 Note that ``k_charge`` in zero span is a per-record coefficient, for an
-update period of ``R * 6.25 ns``, while ``k_discharge`` and the meters' k are
+update period of ``R * 5.714 ns``, while ``k_discharge`` and the meters' k are
 per block, as in a sweep.
 
 * ``SX``, the sum of s over the block's records,
@@ -318,7 +319,7 @@ is not part of any block.
 A recursion step rounds to zero while ``|k * (x - s)| < 2^31``, so each meter
 stops short of its input by a dead band. A time constant tau at an update
 period T gives ``k = 2^32 * (1 - exp(-T / tau))``. A bin is updated once per
-window, so T is ``R * 256 * 6.25 ns = R * 1.6 us`` in a sweep at full input
+window, so T is ``R * 256 * 5.714 ns = R * 1.463 us`` in a sweep at full input
 rate. With idle cycles between samples T is the actual frame period times R,
 and the host computes k from it. In zero span the
 meters and the discharge run once per block, which gives the same T. The dead
@@ -538,7 +539,7 @@ document gives their timing.
 ================  ===  ========  ==========  =====  =============================================
 Port              Dir  Width     Clock       Edge   Notes
 ================  ===  ========  ==========  =====  =============================================
-core_clk          in   1         -           west   160 MHz
+core_clk          in   1         -           west   175 MHz
 core_rst_n        in   1         async       west   synchronized release
 lane_valid        in   LANES     core_clk    west   valid-only; data ignored when low
 lane_bin          in   8xLANES   core_clk    west   bin within the lane
@@ -651,14 +652,14 @@ data are clocked from the same gate.
 The block has two clocks, listed below. In mode ``shift`` the tester drives
 both clock ports at 25 MHz.
 
-========  =================  =====  ========================  =======================
-Clock     Function           Shift  Source                    Enters
-========  =================  =====  ========================  =======================
-core_clk  6.25 ns (160 MHz)  40 ns  half the 320 MS/s ADC     middle of the west edge
-                                    clock
-ring_clk  20 ns (50 MHz)     40 ns  ring controller,          north edge, east end
-                                    asynchronous to core_clk
-========  =================  =====  ========================  =======================
+========  ==================  =====  ========================  =======================
+Clock     Function            Shift  Source                    Enters
+========  ==================  =====  ========================  =======================
+core_clk  5.714 ns (175 MHz)  40 ns  half the 350 MS/s ADC     middle of the west edge
+                                     clock
+ring_clk  20 ns (50 MHz)      40 ns  ring controller,          north edge, east end
+                                     asynchronous to core_clk
+========  ==================  =====  ========================  =======================
 
 Both modes use a setup uncertainty of 0.19 ns and a hold uncertainty of
 0.05 ns, with 5% on-chip variation (derates of 0.95 early and 1.05 late, on
@@ -684,7 +685,7 @@ Only the signals below cross between ``core_clk`` and ``ring_clk``.
 * The reset of the core half of the handshake, asserted by either reset and
   released through a ``core_clk`` reset synchronizer.
 
-Every crossing path is limited to one core period (6.25 ns) without clock
+Every crossing path is limited to one core period (5.714 ns) without clock
 latency, and has no hold check. The limit keeps the captured configuration
 ahead of the synchronized toggle that qualifies it.
 
@@ -714,10 +715,19 @@ synchronizers run on ``core_clk`` without a gate. The ring node runs on
 ``ring_clk`` without a gate, because it must answer the ring at idle.
 
 Each SRAM and the registers that capture its read data hang below the same
-gate and share the last clock buffer, because some 3 ns of unshared tree
-would cost about 0.31 ns of on-chip variation on the read path. The capture
-registers are clocked 0.1 to 0.3 ns after their SRAM's clock pin (useful
-skew, section 16). Elsewhere the skew target is 150 ps within a lane.
+gate. At 5.714 ns the read does not close on shared clock timing, so each
+SRAM's clock pins lead its capture registers by 0.45 to 0.60 ns at the slow
+corner (section 16.2). The capture registers are balanced with the rest of
+the lane's tree, so the logic behind them keeps its full cycle. The SRAM's
+clock pins hang on a branch of the capture registers' own path that lies
+about 0.5 ns ahead of their leaves, through a lead buffer beside the macro
+and up to six delay stages that trim the lead into its window. Above that
+tap the two branches share every buffer, so only the tree below the tap,
+about 0.6 ns, carries on-chip variation that the read path does not get
+back. The clock-tree step builds the lead by query (``sram_g<lane>_<unit>_lead``
+cells), and ``make check-clock`` reports the lead of every SRAM in both
+modes at the slow and the fast corner. Elsewhere the skew target is 150 ps
+within a lane.
 
 13 Scan and test
 ================
@@ -923,63 +933,109 @@ Idle standard-cell power is therefore 4.7% of full load.
 16 Derived timing budgets
 =========================
 
-16.1 SRAM clock-to-output
--------------------------
+16.1 SRAM pins
+--------------
 
 The SRAM read data leave the macro 5.2 to 5.4 ns after its clock edge at the
 slow corner. The values below are taken from the kit's Liberty at
-slow_1p08V_125C, for a clock slew of 0.2 ns at the macro pin and 10 fF on each
-read-data pin.
+slow_1p08V_125C and fast_1p32V_m55C, for a clock slew of 0.2 ns at the macro
+pin and 10 fF on each read-data pin, with the full table range beside them.
 
-===============================  ======  =========  =========  ================
-Macro                            Pin     Rise (ns)  Fall (ns)  Table range (ns)
-===============================  ======  =========  =========  ================
-RM_IHPSG13_2P_256x32_c2_bm_bist  B_DOUT  5.35       5.23       5.15 to 5.57
-RM_IHPSG13_1P_256x64_c2_bm_bist  A_DOUT  5.24       5.13       5.05 to 5.46
-===============================  ======  =========  =========  ================
+===============================  ======  ===============  ================  ===============
+Macro                            Pin     Slow rise (ns)   Slow range (ns)   Fast range (ns)
+===============================  ======  ===============  ================  ===============
+RM_IHPSG13_2P_256x32_c2_bm_bist  B_DOUT  5.35             5.15 to 5.57      1.87 to 2.03
+RM_IHPSG13_1P_256x64_c2_bm_bist  A_DOUT  5.24             5.04 to 5.46      1.85 to 2.01
+===============================  ======  ===============  ================  ===============
 
 The capture register's setup is 0.30 ns (``sg13g2_sdfrbpq_1``, pin D, with
-0.07 ns data slew and 0.2 ns clock slew). The budgets below leave no room
-for wire between the read-data pin and its capture register, so each
-capture register is placed in front of its pin, just past the macro halo,
-after global placement. The SRAM input hold at the slow
-corner reaches 1.02 ns on the data and mask pins and 0.94 ns on the address,
-and 0.42 ns at the fast corner.
+0.07 ns data slew and 0.2 ns clock slew). Each capture register is placed in
+front of its read-data pin, just past the macro halo, after global
+placement, so the read path has no wire to spare. The input pins of both
+macros need the setup and hold below at the slow corner (table maxima).
 
-16.2 Budgets
+=====================  ==========  =========  =======================
+Pins                   Setup (ns)  Hold (ns)  Hold at fast (ns)
+=====================  ==========  =========  =======================
+MEN, WEN               0.97        0.91       0.48
+REN                    0.65        0.94       0.49
+ADDR                   below 0     1.38       0.64
+DIN, BM                below 0     1.22       0.48
+=====================  ==========  =========  =======================
+
+16.2 SRAM clock lead
+--------------------
+
+On shared clock timing the 2P read needs ``5.35 x 1.05 + 0.30 + 0.19 =
+6.11 ns`` and the 1P read ``5.24 x 1.05 + 0.30 + 0.19 = 6.00 ns``, which is
+0.40 and 0.29 ns over the period. The SRAM's clock pins therefore lead its
+capture registers (section 12.3). The lead is the earliest capture
+register's clock latency less the latest SRAM clock pin's, and its window at
+each corner is derived below.
+
+* The lower bound at the slow corner is the 2P shortfall of 0.40 ns, plus
+  0.03 ns of on-chip variation on the 0.6 ns of tree below the tap and
+  about 0.02 ns for the wire into the capture register, which gives
+  0.45 ns.
+* The upper bound at the slow corner comes from the enables, which are
+  captured at the SRAM's early clock. With a lead of 0.60 ns the MEN and WEN
+  paths keep ``5.714 - 0.60 - 0.19 - 0.97 = 3.95 ns`` from registers beside
+  the macro, which is ample, and address and data have more.
+* At the fast corner the lead shrinks with the tree to about 0.2 ns. The
+  read then needs only ``2.03 x 1.05 + 0.19`` plus setup, about 2.4 ns, so
+  the lower bound is 0. Read-data hold into the capture register allows up
+  to ``1.85 x 0.95 - 0.05``, about 1.7 ns, so the bound of 0.60 ns from the
+  slow corner holds there too.
+
+==========  ==============  ==============
+Corner      Lead min (ns)   Lead max (ns)
+==========  ==============  ==============
+slow        0.45            0.60
+fast        0               0.60
+==========  ==============  ==============
+
+The clock-tree step aims at 0.53 ns at the slow corner. ``make check-clock``
+fails when the lead of any SRAM leaves its window in either mode, or when
+the tap does not lie on every capture register's path. The lead helps hold
+into the SRAM inputs by its own size, about 0.2 ns at the fast corner, so
+address and data still need delay cells there (``1.38 - lead`` at the slow
+corner, ``0.64 + 0.05 - lead`` at the fast corner).
+
+16.3 Budgets
 ------------
 
 The main budgets at the slow corner are listed below. A late delay carries the
 1.05 derate.
 
-===========================  ===========================  ====================================  =============================
-Path                         Derivation                   Budget                                Margin
-===========================  ===========================  ====================================  =============================
-2P read to capture register  5.35 x 1.05 + 0.30 + 0.19    6.11 ns                               0.14 ns, 0.24 to 0.44 ns with
-                                                                                                useful skew
-1P read to capture register  5.24 x 1.05 + 0.30 + 0.19    6.00 ns                               0.25 ns, 0.35 to 0.55 ns with
-                                                                                                useful skew
-decimator accumulate loop    one cycle: forward mux,      6.25 ns                               4.3 ns of logic estimated,
-                             20-bit add and saturate                                            about 5.3 ns available
-engine recursion             four stages through the      4 x 6.25 ns                           about 5 ns a stage estimated
+===========================  ============================  ====================================  ===================================
+Path                         Derivation                    Budget                                Plan
+===========================  ============================  ====================================  ===================================
+2P read to capture register  5.35 x 1.05 + 0.30 + 0.19     6.11 ns, 0.40 ns over the period      SRAM clock lead of 0.45 to 0.60 ns
+1P read to capture register  5.24 x 1.05 + 0.30 + 0.19     6.00 ns, 0.29 ns over the period      the same lead
+SRAM enables, setup          5.714 - lead - 0.19 - 0.97    about 3.95 ns at a 0.60 ns lead       from registers beside the macro
+SRAM inputs, hold            up to 1.38 ns slow and        less the lead at that corner          delay cells at both corners
+                             0.64 ns fast
+decimator accumulate loop    one cycle: forward mux,       5.714 ns                              about 4.5 ns of logic available
+                             20-bit add and saturate
+engine recursion             four stages through the       4 x 5.714 ns                          about 4.6 ns of logic a stage
                              bypass, one cycle each
-lane inputs                  6.25 - 2.8 - 0.19            3.26 ns                               registered at the west edge
-stream outputs               6.25 - 3.1 - 0.19            2.96 ns                               register outputs
-stream_tready                6.25 - 3.1 - 0.19            2.96 ns                               reaches only the holding
-                                                                                                registers
-ring ports                   20 - 8 - 0.19                11.81 ns                              registered in and out
-shift-mode ports             40 - 10 - 0.19               29.81 ns                              -
-clock-gate enable            6.25 - 0.19 - 0.25 (gate     5.81 ns less the tree below the gate  measured after clock-tree
-                             setup)                                                             synthesis
-clock crossings              one core period, no clock    6.25 ns                               no hold check
+lane inputs                  5.714 - 2.8 - 0.19            2.72 ns                               registered at the west edge
+stream outputs               5.714 - 3.1 - 0.19            2.42 ns                               register outputs
+stream_tready                5.714 - 3.1 - 0.19            2.42 ns                               reaches only the holding
+                                                                                                 registers
+ring ports                   20 - 8 - 0.19                 11.81 ns                              registered in and out
+shift-mode ports             40 - 10 - 0.19                29.81 ns                              -
+clock-gate enable            5.714 - 0.19 - 0.25 (gate     5.27 ns less the tree below the gate  gates at the lane roots
+                             setup)
+clock crossings              one core period, no clock     5.714 ns                              no hold check
                              latency
-SRAM input hold              1.02 ns at slow, 0.42 ns at  -                                     delay cells sized at the slow
-                             fast                                                               corner
-===========================  ===========================  ====================================  =============================
+===========================  ============================  ====================================  ===================================
 
-The SRAM read margins hold only with the shared last buffer of section 12.3.
-The useful skew and the insertion delays are not known before the clock tree
-is built, and sign-off on the routed design replaces every figure here.
+The first placement at 5.714 ns, before the lead was built, measured every
+class of these paths (runs/speed175.rst, run M1). Only the SRAM reads
+missed by more than could be repaired, and the decimator loop and the
+engine stages closed without a change to the RTL. Sign-off on the routed
+design replaces every figure here.
 
 17 Area budget
 ==============
@@ -1033,15 +1089,15 @@ synchronizer and the reset tree to every flop, which is budgeted until the
 placed tree is measured. The clock-gate latches, which have no reset, must
 take the low enable in a low phase of the clock. The items are listed below.
 
-=======================  ================  ================
-Item                     core_rst_n        ring_rst_n
-=======================  ================  ================
-reset pin pulse width    0.2 ns            0.2 ns
-assertion to every flop  3 ns              3 ns
-clock-gate latches       6.25 ns           none
-sum                      9.5 ns            3.2 ns
-specified minimum        25 ns (4 cycles)  80 ns (4 cycles)
-=======================  ================  ================
+=======================  ==================  ================
+Item                     core_rst_n          ring_rst_n
+=======================  ==================  ================
+reset pin pulse width    0.2 ns              0.2 ns
+assertion to every flop  3 ns                3 ns
+clock-gate latches       5.714 ns            none
+sum                      8.9 ns              3.2 ns
+specified minimum        25 ns (4.4 cycles)  80 ns (4 cycles)
+=======================  ==================  ================
 
 The specified minimums leave more than twice the sum, so they hold when the
 reset tree comes out slower than budgeted. A ring reset also resets the core

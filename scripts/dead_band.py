@@ -18,7 +18,7 @@ import pathlib
 import sys
 
 CODES = range(5)
-CLOCK_NS = 6.25
+CLOCK_NS = 5.714
 BINS = 256
 BLOCK = 256
 
