@@ -9,6 +9,7 @@ FINAL     ?= $(BUILD)
 SIGNOFF   ?= signoff/$(DESIGN)_175.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLOW_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
+CELL_LEF  := $(shell echo 'source flow/settings.tcl; puts $$cell_lef' | tclsh)
 
 space := $(subst ,, )
 comma := ,
@@ -16,7 +17,8 @@ comma := ,
 include tools/tools.mk
 
 .PHONY: all ci signoff synth synth-units floorplan place picture early equivalence check-floorplan \
-        check-floorplan-fails signoff-rtl bench cts route gds check-clock check-clock-fails clean FORCE
+        check-floorplan-fails signoff-rtl bench cts route gds check-clock check-clock-fails clean FORCE \
+        spare-map spare-report check-spare-cells check-spare-cells-fails
 .DELETE_ON_ERROR:
 
 all: place
@@ -36,12 +38,15 @@ endef
 
 SYNTH_INPUTS     := design.json $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/constraints/$(DESIGN).sdc
 FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/drop_in_1.1.toml \
+                    flow/spare_cells.tcl flow/constraints/$(DESIGN).sdc
+PLACE_INPUTS     := flow/settings.tcl flow/place.tcl flow/clock_groups.tcl flow/scan_stitch.tcl \
                     flow/constraints/$(DESIGN).sdc
-PLACE_INPUTS     := flow/settings.tcl flow/place.tcl flow/clock_groups.tcl flow/constraints/$(DESIGN).sdc
 LAYOUT_INPUTS    := flow/settings.tcl flow/corners.tcl flow/constraints/$(DESIGN).sdc \
                     flow/constraints/$(DESIGN)_shift.sdc
 CTS_INPUTS       := $(LAYOUT_INPUTS) flow/clock_groups.tcl flow/cts.tcl $(LAYOUT_HOOKS)
-ROUTE_INPUTS     := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/route.tcl $(LAYOUT_HOOKS) $(wildcard signoff/pending)
+ROUTE_INPUTS     := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/clock_groups.tcl flow/route.tcl $(LAYOUT_HOOKS) \
+                    $(wildcard signoff/pending)
+LEAD_INPUTS      := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/clock_groups.tcl flow/lead_eco.tcl $(LAYOUT_HOOKS)
 FINISH_INPUTS    := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/finish.tcl $(wildcard signoff/pending)
 GDS_INPUTS       := flow/settings.tcl scripts/merge_gds.py
 
@@ -51,8 +56,8 @@ $(BUILD)/synth.stamp: FORCE
 $(BUILD)/floorplan.stamp: FORCE | $(BUILD)/1_synth.v
 	$(call content_stamp,$(BUILD)/1_synth.v $(FLOORPLAN_INPUTS))
 
-$(BUILD)/place.stamp: FORCE | $(BUILD)/2_3_pdn.odb
-	$(call content_stamp,$(BUILD)/2_3_pdn.odb $(PLACE_INPUTS))
+$(BUILD)/place.stamp: FORCE | $(BUILD)/2_4_spares.odb
+	$(call content_stamp,$(BUILD)/2_4_spares.odb $(PLACE_INPUTS))
 
 $(BUILD)/cts.stamp: FORCE | $(BUILD)/3_place.def
 	$(call content_stamp,$(BUILD)/3_place.odb $(CTS_INPUTS))
@@ -60,8 +65,11 @@ $(BUILD)/cts.stamp: FORCE | $(BUILD)/3_place.def
 $(BUILD)/route.stamp: FORCE | $(BUILD)/4_cts.def
 	$(call content_stamp,$(BUILD)/4_cts.odb $(ROUTE_INPUTS))
 
-$(BUILD)/finish.stamp: FORCE | $(BUILD)/5_2_route.def
-	$(call content_stamp,$(BUILD)/5_2_route.odb $(FINISH_INPUTS))
+$(BUILD)/lead.stamp: FORCE | $(BUILD)/5_2_route.def
+	$(call content_stamp,$(BUILD)/5_2_route.odb $(LEAD_INPUTS))
+
+$(BUILD)/finish.stamp: FORCE | $(BUILD)/5_3_lead.odb
+	$(call content_stamp,$(BUILD)/5_3_lead.odb $(FINISH_INPUTS))
 
 $(BUILD)/gds.stamp: FORCE | $(BUILD)/6_final.def
 	$(call content_stamp,$(BUILD)/6_final.def $(GDS_INPUTS))
@@ -89,16 +97,18 @@ equivalence: $(BUILD)/1_synth.v
 	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/synth,$(SLOW_LIBS))
 
 # -----------------------------------------------------------------------------
-# Floorplan, scan swap and power grid
+# Floorplan, scan swap, power grid and spare cells
 # -----------------------------------------------------------------------------
 
-floorplan: $(BUILD)/2_3_pdn.odb
+floorplan: $(BUILD)/2_4_spares.odb
 
-$(BUILD)/2_3_pdn.odb: $(BUILD)/floorplan.stamp
+$(BUILD)/2_4_spares.odb: $(BUILD)/floorplan.stamp
 	mkdir -p $(BUILD)/logs
 	$(call run_layout,flow/floorplan.tcl,$(BUILD)/logs/2_1_floorplan.log)
 	$(call run_layout,flow/scan_swap.tcl,$(BUILD)/logs/2_2_scan.log)
 	$(call run_layout,flow/pdn.tcl,$(BUILD)/logs/2_3_pdn.log)
+	$(call run_layout,flow/spare_cells.tcl,$(BUILD)/logs/2_4_spares.log)
+	grep -E '^(spare|group|skipped|sg13g2_)' $(BUILD)/logs/2_4_spares.log
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -108,6 +118,8 @@ place: $(BUILD)/3_place.def
 
 $(BUILD)/3_place.def: $(BUILD)/place.stamp
 	$(call run_layout,flow/place.tcl,$(BUILD)/logs/3_place.log)
+	python3 scripts/spare_map.py --def $@ --lef $(CELL_LEF) \
+	    --out $(BUILD)/spare_cells.csv --summary $(BUILD)/spare_summary.txt
 
 picture: doc/layout.png doc/layout_routed.png
 
@@ -134,6 +146,11 @@ route: $(BUILD)/6_final.def
 
 $(BUILD)/5_2_route.def: $(BUILD)/route.stamp
 	$(call run_layout,flow/route.tcl,$(BUILD)/logs/5_route.log)
+
+# The SRAM clock lead is trimmed on the routed wires
+$(BUILD)/5_3_lead.odb: $(BUILD)/lead.stamp
+	$(call run_layout,flow/lead_eco.tcl,$(BUILD)/logs/5_3_lead.log)
+	grep -E '^sram_g|^lead nets' $(BUILD)/logs/5_3_lead.log
 
 $(BUILD)/6_final.def: $(BUILD)/finish.stamp
 	$(call run_layout,flow/finish.tcl,$(BUILD)/logs/6_finish.log)
@@ -224,6 +241,7 @@ bench: signoff-rtl
 
 ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floorplan \
     place early check-floorplan check-floorplan-fails route gds check-clock check-clock-fails \
+    check-spare-cells check-spare-cells-fails \
     equivalence-final scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
     check-feed-points check-feed-points-fails
 
@@ -232,7 +250,8 @@ ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floor
 # passes --release or --record to the sign-off command.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    := reset-xcheck lane-rules check-clock equivalence-final scan-shift \
-                 check-top-metal2 check-feed-points check-idle-power check-views
+                 check-top-metal2 check-feed-points check-idle-power check-views \
+                 check-spare-cells
 
 signoff: gds views
 	status=0; \
@@ -540,3 +559,44 @@ check-drop-in-fails: $(FINAL)/6_final.def $(VIEWS)/$(DESIGN).lef
 	grep -qF 'FAIL def macro g_lane[1].u_lane.u_engine.u_s2.u_macro: RM_IHPSG13_1P_256x64_c2_bm_bist at (1305.120, 908.460) FS, release 1.1 RM_IHPSG13_1P_256x64_c2_bm_bist at (1304.640, 908.460) FS' $(DROP_IN_CHECK)/moved_macro.log
 	test $$(grep -c '^FAIL' $(DROP_IN_CHECK)/moved_macro.log) -eq 1
 	echo "drop-in check caught the moved macro"
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+SPARE_MAP ?= doc/spare_cells.csv
+ECO1_DEF  ?=
+
+# The committed map is that of the placed layout
+spare-map: $(BUILD)/3_place.def
+	cp $(BUILD)/spare_cells.csv $(SPARE_MAP)
+
+# Reach of the grid against square lattices, and the distances from the
+# places of ECO 1 in release 1.1's routed layout to the groups
+spare-report: $(BUILD)/3_place.def
+	test -n "$(ECO1_DEF)" || { echo "ECO1_DEF must name the routed DEF of release 1.1"; exit 1; }
+	python3 scripts/spare_map.py --def $(BUILD)/3_place.def --lef $(CELL_LEF) \
+	    --out $(BUILD)/spare_cells.csv --summary $(BUILD)/spare_report.txt \
+	    --compare-pitch 100 --compare-pitch 145 --eco-def $(ECO1_DEF) --eco-out $(BUILD)/spare_eco1.txt
+
+# Every spare cell must keep its master and place from placement on, with
+# its inputs on its group's ties and its outputs open
+check-spare-cells: $(FINAL)/6_final.def
+	python3 scripts/check_spare_cells.py --placed $(FINAL)/3_place.def --final $(FINAL)/6_final.def \
+	    --map $(SPARE_MAP) --lef $(CELL_LEF)
+
+# The check must catch one spare cell moved by ten sites and one resized
+check-spare-cells-fails: $(FINAL)/6_final.def
+	mkdir -p $(FINAL)/spare_cases
+	for change in moved:'moved from' resized:'is sg13g2_nor2_2, placed as sg13g2_nor2_1'; do \
+	    case=$${change%%:*}; \
+	    python3 tests/cases/spare_changed.py $$case $(FINAL)/6_final.def $(FINAL)/spare_cases/$$case.def || exit 1; \
+	    if python3 scripts/check_spare_cells.py --placed $(FINAL)/3_place.def \
+	        --final $(FINAL)/spare_cases/$$case.def --map $(SPARE_MAP) --lef $(CELL_LEF) \
+	        > $(FINAL)/spare_cases/$$case.log 2>&1; then \
+	        echo "spare-cell check passed a $$case spare cell"; exit 1; fi; \
+	    grep '^FAIL' $(FINAL)/spare_cases/$$case.log; \
+	    grep -q "$${change#*:}" $(FINAL)/spare_cases/$$case.log \
+	        || { echo "spare-cell check missed the $$case spare cell"; exit 1; }; \
+	    echo "spare-cell check caught the $$case spare cell"; \
+	done

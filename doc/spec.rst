@@ -1065,6 +1065,114 @@ area after the outline is fixed. The LEF's macro areas (0.096 and
 0.093 mm2) exceed the approximate figures of the statement of work (0.07 and
 0.08 mm2), which is why the core is larger than the 4 mm2 stated there.
 
+17.1 Spare cells
+----------------
+
+The block carries groups of spare cells, so that a later change of function
+can be made in the metal and via layers alone. The groups stand on a regular
+grid over the standard-cell rows. Each holds one scan flop and nine gates,
+whose inputs are tied and whose outputs are left open. The groups are placed
+and locked after the power grid, before global placement, and are held
+(dont_touch) through every repair. A cell is named after its group's place
+on the grid, counted from the south-west corner, as
+``spare_g<row>_<column>_<cell>`` (``spare_g07_12_nand4a``), and the group's
+tie nets as ``spare_g<row>_<column>_low`` and ``_high``. The cells of a group
+are listed below.
+
+====================  =========  ============================================
+Cell                  Per group  Stands in for
+====================  =========  ============================================
+``sg13g2_sdfrbpq_1``  1          a new register
+``sg13g2_nand4_1``    2          NAND4, NAND3, and AND3 or AND4 with the
+                                 inverter
+``sg13g2_nand2_1``    1          NAND2, and AND2 with the inverter
+``sg13g2_nor4_1``     1          NOR4, NOR3
+``sg13g2_nor2_1``     1          NOR2
+``sg13g2_a21o_1``     1          A21O, AND2 (B1 left low), OR2 (A2 left high)
+``sg13g2_mux2_1``     1          MUX2, NOR2B (A1 left low)
+``sg13g2_inv_1``      1          inverter
+``sg13g2_buf_2``      1          buffer
+``sg13g2_tielo``      1          holds the 17 inputs that wait low
+``sg13g2_tiehi``      1          holds the 12 inputs that wait high
+====================  =========  ============================================
+
+Every input waits at its non-controlling value: the NAND inputs and A21O's
+A1 and A2 high, all others low. A change therefore takes only the inputs it
+needs, and a NAND4 with one input left on its tie is a NAND3. The flop waits
+with its reset asserted and its clock, data, scan data and scan enable low.
+
+The mix follows ECO 1 of release 1.1 (run record "ECO 1: overload status on
+the release 1.0 layout", section 1), which needed
+29 gates and 8 flops: NAND4 8, A21O 5, NOR2 3, NOR2B 3, NAND3 2, NOR3 2,
+NOR4 2, AND2 2, AND3 1 and AND4 1. Wide NANDs are the largest share (10 of
+29), so a group holds two NAND4. A change of two flops and about seven gates
+draws on two groups, which hold four NAND4, two each of NAND2, NOR4, NOR2,
+A21O, MUX2, inverter and buffer, and the two flops.
+
+The gates and the flop are drive 1, as every cell of ECO 1 was. They are the
+smallest and leak least, and load the nets that a change taps least. The new
+paths of ECO 1 kept at least 1.18 ns of setup slack with drive-1 gates.
+Drive-2 flops are barred in the block (section 13.1). The buffer alone is
+drive 2, so that it can carry a signal of a change to a group some 200 um
+away.
+
+The grid has columns 113.4 um apart, three spaces of the TopMetal1 straps
+(37.8 um), so that every group stands in the same gap between two straps,
+clear of the via stacks down to the rails. Its rows are 83.16 um (22 cell
+rows) apart. Each group thus serves 9,430 um2, a square of 97.1 um. A grid
+site is skipped where the group would come within 10 um of a macro halo, or
+lie in a channel between the macros of a row, in a channel mouth or under a
+strap. The area east of S1, which the ring and test pins enter, lies inside
+that margin and holds no group.
+
+The pitch is set by the reach of two groups, one for each flop of a change
+of that size. The reach over the standard-cell rows is listed below for the
+block's grid and for square lattices of 100 um and 145 um over the same rows,
+from ``make spare-report`` on the placed layout of commit 3f12f4c with the
+spare-cell step (build /var/cache/spare_build). The reach is measured from
+points 5 um apart along the rows, as Manhattan distance to the group
+centres.
+
+===============  ======  =======================  =======================
+Grid             Groups  One group within 100 um  Two groups within 100 um
+===============  ======  =======================  =======================
+145 um lattice   166     80.8% of the rows        12.7% of the rows
+100 um lattice   344     99.1%                    89.8%
+block's grid     332     95.6%                    83.7%
+===============  ======  =======================  =======================
+
+A 145 um lattice, which would halve the spares to about 1.8% of the cells,
+leaves a second group within 100 um of only an eighth of the rows, so the
+pitch is about 100 um. The block's grid reaches a few points less than the
+100 um lattice, because the macro margin keeps groups out of the rows next to
+the macros.
+
+The same run measured the places of ECO 1 in release 1.1's routed layout,
+its 37 cells joined into 13 places of cells within 100 um of each other.
+Every place but one has a second group within 100 um of its centre (the
+farthest at 106.4 um), and the gates of every place are found within
+106.4 um. The place of the overload flags and their synchronizers needs six
+flops, which the six nearest groups supply within 157.6 um.
+
+The same run gave 332 groups of 12 cells, 3,984 cells with 56,624 um2 of
+area: 664 NAND4 and 332 of each other cell. The spares are 3.5% of the
+112,417 synthesized cells and 1.2% of the core area. Detailed placement
+reached 66.2% utilization with them, against 64.9% without them at the same
+commit.
+
+The spare flops have no clock, so they are on no scan chain. The scan swap,
+the stitching and the chain checks pass over every cell whose name begins
+with ``spare_g``, and the chain lengths of section 13.1 count no spare flop.
+No spare output reaches a port, a macro or a register, so no spare cell lies
+in the cone of any compared point, and the equivalence of the routed netlist
+with the RTL is not affected by them. On the routed layout of the same build
+the proof of the routed netlist against the RTL (``make
+equivalence-final``) ended equivalent over 3,023 compare points, none of
+them in a spare cell. The sign-off checks equiv, structure and constrained
+passed with the spares in place, and found no unlisted constant output or
+unread input and no register without a clock. The scan-shift check passed
+17 chains of 16,336 flops, with the 332 spare flops counted apart.
+
 18 Port drive and load
 ======================
 

@@ -106,3 +106,79 @@ proc capture_skew {group scene} {
     }
     expr {[tcl::mathop::+ {*}$capture] / [llength $capture] - [tcl::mathfunc::max {*}$sram]}
 }
+
+# Least and widest lead of a group, as the clock check measures them
+proc sram_lead {group scene} {
+    lassign $group macro clock_pins capture_pins
+    set sram    [lmap pin $clock_pins {clock_latency [get_pins $pin] core_clk $scene}]
+    set capture [lmap pin $capture_pins {clock_latency [get_pins $pin] core_clk $scene}]
+    list [expr {[tcl::mathfunc::min {*}$capture] - [tcl::mathfunc::max {*}$sram]}] \
+         [expr {[tcl::mathfunc::max {*}$capture] - [tcl::mathfunc::min {*}$sram]}]
+}
+
+# Instance that drives a pin's net
+proc clock_driver {pin_name} {
+    global block
+    foreach term [[[$block findITerm $pin_name] getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    error "nothing drives $pin_name"
+}
+
+# Delay stages between an SRAM's lead buffer and its clock pins, added,
+# taken out or resized until the lead lies in its window with the margins
+# given (low_margin above the bottom, high_margin under the top), each step
+# judged after the parasitics command. Returns the stages in place.
+proc trim_sram_lead {group estimate low_margin high_margin} {
+    global block lead_low lead_high macro_halo_y
+    lassign $group macro clock_pins capture_pins
+    set name [clock_group_name $macro]
+    set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+
+    lassign [pin_location [lindex $clock_pins 0]] pin_x pin_y
+    set box      [$macro getBBox]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set offset   [expr {$macro_halo_y + 4.0}]
+    set y [expr {$pin_y < $centre_y ? $pin_y - $offset : $pin_y + $offset}]
+
+    lassign [sram_lead $group slow] least most
+    for {set step 0} {$step < 6} {incr step} {
+        set driver [clock_driver [lindex $clock_pins 0]]
+        set above  [clock_driver "[$driver getName]/A"]
+        set is_stage [string match ${name}_lead* [$above getName]]
+        if {$least < $lead_low + $low_margin} {
+            if {$is_stage && [[$driver getMaster] getName] ne "sg13g2_buf_8"} {
+                $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+            } elseif {$is_stage} {
+                set input_net [[$driver findITerm A] getNet]
+                set output_net [[$driver findITerm X] getNet]
+                foreach pin $clock_pins {
+                    set iterm [$block findITerm $pin]
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $output_net
+            } else {
+                break
+            }
+        } elseif {$most > $lead_high - $high_margin} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $clock_pins] \
+                -location [list $pin_x $y] -buffer_name ${name}_lead -net_name ${name}_lead_clock
+        } else {
+            break
+        }
+        eval $estimate
+        lassign [sram_lead $group slow] least most
+    }
+
+    set stages 0
+    set driver [clock_driver [lindex $clock_pins 0]]
+    while {[string match ${name}_lead* [[clock_driver "[$driver getName]/A"] getName]]} {
+        incr stages
+        set driver [clock_driver "[$driver getName]/A"]
+    }
+    return $stages
+}

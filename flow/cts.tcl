@@ -73,50 +73,42 @@ foreach inst $root_gates {
 detailed_placement
 
 # -----------------------------------------------------------------------------
-# SRAM clock groups
-# -----------------------------------------------------------------------------
-
-# Each SRAM and the registers that capture its read data get a clock net of
-# their own below its gate, so that the tree beneath the group buffer is the
-# only part that the SRAM and its capture registers do not share
-set groups [sram_groups $block]
-foreach group $groups {
-    lassign $group macro clock_pins capture_pins
-    set name [clock_group_name $macro]
-    set pins [concat $clock_pins $capture_pins]
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-        lassign [pin_location $pin] pin_x pin_y
-        set x [expr {$x + $pin_x}]
-        set y [expr {$y + $pin_y}]
-    }
-    set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-    insert_buffer -buffer_cell sg13g2_buf_8 \
-        -load_pins [get_pins $pins] -location $location \
-        -buffer_name ${name}_root -net_name ${name}_clock
-    puts [format "%-48s %3d capture registers" [$macro getName] [llength $capture_pins]]
-}
-detailed_placement
-
-# -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
 
-# The tree builder clones a group buffer whose loads lie apart, which splits
-# the SRAM from its capture registers above the shared point, so the group
-# buffers are held
-set_dont_touch [get_cells sram_g*_root*]
+# Each SRAM and the registers that capture its read data
+set groups [sram_groups $block]
+
+# Each SRAM's clock pins get a lead buffer on their gate's net before the
+# tree is built, so that the tree builder sees its load on the gate. The
+# buffer stands at the gate, and a 2P macro's two clock pins share it.
+foreach group $groups {
+    lassign $group macro clock_pins capture_pins
+    set name [clock_group_name $macro]
+    set gate_net [[$block findITerm [lindex $clock_pins 0]] getNet]
+    foreach term [$gate_net getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [pin_location "[[$term getInst] getName]/[[$term getMTerm] getName]"] gate_x gate_y
+        }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $clock_pins] \
+        -location [list $gate_x $gate_y] -buffer_name ${name}_lead -net_name ${name}_lead_clock
+}
+set_dont_touch [get_cells sram_g*_lead*]
+detailed_placement
 
 # The kit's fanout limit of 8 holds on clock nets too. The tree builder's
 # skew estimate falls short of what routing adds, so it aims at 60 ps to
-# keep each lane within 150 ps once routed.
+# keep each lane within 150 ps once routed. Buffers alone keep every tree
+# net in the clock's own polarity, so that any of them can feed an SRAM.
 estimate_parasitics -placement
 clock_tree_synthesis \
+    -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 \
     -max_skew 0.06
 
 report_cts
+unset_dont_touch [get_cells sram_g*_lead*]
 
 # -----------------------------------------------------------------------------
 # SRAM clock lead
@@ -124,14 +116,11 @@ report_cts
 
 # The read path misses the period by up to 0.41 ns on shared clock timing, so
 # each SRAM's clock pins are moved off the balanced leaves onto a branch
-# higher up the path to its capture registers, through a buffer of their
-# own beside the macro. The capture registers stay balanced with the logic
+# higher up the path to its capture registers, below their gate, through a
+# lead buffer at the tap. The capture registers stay balanced with the logic
 # behind them, and only the tree below the tap is unshared. Delay stages
-# then trim the lead into its window.
-set lead_low   0.45
-set lead_high  0.60
+# beside the macro then trim the lead into its window.
 set lead_aim   0.53
-set lead_stage 0.10
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -144,14 +133,9 @@ proc mean_latency {pins scene} {
     expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
 }
 
-proc sram_lead {group scene} {
-    lassign $group macro clock_pins capture_pins
-    set sram    [lmap pin $clock_pins {clock_latency [get_pins $pin] core_clk $scene}]
-    set capture [lmap pin $capture_pins {clock_latency [get_pins $pin] core_clk $scene}]
-    expr {[tcl::mathfunc::min {*}$capture] - [tcl::mathfunc::max {*}$sram]}
-}
-
-# Clock inputs of the drivers above a pin, nearest first, as full pin names
+# Inputs of the tree buffers above a pin, nearest first, as full pin names.
+# The walk ends at the clock gate, so that the SRAM stays gated with its
+# capture registers.
 proc clock_path_inputs {pin_name} {
     global block
     set inputs {}
@@ -166,15 +150,8 @@ proc clock_path_inputs {pin_name} {
         if {$driver eq ""} {
             break
         }
-        set input ""
-        foreach name {A CLK} {
-            set term [$driver findITerm $name]
-            if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-                set input $term
-                break
-            }
-        }
-        if {$input eq ""} {
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
             break
         }
         lappend inputs "[$driver getName]/[[$input getMTerm] getName]"
@@ -183,35 +160,50 @@ proc clock_path_inputs {pin_name} {
     return $inputs
 }
 
-# Instance that drives a pin's net
-proc clock_driver {pin_name} {
-    global block
-    foreach term [[[$block findITerm $pin_name] getNet] getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getInst]
-        }
-    }
-    error "nothing drives $pin_name"
-}
-
 set lead_buffers 0
 foreach group $groups {
     lassign $group macro clock_pins capture_pins
     set name    [clock_group_name $macro]
     set capture [mean_latency $capture_pins slow]
 
-    # Deepest branch on the capture registers' path that lies far enough
-    # ahead of them, counting one buffer between the tap and the SRAM
-    set tap ""
-    foreach input [clock_path_inputs [lindex $capture_pins 0]] {
-        set time [clock_latency [get_pins $input] core_clk slow]
-        if {$time ne "" && $capture - $time >= $lead_aim + 0.15} {
-            set tap [[[$block findITerm $input] getNet] getName]
-            break
+    # Deepest branch common to every capture register's path that lies far
+    # enough ahead of them, counting one buffer between the tap and the SRAM
+    set shared {}
+    foreach pin $capture_pins {
+        foreach input [clock_path_inputs $pin] {
+            dict incr shared [[[$block findITerm $input] getNet] getName]
         }
     }
+    set tap ""
+    set top ""
+    foreach input [clock_path_inputs [lindex $capture_pins 0]] {
+        set net [[[$block findITerm $input] getNet] getName]
+        if {[dict get $shared $net] != [llength $capture_pins]} {
+            continue
+        }
+        set time [clock_latency [get_pins $input] core_clk slow]
+        if {$time eq ""} {
+            continue
+        }
+        set top $net
+        if {$tap eq "" && $capture - $time >= $lead_aim + 0.15} {
+            set tap $net
+        }
+    }
+    if {$top eq ""} {
+        error "the capture registers of [$macro getName] share no branch below their gate"
+    }
     if {$tap eq ""} {
-        error "no branch lies $lead_aim ns ahead of the capture registers of [$macro getName]"
+        puts "note: no branch lies $lead_aim ns ahead of the capture registers of [$macro getName]; the gate's own net is taken"
+        set tap $top
+    }
+
+    # The lead buffer stands at the tap's driver, so the tap takes one short
+    # input and the wire to the macro hangs on the lead buffer alone
+    foreach term [[$block findNet $tap] getITerms] {
+        if {[$term isOutputSignal]} {
+            lassign [pin_location "[[$term getInst] getName]/[[$term getMTerm] getName]"] tap_x tap_y
+        }
     }
 
     lassign [pin_location [lindex $clock_pins 0]] pin_x pin_y
@@ -219,45 +211,53 @@ foreach group $groups {
     set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set offset   [expr {$macro_halo_y + 4.0}]
     set y [expr {$pin_y < $centre_y ? $pin_y - $offset : $pin_y + $offset}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $clock_pins] \
-        -location [list $pin_x $y] -buffer_name ${name}_lead -net_name ${name}_lead_clock
-    set lead_input [[clock_driver [lindex $clock_pins 0]] findITerm A]
-    $lead_input disconnect
-    $lead_input connect [$block findNet $tap]
+    # The tree builder may have put buffers behind the lead buffer. They are
+    # taken out and the SRAM's clock pins go back onto the lead buffer's net.
+    set lead_buffer [clock_driver [lindex $clock_pins 0]]
+    while {![string match ${name}_lead* [$lead_buffer getName]]} {
+        set lead_buffer [clock_driver "[$lead_buffer getName]/A"]
+    }
+    set lead_net [[$lead_buffer findITerm X] getNet]
+    set below {}
+    set nets [list $lead_net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[$term isOutputSignal] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            lappend below $inst
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+    if {[llength $below] > 0} {
+        foreach pin $clock_pins {
+            set iterm [$block findITerm $pin]
+            $iterm disconnect
+            $iterm connect $lead_net
+        }
+        set outputs [lmap inst $below {[$inst findITerm X] getNet}]
+        foreach inst $below {
+            odb::dbInst_destroy $inst
+        }
+        foreach net $outputs {
+            odb::dbNet_destroy $net
+        }
+        puts "$name: [llength $below] tree buffers behind the lead buffer taken out"
+    }
+    if {[[[$lead_buffer findITerm A] getNet] getName] ne $tap} {
+        set lead_input [$lead_buffer findITerm A]
+        $lead_input disconnect
+        $lead_input connect [$block findNet $tap]
+        place_inst -name [$lead_buffer getName] -location [list $tap_x $tap_y] -status PLACED
+    }
     incr lead_buffers
     estimate_parasitics -placement
 
-    # Delay stages between the lead buffer and the SRAM until the lead is
-    # under the window's top
-    set stages 0
-    set lead [sram_lead $group slow]
-    while {$lead > $lead_high - 0.03 && $stages < 6} {
-        if {$lead - $lead_stage < $lead_aim - 0.04 && $lead <= $lead_high - 0.01} {
-            break
-        }
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $clock_pins] \
-            -location [list $pin_x $y] -buffer_name ${name}_lead -net_name ${name}_lead_clock
-        incr stages
-        incr lead_buffers
-        estimate_parasitics -placement
-        set before $lead
-        set lead [sram_lead $group slow]
-        set lead_stage [expr {($lead_stage + $before - $lead) / 2}]
-    }
-
-    # A last stage that took the lead too far down is made faster
-    if {$stages > 0 && $lead < $lead_aim - 0.04} {
-        set stage [clock_driver [lindex $clock_pins 0]]
-        foreach master {sg13g2_buf_4 sg13g2_buf_8} {
-            $stage swapMaster [[ord::get_db] findMaster $master]
-            estimate_parasitics -placement
-            set lead [sram_lead $group slow]
-            if {$lead >= $lead_aim - 0.04} {
-                break
-            }
-        }
-    }
-    puts [format "%-12s tap %-40s stages %d  lead %.3f ns slow" $name $tap $stages $lead]
+    set stages [trim_sram_lead $group {estimate_parasitics -placement} 0.03 0.05]
+    lassign [sram_lead $group slow] least most
+    puts [format "%-12s tap %-40s stages %d  lead %.3f to %.3f ns slow" $name $tap $stages $least $most]
 }
 detailed_placement
 puts "SRAM lead buffers: $lead_buffers"

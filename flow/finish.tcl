@@ -7,7 +7,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 source flow/layout_checks.tcl
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_lead.odb
 set ::clock_tree_built 1
 read_checked_views
 

@@ -200,7 +200,6 @@ cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width 
 # Where a channel between two macros of a row opens into the logic band,
 # the wires that leave the SRAM pins crowd. A soft blockage in front of
 # each mouth keeps global placement out and lets legalization pass.
-set widest_channel 150.0
 set row_spans {}
 foreach macro $placed {
     lassign $macro name x0 y0 x1 y1 lane row

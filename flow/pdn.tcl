@@ -58,5 +58,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db  $build_dir/2_3_pdn.odb
-write_def $build_dir/2_floorplan.def
+write_db $build_dir/2_3_pdn.odb

@@ -5,7 +5,7 @@
 
 source flow/settings.tcl
 
-read_db $build_dir/2_3_pdn.odb
+read_db $build_dir/2_4_spares.odb
 read_timing_views $slow_libs
 
 set_dont_use $dont_use

@@ -6,6 +6,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/layout_checks.tcl
+source flow/clock_groups.tcl
 
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
@@ -58,6 +59,21 @@ layout_hook repair
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.15
 repair_timing -setup -setup_margin 0.2
+
+# The placement estimate misses the SRAM clock lead by up to 0.08 ns once
+# routed, so the lead is measured again on global routes and its delay
+# stages trimmed
+set block [ord::get_db_block]
+unset_dont_touch [get_cells sram_g*_lead*]
+estimate_parasitics -global_routing
+foreach group [sram_groups $block] {
+    set stages [trim_sram_lead $group {estimate_parasitics -global_routing} 0.02 0.03]
+    lassign [sram_lead $group slow] least most
+    puts [format "%-12s stages %d  lead %.3f to %.3f ns slow" \
+        [clock_group_name [lindex $group 0]] $stages $least $most]
+}
+set_dont_touch [get_cells sram_g*_lead*]
+
 detailed_placement
 global_route -end_incremental
 

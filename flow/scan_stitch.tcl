@@ -51,9 +51,10 @@ proc clock_port {inst} {
 # Flops by clock domain
 # -----------------------------------------------------------------------------
 
+# Spare flops have no clock and stay off the chains
 set domains {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_flops} {
+    if {[[$inst getMaster] getName] ni $scan_flops || [string match ${spare_prefix}* [$inst getName]]} {
         continue
     }
     set port [clock_port $inst]

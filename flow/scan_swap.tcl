@@ -16,11 +16,12 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # kit fails once the grid is built. A flop whose Q_N is unread takes
 # the Q-only twin, the others keep both outputs. Scan data stays open
 # until the chains are stitched by location after global placement.
+# Spare flops are scan flops already and never take part.
 set swapped {}
 foreach inst [$block getInsts] {
     set old_master [$inst getMaster]
     set old_name   [$old_master getName]
-    if {![dict exists $scan_twin $old_name]} {
+    if {![dict exists $scan_twin $old_name] || [string match ${spare_prefix}* [$inst getName]]} {
         continue
     }
     set new_name [dict get $scan_twin $old_name]

@@ -98,6 +98,7 @@ set macro_halo_y       20.0
 set macro_west_gap     20.0
 set macro_east_gap     115.0
 set channel_width      40.0
+set widest_channel     150.0
 set mouth_depth        30.0
 set spine_gap          10.08
 
@@ -111,6 +112,38 @@ set metal5_offset    1.89
 set topmetal1_width  5.0
 set topmetal1_pitch  75.6
 set topmetal1_offset 18.9
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Each group stands on two rows, listed from the bottom row up as name and
+# master. A tie-low cell opens the bottom row and a tie-high cell the top
+# row.
+set spare_prefix spare_g
+set spare_rows {
+    {sdfrbpq sg13g2_sdfrbpq_1  inv sg13g2_inv_1  buf sg13g2_buf_2}
+    {nand2 sg13g2_nand2_1  nand4a sg13g2_nand4_1  nand4b sg13g2_nand4_1
+     nor2 sg13g2_nor2_1  nor4 sg13g2_nor4_1  a21o sg13g2_a21o_1  mux2 sg13g2_mux2_1}
+}
+
+# Inputs wait at their non-controlling value, so that a wide gate serves
+# as a narrower one when only some inputs are taken. The other inputs, the
+# flop's among them, are tied low: its reset is held and it has no clock.
+set spare_high_pins {
+    sg13g2_nand2_1 {A B}
+    sg13g2_nand4_1 {A B C D}
+    sg13g2_a21o_1  {A1 A2}
+}
+
+# Columns are three strap spaces apart (113.4 um), so every group stands
+# in the same gap between TopMetal1 straps, clear of the via stacks down
+# to the rails. Rows are 22 cell rows apart (83.16 um). A group keeps
+# 10 um clear of the macro halos, which leaves the capture registers their
+# place in front of the read-data pins.
+set spare_strap_spaces 3
+set spare_row_pitch    22
+set spare_margin       10.0
 
 # -----------------------------------------------------------------------------
 # Routing layers
@@ -127,3 +160,11 @@ set pin_layer_v      Metal2
 # -----------------------------------------------------------------------------
 
 set place_density 0.70
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Window of the SRAM clock lead at the slow corner
+set lead_low  0.45
+set lead_high 0.60

@@ -258,16 +258,21 @@ foreach bterm [$block getBTerms] {
 # Scan
 # -----------------------------------------------------------------------------
 
-set flops 0
+# Spare flops have no clock and stay off the chains
+set flops  0
+set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $scan_twin $master]} {
         fail "[$inst getName] is a plain $master"
+    } elseif {$master in $scan_flops && [string match ${spare_prefix}* [$inst getName]]} {
+        incr spares
     } elseif {$master in $scan_flops} {
         incr flops
     }
 }
 puts "scan flops    $flops"
+puts "spare flops   $spares"
 if {$flops == 0} {
     fail "no scan flop in the layout"
 }

@@ -10,6 +10,9 @@ import sys
 
 SCAN_FLOPS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbp_1")
 
+# Spare flops have no clock and stay off the chains
+SPARE_PREFIX = "spare_g"
+
 # Hold repair puts delay cells on shift paths, and repair of the design
 # buffers them with cells and pairs of inverters
 PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate|inv)\w*$")
@@ -86,7 +89,9 @@ def main():
     args = parser.parse_args()
 
     cells, drivers, chains = read_netlist(args.netlist)
-    scan_flops = sum(1 for master, _ in cells.values() if master in SCAN_FLOPS)
+    spare_flops = sum(1 for name, (master, _) in cells.items()
+                      if master in SCAN_FLOPS and name.startswith(SPARE_PREFIX))
+    scan_flops = sum(1 for master, _ in cells.values() if master in SCAN_FLOPS) - spare_flops
     if scan_flops == 0:
         sys.exit(f"scan_chains: no scan flops in {args.netlist}")
 
@@ -102,6 +107,7 @@ def main():
         lines.append(f"+length_{chain}={flops}")
         lines.append(f"+inverted_{chain}={int(inverted)}")
     print(f"{'all':>5}  {scan_flops:>6}  {'':>8}  scan flops in the netlist")
+    print(f"{'spare':>5}  {spare_flops:>6}  {'':>8}  spare flops, off the chains")
 
     with open(args.plusargs, "w") as handle:
         handle.write("\n".join(lines) + "\n")
