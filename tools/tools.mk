@@ -28,6 +28,11 @@ LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_init -exit -log $(2)
     || { tail -30 $(2); exit 1; }
 endef
 
+# The same, for a check that is expected to fail: the caller reads the status
+define run_layout_status
+LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_init -exit -log $(2) $(1) > /dev/null
+endef
+
 # Checks and pictures on DEF files use OpenROAD itself
 define run_openroad
 openroad -threads $(THREADS) -no_init -exit -log $(2) $(1) > /dev/null
