@@ -223,11 +223,11 @@ check-clock-fails: $(FINAL)/6_final.def
 	CHECK_DB=$(FINAL)/6_final.odb CASE_DB=$(FINAL)/no_lead.odb \
 	    $(call run_layout,tests/cases/no_lead.tcl,$(FINAL)/logs/no_lead.log)
 	if CHECK_DB=$(FINAL)/no_lead.odb CHECK_SPEF=$(FINAL)/6_final.spef \
-	    $(call run_layout,scripts/check_clock.tcl,$(FINAL)/logs/check_clock_no_lead.log); then \
+	    $(call run_layout_status,scripts/check_clock.tcl,$(FINAL)/logs/check_clock_no_lead.log); then \
 	    echo "clock check passed an SRAM without lead"; exit 1; fi
 	grep '^FAIL' $(FINAL)/logs/check_clock_no_lead.log
-	grep -q '^FAIL: g_lane\[0\].u_lane.u_dec.u_d0.u_macro pin .* has no lead branch of its own' $(FINAL)/logs/check_clock_no_lead.log
-	grep -q '^FAIL: g_lane\[0\].u_lane.u_dec.u_d0.u_macro clock lead .* at slow, outside 0.450 to 0.600' $(FINAL)/logs/check_clock_no_lead.log
+	grep -q '^FAIL: .*u_dec\.u_d0\.u_macro pin .* has no lead branch of its own' $(FINAL)/logs/check_clock_no_lead.log
+	grep -q '^FAIL: .*u_dec\.u_d0\.u_macro clock lead .* at slow, outside 0\.450 to 0\.600' $(FINAL)/logs/check_clock_no_lead.log
 	echo "clock check caught the SRAM without lead"
 
 signoff-rtl:

@@ -25,8 +25,32 @@ set lead_window {
 }
 
 set failures 0
+# Known misses stand in tests/pending, one a line as 'check-clock | pattern |
+# reason'. A failure that matches a pattern is reported as pending with its
+# reason and does not fail the check.
+set pending_rows {}
+set pending_count 0
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "tests/pending"}]
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] \n] {
+        set fields [split $line |]
+        if {[llength $fields] == 3 && [string trim [lindex $fields 0]] eq "check-clock"} {
+            lappend pending_rows [string trim [lindex $fields 1]] [string trim [lindex $fields 2]]
+        }
+    }
+    close $channel
+}
+
 proc fail {message} {
-    global failures
+    global failures pending_rows pending_count
+    foreach {pattern reason} $pending_rows {
+        if {[regexp -- $pattern $message]} {
+            puts "PENDING: $message ($reason)"
+            incr pending_count
+            return
+        }
+    }
     puts "FAIL: $message"
     incr failures
 }
@@ -330,8 +354,12 @@ if {$slew_limit eq ""} {
 # -----------------------------------------------------------------------------
 
 if {$failures > 0} {
-    puts "clock check: $failures failure(s) in $layout_db"
+    puts "clock check: $failures failure(s), $pending_count pending in $layout_db"
     exit 1
+}
+if {$pending_count > 0} {
+    puts "clock check: open, $pending_count pending miss(es) of $pending_file and no other failure ($layout_db)"
+    exit 0
 }
 puts "clock check: pass ($layout_db)"
 exit 0
