@@ -111,7 +111,17 @@ L5    The integration notes gave the test port      A capture cycle pulses exact
       that pulses both clocks is timed by nothing.
 L6    Release 1.0 holds no spare cells, so a        Listed among the limitations of the integration   ECO 1 record
       change after the base layers are fixed        notes. ECO 1 placed new cells in fill and         (runs/eco1.rst)
-      cannot be metal-only.                         changed the base layers.
+      cannot be metal-only.                         changed the base layers. Release 2.0 carries
+                                                    spare cells (G2).
+L7    At 175 MHz the group buffers of release 1.x   The group buffers are gone, and the lead buffers  clock check on
+      put the decimator SRAMs' capture registers    stand on the gate before the tree is built and    C17, lane skew
+      0.4 ns behind the rest of their lane (lane    move to their tap afterwards. The skew fell to    listed as missed
+      skew 0.717 ns), which the release 1.x check   156 and 186 ps, over the 150 ps target.           (speed record)
+      had left out with the capture registers.
+L8    The placement and global-route estimates of   The lead is measured on the extracted routed      clock check on
+      the SRAM clock lead missed the routed value   wires and trimmed there by a scripted step        C17, every lead in
+      by up to 0.13 ns, so one or two SRAMs left    (flow/lead_eco.tcl).                              its window
+      the 0.45 to 0.60 ns window in each run.
 ====  ============================================  ================================================  ==================
 
 3 Budgets that closed
@@ -123,3 +133,31 @@ budgets, the clock-gate enable path, SRAM input hold at both corners, the
 macro rows against the outline, and static IR drop on the TopMetal1 straps,
 and found them met. Section 16 of the specification gives the budgets as
 they now stand.
+
+4 Speed-grade review
+====================
+
+Section 8 of the architecture plan, the 175 MHz speed grade, was reviewed
+before design work, and its three findings are listed below with the test
+or run that covers each. The first placement at 5.714 ns (run M1 in
+runs/speed175.rst) called for no change to the pipeline, so none was made
+and no pipeline review was needed.
+
+====  ============================================  ========  ================================================  ==================
+Case  Failing case                                  Severity  Fix                                               Covered by
+====  ============================================  ========  ================================================  ==================
+G1    Forming k * x ahead of the loop for every     high      Only the quasi-peak charge state returns every    first synthesis
+      recursion adds six 33x32 products, about                four cycles, and the meters may take more stages  (112,417 cells),
+      24,000 cells, to a fixed outline.                       inside L. The measured paths needed neither: the  placed at 67% with
+                                                              engine stages closed by repair, so no product     spares (C17),
+                                                              was added (specification 16.3 and 17).            test=zerospan at
+                                                                                                                5.714 ns
+G2    Spare cells at 1% (about 170 groups on a 145  medium    332 groups on a 113.4 x 83.16 um grid, 3,984      spare-cell map and
+      um pitch) leave a second group within 100 um            cells (specification 17.1). Every place that ECO  reach report (make
+      of only 13% of the rows.                                1 touched but one has a second group within 100   spare-report)
+                                                              um.
+G3    The SRAM enables need up to 0.97 ns of setup  low       The lead's window is derived for each corner      clock check at
+      at the slow corner, and the lead is tree                (specification 16.2), and address and data keep   both corners,
+      delay that shrinks to about 0.2 ns at the               their hold cells at the fast corner.              sign-off slack on
+      fast corner.                                                                                              the SRAM inputs
+====  ============================================  ========  ================================================  ==================

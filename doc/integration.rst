@@ -8,22 +8,24 @@ GIMPO-DET detector bank: integration notes
 ``gimpo_det`` is the detector stage of the receiver's back-end ASIC. It sits
 between the FFT front end, which feeds its two lanes from the west, and the
 trace memory, which takes its reading stream at the east. It is hardened as
-one flat block in IHP SG13G2 with ten SRAMs and about 111,000 synthesized
-cells, on a die of 2,679.84 x 1,806.84 um (GIMPO-DET specification, section
-14.1). Its ports and registers are given in the GIMPO-DET interface, and its
-function in the GIMPO-DET specification. The block is one flat level, so its
-timing is the flat timing of the routed netlist.
+one flat block in IHP SG13G2 with ten SRAMs, about 112,000 synthesized
+cells and 3,984 spare cells, on a die of 2,679.84 x 1,806.84 um (GIMPO-DET
+specification, section 14.1). Its ports and registers are given in the
+GIMPO-DET interface, and its function in the GIMPO-DET specification. The
+block is one flat level, so its timing is the flat timing of the routed
+netlist.
 
-These notes describe release 1.1, which is release 1.0 with ECO 1 applied to
-its routed layout. Section 11 lists what changed and which views the chip
-team must read again.
+These notes describe release 2.0, the 175 MHz speed grade, which has the
+function of release 1.1 on a new layout that drops into the chip where
+release 1.1 sits. Section 12 lists what the chip team must read again and
+what stays. Releases 1.0 and 1.1, the 160 MHz grade, are built from their
+own commits (8d72b49 and 266e592), whose integration notes describe them.
 
 2 Views
 =======
 
 The views below are built from a clean checkout of the block's repository,
-from the routed database: ``make eco-views`` writes those of release 1.1
-into ``build/eco/views/``, and ``make views`` those of release 1.0 into
+from the routed database: ``make views`` writes those of release 2.0 into
 ``build/views/``. The README names the run and commit of the layout that
 they were built from.
 
@@ -152,7 +154,7 @@ The block needs the two clocks below.
 ========  =========  ===========================================================
 Port      Frequency  Source and phase
 ========  =========  ===========================================================
-core_clk  160 MHz    half the 320 MS/s ADC clock. The front end and the trace
+core_clk  175 MHz    half the 350 MS/s ADC clock. The front end and the trace
                      memory must time their ports against this clock, or against
                      the ADC clock edge that coincides with its rising edge.
 ring_clk  50 MHz     the ring controller, asynchronous to core_clk
@@ -160,24 +162,24 @@ ring_clk  50 MHz     the ring controller, asynchronous to core_clk
 
 The insertion delays below are the block's clock trees from the port to
 the registers of the released layout, from the project's clock check (one
-extraction, 5% derate not applied). The sign-off run gives a mean core_clk
-arrival of 2.276 ns at the slow corner, with its own extraction scaled to
-maximum RC. The chip's clock tree must balance the mean against the clocks
-of the front end and the trace memory.
+extraction, 5% derate not applied, run C17). The chip's clock tree must
+balance the mean against the clocks of the front end and the trace memory.
 
-========  =======  ======================  ======================  =========
+========  =======  ======================  ======================  ==============
 Clock     Corner   Registers, min to max   Mean                    Skew
-========  =======  ======================  ======================  =========
-core_clk  slow     2.106 to 2.207 ns       2.160 to 2.184 ns       0.084 ns
-core_clk  fast     0.916 to 0.959 ns       0.942 to 0.949 ns       0.036 ns
-ring_clk  slow     0.988 to 1.022 ns       1.017 ns                0.035 ns
-ring_clk  fast     0.424 to 0.445 ns       0.441 ns                0.021 ns
-========  =======  ======================  ======================  =========
+========  =======  ======================  ======================  ==============
+core_clk  slow     1.834 to 2.021 ns       1.875 to 1.916 ns       0.186 ns
+core_clk  fast     0.805 to 0.875 ns       0.825 to 0.838 ns       0.063 ns
+ring_clk  slow     1.213 to 1.247 ns       1.242 ns                0.034 ns
+ring_clk  fast     0.524 to 0.532 ns       0.531 ns                0.008 ns
+========  =======  ======================  ======================  ==============
 
 The mean of core_clk is given for lane 0, lane 1 and the common logic,
-and the skew for the worst of the three. The SRAM capture registers are
-clocked 0.18 to 0.20 ns after their SRAM at the slow corner, on purpose. In
-scan shift the tester drives both clock ports at 25 MHz.
+and the skew for the worst of the three. Each SRAM's clock pins lead the
+registers that capture its read data by 0.46 to 0.60 ns at the slow corner
+and 0.21 to 0.26 ns at the fast corner, on purpose (GIMPO-DET
+specification, section 12.3). In scan shift the tester drives both clock
+ports at 25 MHz.
 
 6 Port budgets
 ==============
@@ -236,14 +238,13 @@ section 8.
 ===============
 
 The block has 17 scan chains, listed below with their lengths in the routed
-netlist of release 1.1. ECO 1 put two flops into each of chains 7 and 8
-and four into chain 16.
+netlist of release 2.0 (``make scan-shift``, run C17). The 332 spare flops
+have no clock and are on no chain.
 
 =================================================  ===========  =============================
 Chains                                             Shift clock  Length
 =================================================  ===========  =============================
-scan_in[0] to [15], scan_out[0] to [15] but 7, 8   core_clk     1,003 or 1,004 flops each
-scan_in[7], scan_out[7], scan_in[8], scan_out[8]   core_clk     1,005 flops each
+scan_in[0] to [15], scan_out[0] to [15]            core_clk     1,003 or 1,004 flops each
 scan_in[16], scan_out[16]                          ring_clk     281 flops, the ring node's
 =================================================  ===========  =============================
 
