@@ -243,7 +243,7 @@ ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floor
     place early check-floorplan check-floorplan-fails route gds check-clock check-clock-fails \
     check-spare-cells check-spare-cells-fails \
     equivalence-final scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
-    check-feed-points check-feed-points-fails
+    check-feed-points check-feed-points-fails check-drop-in check-drop-in-fails
 
 # The whole sign-off run and the project's own checks of what it does not
 # measure, on the layout rebuilt from the committed files. SIGNOFF_FLAGS
@@ -251,7 +251,7 @@ ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floor
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    := reset-xcheck lane-rules check-clock equivalence-final scan-shift \
                  check-top-metal2 check-feed-points check-idle-power check-views \
-                 check-spare-cells
+                 check-spare-cells check-drop-in
 
 signoff: gds views
 	status=0; \

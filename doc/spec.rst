@@ -1065,6 +1065,13 @@ area after the outline is fixed. The LEF's macro areas (0.096 and
 0.093 mm2) exceed the approximate figures of the statement of work (0.07 and
 0.08 mm2), which is why the core is larger than the 4 mm2 stated there.
 
+Release 2.0 keeps that core. Its first synthesis at 5.714 ns (run M1 in
+runs/speed175.rst, commit 3f12f4c) gave 112,417 cells and 16,336 registers,
+990 cells more than release 1.1 at 6.25 ns, and no product was added to the
+engine (section 16.3). With the 3,984 spare cells of section 17.1 the
+routed layout stands at 67% utilization after clock tree and repair (run
+C17), inside the floorplan check's limits on the same outline.
+
 17.1 Spare cells
 ----------------
 
@@ -1129,7 +1136,9 @@ The pitch is set by the reach of two groups, one for each flop of a change
 of that size. The reach over the standard-cell rows is listed below for the
 block's grid and for square lattices of 100 um and 145 um over the same rows,
 from ``make spare-report`` on the placed layout of commit 3f12f4c with the
-spare-cell step (build /var/cache/spare_build). The reach is measured from
+spare-cell step added, ahead of its commit. The spares stand in the same
+places at ddefe84, whose routed layout ``make check-spare-cells`` compares
+with the committed map. The reach is measured from
 points 5 um apart along the rows, as Manhattan distance to the group
 centres.
 
