@@ -134,3 +134,37 @@ printf -- '-v %s\n' $(3) >> $(1)/files.f && \
 poppy sim -f $(1)/files.f -f $(5) --top $(4) -nospecify --threads $(THREADS) --seed 1 \
     > $(1)/sim.log 2>&1 || { tail -30 $(1)/sim.log; exit 1; }
 endef
+
+# Equivalence of two netlists, such as the routed netlist against the
+# synthesized one. Both lose their scan outputs, which stay as wires, and
+# the third argument names the candidate.
+define run_equivalence_netlists
+rm -rf $(1) && mkdir -p $(1)/in && \
+for side in golden:$(2) candidate:$(3); do \
+    sed -e '1,/);/{/^ *scan_out,$$/d; s/, scan_out);/);/}' \
+        -e 's/^\( *\)output\( *\[[0-9]*:0\]\)\{0,1\} scan_out;/\1wire\2 scan_out;/' \
+        $${side#*:} > $(1)/in/$${side%%:*}.v && \
+    ! sed -n '1,/);/p' $(1)/in/$${side%%:*}.v | grep -qw scan_out && \
+    grep -q '^ *wire.* scan_out;' $(1)/in/$${side%%:*}.v \
+        || { echo "scan_out is still a port of the $${side%%:*} netlist copy"; exit 1; }; \
+done && \
+cp $(5) $(1)/in/boxes && \
+{ echo "input_paths:"; \
+  echo "  - ['in/golden.v', 'in/boxes']"; \
+  echo "  - ['in/candidate.v', 'in/boxes']"; \
+  echo "verilog_design1_top: '$(DESIGN)'"; \
+  echo "verilog_design2_top: '$(DESIGN)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(4),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['core_clk', 'ring_clk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "threads: $(EQUIV_THREADS)"; \
+  echo "budget_wall_s: 1800"; \
+  echo "report_json: 'report.json'"; } > $(1)/job.yaml && \
+cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+    || { tail -20 eqcheck.log; exit 1; }; \
+tail -1 eqcheck.log
+endef
