@@ -242,7 +242,7 @@ bench: signoff-rtl
 ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floorplan \
     place early check-floorplan check-floorplan-fails route gds check-clock check-clock-fails \
     check-spare-cells check-spare-cells-fails \
-    equivalence-final scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
+    equivalence-final equivalence-final-fails scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
     check-feed-points check-feed-points-fails check-drop-in check-drop-in-fails
 
 # The whole sign-off run and the project's own checks of what it does not
@@ -383,14 +383,33 @@ check-idle-power: $(FINAL)/6_final.def
 # Equivalence of the routed netlist
 # -----------------------------------------------------------------------------
 
-.PHONY: equivalence-final
+.PHONY: equivalence-final equivalence-direct equivalence-final-fails
 
 EQUIV_RTL   ?= $(RTL_FILES)
 EQUIV_SYNTH ?= $(BUILD)/synth
 EQUIV_OUT   ?= $(BUILD)/equivalence_final
 
-equivalence-final: $(FINAL)/6_final.v
-	$(call run_equivalence_final,$(EQUIV_OUT),$(FINAL)/6_final.v,$(SLOW_LIBS),$(EQUIV_RTL),$(EQUIV_SYNTH))
+# The routed netlist is proved in two steps: against the synthesized
+# netlist here, and that netlist against the RTL (make equivalence). The
+# direct proof against the RTL (equivalence-direct) took from 95 s to over
+# its 1800 s budget on the same kind of netlist, so it is kept apart.
+equivalence-final: $(FINAL)/6_final.v $(BUILD)/1_synth.v equivalence
+	$(call run_equivalence_netlists,$(EQUIV_OUT),$(BUILD)/1_synth.v,$(FINAL)/6_final.v,$(SLOW_LIBS),$(EQUIV_SYNTH)/reference.v.boxes)
+
+equivalence-direct: $(FINAL)/6_final.v
+	$(call run_equivalence_final,$(BUILD)/equivalence_direct,$(FINAL)/6_final.v,$(SLOW_LIBS),$(EQUIV_RTL),$(EQUIV_SYNTH))
+
+# The proof must fail on a copy of the routed netlist with one NAND2 made
+# a NOR2
+equivalence-final-fails: $(FINAL)/6_final.v $(BUILD)/1_synth.v
+	mkdir -p $(BUILD)/equivalence_fails_in
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(FINAL)/6_final.v > $(BUILD)/equivalence_fails_in/6_final.v
+	! cmp -s $(FINAL)/6_final.v $(BUILD)/equivalence_fails_in/6_final.v
+	if ( $(call run_equivalence_netlists,$(BUILD)/equivalence_fails,$(BUILD)/1_synth.v,$(BUILD)/equivalence_fails_in/6_final.v,$(SLOW_LIBS),$(EQUIV_SYNTH)/reference.v.boxes) ) \
+	    > $(BUILD)/equivalence_fails.log 2>&1; then \
+	    echo "the routed-netlist proof passed a netlist with a changed gate"; exit 1; fi
+	grep -q 'Verdict: NOT-EQUIVALENT' $(BUILD)/equivalence_fails.log
+	echo "the routed-netlist proof caught the changed gate"
 
 # -----------------------------------------------------------------------------
 # Scan shift on the routed netlist
