@@ -301,10 +301,12 @@ The points below are known and are not closed by the block.
 * The sign-off comparison of the netlist with the RTL rests on random runs
   for 1,765 arithmetic registers of the multipliers and products, which its
   proof leaves undecided (run W4 in the block's repository, 1,766 in W2).
-* The block holds no spare cells. A change after the base layers are fixed
-  therefore cannot be made in the metal layers alone: ECO 1 placed new
-  cells, and so changed the base layers as well as the metal and via layers
-  (section 11).
+* The clock skew within each lane is 156 and 186 ps at the slow corner
+  (61 and 63 ps at the fast corner), over the 150 ps target of the plan,
+  because each decimator's branch ends about 0.1 ns behind the rest of its
+  lane (run C17). Setup and hold are met with it.
+* The SPEF, Liberty and SDC views are those of release 2.0 alone. Release
+  1.1's views are built from its own commit (266e592).
 
 11 Changes in release 1.1
 =========================
@@ -333,3 +335,47 @@ LEF keeps its outline, its signal pins with their antenna values and its
 supply pins, and only its obstructions differ. The SDC files differ only in
 the register pins named by their ``-reference_pin``. These comparisons are
 between the views of runs V1 (release 1.0 rebuilt) and W3 (release 1.1).
+
+12 Release 2.0, the 175 MHz speed grade
+=======================================
+
+Release 2.0 runs ``core_clk`` at 175 MHz (5.714 ns) with the function of
+release 1.1, so the ports, registers and ID (0x4744_0101) are unchanged.
+Every other budget stands: ``ring_clk`` at 50 MHz, scan shift at 25 MHz,
+and the port delays in ns of section 6. It is a new layout that drops into
+the chip where release 1.1 sits. The items below stay exactly as they are
+in release 1.1, and ``make check-drop-in`` compares the new DEF and LEF
+with release 1.1's footprint (``flow/drop_in_1.1.toml``) on every one of
+them.
+
+=====================  ==============================================================
+Item                   Kept from release 1.1
+=====================  ==============================================================
+outline                die 2,679.84 x 1,806.84 um
+signal pins            188 pins: name, direction, layer, shape, place and order on
+                       each edge
+macros                 the ten SRAMs, their places and orientations
+supply pins            the 69 TopMetal1 straps (34 VDD, 35 VSS), so the TopMetal2
+                       straps and the IR feed points of section 4 do not change
+TopMetal2              nothing drawn on it
+=====================  ==============================================================
+
+The netlist, placement, clock trees and routing are new, so the chip team
+must read again the GDS, both netlists, the SPEF files, the Liberty models
+and the SDC files. The LEF keeps its outline and pins and differs in its
+obstructions and antenna values. The scan chains are restitched (section
+8), and the timing model's arcs are those of the new clock.
+
+Each SRAM's clock leads the registers that capture its read data (section
+5), which the chip does not see at the ports. The block's own clock check
+reports it.
+
+The block carries 332 groups of spare cells, 3,984 cells, on a grid of
+113.4 x 83.16 um over the standard-cell rows (GIMPO-DET specification,
+section 17.1). Each group holds a scan flop, two NAND4, a NAND2, a NOR4, a
+NOR2, an A21O, a 2:1 multiplexer, an inverter, a buffer and a tie-low and
+tie-high cell. Their inputs are tied, their outputs are open, and they are
+named ``spare_g<row>_<column>_<cell>``. The map of every group with its
+place is ``doc/spare_cells.csv`` in the block's repository. The spare flops
+have no clock and are on no scan chain, and the spares lie in no cone of
+the equivalence proof.

@@ -4,17 +4,27 @@
 ASIC. It takes envelope samples for 512 FFT bins in two lanes, decimates them
 per bin, runs peak, quasi-peak, CISPR-average and RMS-average detection, and
 sends one 64-bit reading per bin and dwell to the trace memory on an
-AXI4-Stream. It is one flat block in IHP SG13G2 at 160 MHz, with ten SRAMs and
-about 111,000 cells, configured over a byte-wide register ring at 50 MHz.
-Release 1.1 adds an input overload status bit for each lane, made as ECO 1
-on the routed layout of release 1.0.
+AXI4-Stream. It is one flat block in IHP SG13G2 with ten SRAMs and about
+112,000 cells, configured over a byte-wide register ring at 50 MHz, and it
+comes in two speed grades:
+
+| Grade | core_clk | Releases | Built from |
+|---|---|---|---|
+| 175 MHz | 5.714 ns, for a 350 MS/s ADC | 2.0 | this head |
+| 160 MHz | 6.25 ns, for a 320 MS/s ADC | 1.0, and 1.1 with the overload status of ECO 1 | commits 8d72b49 and 266e592 |
+
+Release 2.0 has the function of release 1.1 on a new layout that drops into
+the chip where release 1.1 sits: the same outline, pins, macro places and
+TopMetal1 supply straps, with a new netlist, placement, clock trees and
+routing, and spare cells.
 
 <img src="doc/layout_routed.png" alt="Routed layout" width="480">
 
-The picture shows the release 1.0 layout (run W2, GDS): the SRAM rows on the
-north and south edges and back to back on the spine, lane 0 in the south half
-and lane 1 in the north half, lane pins west, stream pins east, ring pins
-north-east. The 37 cells of ECO 1 are too small to show at this scale.
+The picture shows the release 2.0 layout (run C17, GDS): the SRAM rows on
+the north and south edges and back to back on the spine, lane 0 in the south
+half and lane 1 in the north half, lane pins west, stream pins east, ring
+pins north-east. The 332 groups of spare cells are too small to show at this
+scale.
 
 ## Status
 
@@ -154,27 +164,32 @@ The test command that `.ci/run` calls is
 
     make ci
 
-which runs `signoff run signoff/gimpo_det.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset check, the lane-rule check with its failure cases,
-synthesis with its equivalence proof, floorplan, placement, `signoff run
---early` on the placed DEF, the floorplan check with its failure cases, clock
-trees, routing, GDS, the clock check, the equivalence proof of the routed
-netlist, the scan shift simulation, the TopMetal2, views and feed-point
-checks, each with its failure case, and then for ECO 1 the lock, design and
-bench checks of `signoff/gimpo_det_eco1.toml` on the patched copy, the
-synthesis of the patched RTL with its equivalence proof, the ECO through
-routing and GDS, and the proof of the ECO netlist against the resynthesized
-netlist with its failure case (17 min 24 s at 4 threads on a clean clone of
-6dab5c6 with an empty HOME).
+which runs `signoff run signoff/gimpo_det_175.toml --only
+lock,design,bench,coverage,mutants`, the four-state reset check, the
+lane-rule check with its failure cases, synthesis with its equivalence
+proof, floorplan, placement, `signoff run --early` on the placed DEF, the
+floorplan check with its failure cases, clock trees, routing, the SRAM lead
+trim on the routed wires, GDS, the clock check, the spare-cell check, the
+two-step equivalence proof of the routed netlist, the scan shift
+simulation, the views, and the TopMetal2, views, feed-point and drop-in
+checks, each with its failure case.
 
-`make signoff` rebuilds release 1.0's layout, applies ECO 1, builds the
-views of the ECO layout, runs the whole sign-off command on it and the
-project's own checks on the ECO layout and the patched sources;
-`SIGNOFF_FLAGS="--release -j 6"` makes it a release run (W4). `make
-signoff-1.0` does the same for release 1.0 with its own configuration (V1).
-`make eco` alone rebuilds the ECO layout, `make eco-views` and `make views`
-the views of release 1.1 and 1.0, and `make eco-layers` lists the layers that
-the ECO changed. Other targets are `make picture` and `make synth-units`.
+`make signoff` rebuilds the layout and the views from the committed files,
+runs the whole sign-off command on `signoff/gimpo_det_175.toml`, and then
+the project's own checks: the four-state reset check, the lane rules, the
+clock check (skew, SRAM lead, slew), the equivalence of the routed netlist,
+scan shift, TopMetal2, feed points, idle power, the views, the spare cells
+and the drop-in footprint. `SIGNOFF_FLAGS="--release -j 6"` makes it a
+release run. `flow/path_classes.tcl` sorts the worst paths of a saved layout into the
+classes of the timing budget (runs/speed175.rst), and `make picture` draws
+the layout.
+
+Releases 1.0 and 1.1 are built from their own commits. A clean checkout of
+266e592 builds release 1.1 with `make signoff` (release 1.0's layout, then
+ECO 1 on it) and release 1.0 with `make signoff-1.0`; a checkout of 8d72b49
+builds release 1.0 with `make signoff`. ECO 1's patches (eco/), its script
+(flow/eco1.tcl) and the configurations gimpo_det.toml and
+gimpo_det_eco1.toml are in those commits and have left the head.
 
 The project needs the `signoff` command, which is its sign-off, the IHP SG13G2
 kit in `$PDK_ROOT`, OpenROAD, KLayout and Verilator. The tools that
@@ -187,8 +202,7 @@ and the step each one runs are listed in tools/README.rst.
 |---|---|
 | rtl/ | SystemVerilog of the block, one module per file |
 | tb/ | reference model and top-level testbench |
-| eco/ | ECO 1: RTL and bench patches and its make steps |
-| tests/ | list of runs, four-state reset and lane-rule checks, scan harness, failure cases |
+| tests/ | list of runs, four-state reset and lane-rule checks, scan harness, failure cases, list of pending misses |
 | flow/ | constraints by mode, the layout scripts and the view scripts, in OpenROAD Tcl |
 | tools/ | tool-specific commands, synthesis script and tool versions |
 | scripts/ | generators, the project's own checks, GDS merge and pictures |
