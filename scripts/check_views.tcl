@@ -119,8 +119,8 @@ switch -- $step {
         read_spef $views/${design}_$corner.spef
         compare_constraints
 
-        # Outputs that drive nothing have no wire and no parasitics, and
-        # every other driver must be annotated
+        # Outputs that drive nothing, the spare cells' among them, have no
+        # wire and no parasitics, and every other driver must be annotated
         with_output_to_variable annotation {
             report_parasitic_annotation -report_unannotated
         }
@@ -131,7 +131,11 @@ switch -- $step {
             if {$name eq "" || [string match {Found *} $name]} {
                 continue
             }
-            set net [get_nets -of_objects [get_pins $name]]
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+            if {[llength $net] == 0 || $net eq "NULL"} {
+                incr unloaded
+                continue
+            }
             if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
                 [llength [get_ports -quiet -of_objects $net]] > 0} {
                 incr unannotated
