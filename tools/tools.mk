@@ -5,8 +5,10 @@
 
 THREADS ?= 4
 
-# Every proof runs at a fixed thread count
-EQUIV_THREADS := 4
+# Every proof runs at a fixed thread count, and so does every layout step,
+# because laypnr repeats a result exactly only at the same count
+EQUIV_THREADS  := 4
+LAYOUT_THREADS := 8
 
 # Synthesis: gatesyn runs tools/synth.tcl with the output folder and the RTL
 define run_synthesis
@@ -24,13 +26,13 @@ endef
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 define run_layout
-LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_init -exit -log $(2) $(1) > /dev/null \
+LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(2) $(1) > /dev/null \
     || { tail -30 $(2); exit 1; }
 endef
 
 # The same, for a check that is expected to fail: the caller reads the status
 define run_layout_status
-LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_init -exit -log $(2) $(1) > /dev/null
+LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(LAYOUT_THREADS) -no_init -exit -log $(2) $(1) > /dev/null
 endef
 
 # Checks and pictures on DEF files use OpenROAD itself
