@@ -379,3 +379,18 @@ named ``spare_g<row>_<column>_<cell>``. The map of every group with its
 place is ``doc/spare_cells.csv`` in the block's repository. The spare flops
 have no clock and are on no scan chain, and the spares lie in no cone of
 the equivalence proof.
+
+The power of release 2.0 at 175 MHz, from testbench activity on the routed
+netlist with extracted parasitics at the typical corner, is listed below
+with release 1.1's at 160 MHz for comparison (runs W5 and W4 in the block's
+repository).
+
+==========  ===============  ===============  =============================
+Run         Release 2.0      Release 1.1      Of which SRAMs in release 2.0
+==========  ===============  ===============  =============================
+full load   224.66 mW        203.75 mW        44.55 mW
+idle        8.09 mW (4.5%)   7.68 mW (4.7%)   0.002 mW
+==========  ===============  ===============  =============================
+
+The static IR drop of release 2.0 from release 1.1's feed points is 0.069%
+on VDD and 0.070% on VSS.

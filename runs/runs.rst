@@ -30,6 +30,11 @@ W3     5130f80   release 1.1     111,427     +0.309    0       +0.074    0      
 X2     5130f80   DRC, extra      -           -         -       -         -         0      -           eco1.rst
 W4     266e592   release 1.1     111,427     +0.309    0       +0.074    0         0      2.08        eco1.rst
 Q1     6dab5c6   ECO proof       -           -         -       -         -         -      -           eco1.rst
+M1     3f12f4c   placement       112,417     -0.463    -140.2  -         -         -      2.01        speed175.rst
+M2     3f12f4c   clock tree      112,417     -0.225    -73.9   +0.100    -         -      -           speed175.rst
+C1     0c80c47   routed          112,417     +0.060    0       +0.098    0         0      2.14        speed175.rst
+C17    ddefe84   routed, GDS     112,417     +0.057    0       +0.082    0         0      2.14        speed175.rst
+W5     d1f93cb   sign-off        112,407     +0.083    0       +0.087    0         0      2.14        speed175.rst
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
 
 Overflow in P1 is the placement-time estimate of global routing (edges over
@@ -56,3 +61,12 @@ with its own configuration.
 Setup slack of C6 is the layout flow's report, since no sign-off timing ran
 on it; C7 to W2 give sign-off's. C6 to C8 are records of closure runs that
 were not kept (runs/closure.rst).
+
+From M1 on, the runs are those of the 175 MHz speed grade (release 2.0),
+with the cells synthesized from the RTL with ECO 1 folded in. M1's area is
+the placement report's design area less the macros, the later ones the
+sign-off cell area. The setup slack of M1 to C17 is the layout flow's
+own figure, and W5's the sign-off command's; W5's synthesized cells are its
+size check's count, which leaves buffers and ties aside. runs/signoff.csv
+holds the figures of gimpo_det_175 that W5 recorded (``--record`` on the
+whole run).

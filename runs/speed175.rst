@@ -1,6 +1,6 @@
-==============================================
+================================================
 Speed grade: 175 MHz on a new base (release 2.0)
-==============================================
+================================================
 
 Release 2.0 is the function of release 1.1 at a core clock of 5.714 ns
 (175 MHz), on a new netlist, placement, clock trees and routing that keep
@@ -84,29 +84,32 @@ pipeline review was needed.
   extracted routed wires and adds a stage or resizes the macro's driver,
   then routes the touched nets again. In run C17 it resized two drivers
   (0.603 to 0.530 ns, 0.611 to 0.534 ns), and every lead then lay within
-  0.460 to 0.597 ns at the slow corner.
+  0.465 to 0.597 ns at the slow corner.
 
 3 Before and after
 ==================
 
 The figures of release 1.1 are from its release run W4 (266e592). Those of
-M1 are the placed layout's own timing with ideal clocks, and those of C17
-the routed layout's own timing with extracted parasitics, before sign-off.
+M1 are the placed layout's own timing with ideal clocks. Those of C17 come
+from sign-off run W5 where marked, and from the project's clock check
+otherwise.
 
-====================================  ==================  ===============  ==================
-Figure                                Release 1.1 (W4)    M1 (3f12f4c)     C17 (ddefe84)
-====================================  ==================  ===============  ==================
-core_clk period                       6.25 ns             5.714 ns         5.714 ns
-synthesized cells                     111,427             112,417          112,417
-spare cells                           none                none             3,984 in 332 groups
-utilization                           66%                 65%              67%
-worst setup slack, slow               +0.309 ns           -0.463 ns        +0.057 ns
-worst hold slack, fast                +0.074 ns           -                +0.082 ns
-failing endpoints                     0                   538              0
-SRAM lead (capture skew in 1.1), slow 0.18 to 0.20 ns     -                0.460 to 0.597 ns
-lane skew, slow                       84 ps (capture      -                156 and 186 ps
-                                      registers left out)
-====================================  ==================  ===============  ==================
+==============================  ====================  ================  ========================
+Figure                          Release 1.1 (W4)      M1 (3f12f4c)      C17 (ddefe84)
+==============================  ====================  ================  ========================
+core_clk period                 6.25 ns               5.714 ns          5.714 ns
+synthesized cells               111,427               112,417           112,417
+spare cells                     none                  none              3,984 in 332 groups
+utilization                     66%                   65%               67%
+worst setup slack, slow         +0.309 ns             -0.463 ns         +0.083 ns (W5)
+worst hold slack                +0.074 ns             -                 +0.087 ns (W5)
+failing endpoints               0                     538               0
+SRAM read timing, slow          capture skew 0.18 to  no lead           lead 0.465 to 0.597 ns
+                                0.20 ns
+lane skew, slow                 84 ps (capture        -                 156 and 186 ps
+                                registers left out)
+power, full load                203.75 mW             -                 224.66 mW (W5)
+==============================  ====================  ================  ========================
 
 4 What failed on the way
 ========================
@@ -159,3 +162,41 @@ in both modes at both corners. What limits it is the decimator gate
 (``sg13g2_slgcp_1``, the kit's only gate cell) driving its branch and the
 two decimator SRAMs' lead buffers, and the routed wires of that branch,
 which the tree builder's estimate does not see.
+
+6 Sign-off
+==========
+
+Run W5 was the whole sign-off command with ``--record`` on layout C17,
+built at d1f93cb, whose layout scripts and constraints are those of the
+later commits: SIGNOFF PASS gimpo_det_175, 29 checks passed, with the kit's
+extra DRC rules (frozen, rebuilt, levels, faults and record not applicable),
+in 74 min 40 s. Its main lines are below.
+
+::
+
+    PASS  slack        39 of 39 items passed
+          setup/func/slow_1p08V_125C  0.083473 ns, u_d1 B_DOUT[23] to read_d1[23] (lane 1)
+          hold/func/fast_1p32V_m40C   0.095109 ns, s0_write_data[1] to u_s0 A_DIN[1] (lane 1)
+    PASS  power        224.7 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    PASS  ir           drop/VDD 0.069333 %, drop/VSS 0.070417 %
+    PASS  rtl          1766 of 52017 compare points rest on 20000 random cycles
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      96.667 % (29 of 30), control 90 % (18 of 20)
+    PASS  drc          3 of 3 items passed, 862 KLayout rules
+    PASS  lvs          11 of 11 items passed
+    SIGNOFF PASS gimpo_det_175: 29 passed
+
+The worst setup path is still a 2P read, now at +0.083 ns with the lead,
+and the worst hold path is an engine SRAM's data input at the fast corner,
+where the lead of about 0.2 ns helps. The three mutant survivors are
+release 1.0's (tests/README.rst, section 8); the locked testbench could not
+gain a test for them in this job.
+
+The project's own checks on the same layout all passed but the clock
+check's lane skew, which stands pending (section 5): four-state reset, lane
+rules with their failure cases, scan shift (17 chains, 16,336 flops), the
+two-step proof of the routed netlist and its failure case, TopMetal2, feed
+points (release 1.1's 612 and 595), spare cells, views (84 port checks,
+largest difference 39.2 ps), drop-in, and the SRAM lead in both modes at
+both corners. The direct proof of the routed netlist against the RTL ended
+INCONCLUSIVE when its 1,800 s budget ran out (tests/README.rst, section 14).
