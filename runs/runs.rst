@@ -35,6 +35,7 @@ M2     3f12f4c   clock tree      112,417     -0.225    -73.9   +0.100    -      
 C1     0c80c47   routed          112,417     +0.060    0       +0.098    0         0      2.14        speed175.rst
 C17    ddefe84   routed, GDS     112,417     +0.057    0       +0.082    0         0      2.14        speed175.rst
 W5     d1f93cb   sign-off        112,407     +0.083    0       +0.087    0         0      2.14        speed175.rst
+W6     36d7642   release 2.0     112,407     +0.083    0       +0.087    0         0      2.14        speed175.rst
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
 
 Overflow in P1 is the placement-time estimate of global routing (edges over
@@ -69,4 +70,5 @@ sign-off cell area. The setup slack of M1 to C17 is the layout flow's
 own figure, and W5's the sign-off command's; W5's synthesized cells are its
 size check's count, which leaves buffers and ties aside. runs/signoff.csv
 holds the figures of gimpo_det_175 that W5 recorded (``--record`` on the
-whole run).
+whole run), and the release run W6 compared its own with them and passed
+22 of 22.

@@ -200,3 +200,14 @@ points (release 1.1's 612 and 595), spare cells, views (84 port checks,
 largest difference 39.2 ps), drop-in, and the SRAM lead in both modes at
 both corners. The direct proof of the routed netlist against the RTL ended
 INCONCLUSIVE when its 1,800 s budget ran out (tests/README.rst, section 14).
+
+Run W6 was the release run: ``make signoff SIGNOFF_FLAGS="--release -j 6"``
+from a clean clone of 36d7642 with an empty build folder, in 57 min 39 s.
+It rebuilt the layout at the pinned 8 threads, and its final DEF has the
+same SHA-256 as C17's (06d5161e...). The sign-off command ended SIGNOFF PASS
+gimpo_det_175 with the release bars: 30 checks passed, record 22 of 22, the
+kit's extra DRC rules left out as the release bars allow for a block of over
+10,000 cells (W5 ran them, 3 of 3). Every own check passed, the clock check
+ending open on the lane skew of tests/pending alone, and ``make signoff``
+exited 0. Release 2.0 is not signed off, because the lane skew target stays
+missed.

@@ -28,40 +28,75 @@ scale.
 
 ## Status
 
-**Release 1.1 is commit 266e592, signed off: SIGNOFF PASS.** Run W4 was
-`make signoff SIGNOFF_FLAGS="--release -j 6"` from a clean checkout with an
-empty build folder. It rebuilt release 1.0's layout with the unchanged
-flow, applied ECO 1 to it (eco/, flow/eco1.tcl), and ran the whole sign-off
-command on the ECO layout with the release bars, its frozen table and its
-ECO goals: 31 checks passed; rebuilt, levels and faults not applicable. It
-then ran the project's own checks on the ECO layout and the patched
-sources. All passed but one: the project's direct proof of the ECO netlist
-against the patched RTL ran out of its 1800 s budget undecided, as it had
-in the earlier release run W3 (5130f80). That proof is now made in two
-steps, the ECO netlist against the resynthesized patched netlist and that
-netlist against the patched RTL, and run Q1 (6dab5c6's proof on W4's build)
-proved both EQUIVALENT in under 2 minutes and saw the proof fail on release
-1.0's netlist. W4 took 88 min 9 s, 30 of them in the undecided proof. The
-sign-off command's own equiv and rtl checks passed in W4. The record is
-runs/eco1.rst. Later commits change the ECO proof's make steps and tool
-notes (6dab5c6, 6e199f9), records and documents only; none touches the RTL,
-the patches, the constraints or the layout scripts. Run V1 (`make
-signoff-1.0` at 03c79d6) rebuilt release 1.0 and signed it off again with
-its own configuration: SIGNOFF PASS, 30 checks, and every own check passed.
+**Release 2.0 (175 MHz) is not signed off.** The sign-off command passes,
+and every own check but one passes, but the clock check misses the plan's
+lane-skew target of 150 ps: 156 ps in lane 0 and 186 ps in lane 1 at the
+slow corner (61 and 63 ps at the fast corner). Each decimator's gated branch
+ends about 0.1 ns behind the rest of its lane once routed, and seven
+attempts brought it no closer (runs/speed175.rst, section 5). The miss is
+listed in tests/pending with its reason, so the clock check reports it as
+pending and fails on anything else. Setup and hold are met with it in both
+modes at every corner.
 
-**Release 1.0 is commit 8d72b49, signed off: SIGNOFF PASS.** Run W2 was
-`make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean checkout with an
-empty build folder. It rebuilt the layout (C9), ran the whole sign-off
-command with the release bars in both modes at every corner (30 checks
-passed; frozen, rebuilt, levels and faults not applicable), and the
-project's own checks, all passing. The record is runs/release.rst. Its
-RTL, constraints and layout scripts are unchanged since; later commits add
-ECO 1 beside them and let the own checks and the view scripts take either
-release's layout.
+Release run W6 was `make signoff SIGNOFF_FLAGS="--release -j 6"` from a
+clean clone of 36d7642 with an empty build folder, in 57 min 39 s. It
+rebuilt the layout, byte for byte the DEF of C17, and its views. The
+sign-off command ended SIGNOFF PASS gimpo_det_175 with the release bars: 30
+checks passed, record 22 of 22 against W5's figures (frozen, rebuilt,
+levels and faults not applicable). Every own check then passed, the clock
+check ending open on the listed skew alone, and `make signoff` exited 0.
+Later commits change documents only.
+
+Run W5 was the whole sign-off command with `--record` on layout C17 (built
+at d1f93cb, whose layout scripts and constraints are the head's): SIGNOFF
+PASS gimpo_det_175, 29 checks passed with the kit's extra DRC rules (frozen,
+rebuilt, levels, faults and record not applicable), in 74 min 40 s. The
+record of the speed grade is runs/speed175.rst.
+
+**Release 1.1 (160 MHz) is commit 266e592, signed off: SIGNOFF PASS.** Run
+W4, `make signoff SIGNOFF_FLAGS="--release -j 6"` from a clean checkout of
+that commit, rebuilt release 1.0's layout, applied ECO 1 to it and passed
+31 checks of the sign-off command with the release bars, its frozen table
+and its ECO goals. The project's own direct proof of the ECO netlist ran
+out of its budget in W4; the two-step proof that replaced it passed on W4's
+build (run Q1). The record is runs/eco1.rst.
+
+**Release 1.0 (160 MHz) is commit 8d72b49, signed off: SIGNOFF PASS.** Run
+W2, `make signoff SIGNOFF_FLAGS="--release -j 8"` from a clean checkout,
+passed 30 checks and every own check (runs/release.rst), and run V1
+rebuilt and signed it off again at 03c79d6.
 
 The block is one flat level, so its timing is the flat timing of the routed
 netlist. Every figure below names the run that made it; the records are in
 runs/.
+
+Release 2.0's targets are listed below. Sign-off figures are from the
+release run W6 (36d7642), equal to those of W5 (d1f93cb) on the same
+layout C17, and the own checks are W6's.
+
+| Target (specification) | Limit | Release 2.0 | State |
+|---|---|---|---|
+| Core clock, setup at the slow corner, 5% OCV, 0.19 ns uncertainty | 175 MHz (5.714 ns) | +0.083 ns, on the 2P read of lane 1's D1 | met |
+| Hold at the slow and fast corners, 0.05 ns uncertainty | positive | +0.087 ns (fast corner, shift mode); +0.095 ns in function | met |
+| Ring clock 50 MHz, scan shift 25 MHz | positive slack | met in both modes (slack 39 of 39) | met |
+| Port budgets (lanes 2.8 ns, stream 3.1 ns, ring 8 ns, shift 25%) | as stated | sdc 21 of 21 and constrained 19 of 19 | met |
+| Samples per lane per cycle | at least 1.0 | 1.000 (test=workload) | met |
+| Detector updates per lane per cycle | at least 0.25 | 0.250 (test=zerospan) | met |
+| Static IR drop | 3% per rail | 0.069% VDD, 0.070% VSS at release 1.1's feed points | met |
+| Idle standard-cell power | at most 15% of full load | 8.09 mW against 180.12 mW, 4.5% (`make check-idle-power`) | met |
+| Drop-in | release 1.1's outline, pins, macros and TopMetal1 straps | `make check-drop-in`: 188 pins, 10 macros, 69 straps match | met |
+| Cells | about 105,000 (limit 210,000) | 112,417 synthesized (109,031 without buffers and ties, size check); 3,984 spare cells | met |
+| Spare cells | about 100 um pitch, about 2% | 332 groups on 113.4 x 83.16 um, 3.5% of the cells, 0.057 mm2; a second group within 100 um of 83.7% of the rows | met |
+| Edges, macro orientation, layers | lanes west, stream east, ring north; no 90-degree rotation; Metal1 to TopMetal1, nothing on TopMetal2 | placement and macros checks, `make check-top-metal2` | met |
+| DRC and LVS | clean | DRC 3 of 3 and LVS 11 of 11; the kit's extra DRC rules 3 of 3 in W5 | met |
+| SRAM clock lead | 0.45 to 0.60 ns slow, 0 to 0.60 ns fast | 0.465 to 0.597 ns slow, 0.206 to 0.260 ns fast (`make check-clock`) | met |
+| Clock skew within a lane | 150 ps | 156 and 186 ps slow, 61 and 63 ps fast (`make check-clock`) | missed, listed in tests/pending |
+| RTL equivalence | proved | rtl 7 of 7 and equiv 6 of 6; routed netlist EQUIVALENT in two steps (`make equivalence-final`) | met |
+| Testbench on RTL and routed netlist | every run passes | bench 16 of 16, gatesim 24 of 24 | met |
+| Coverage and mutants | 90%; 85% and 70%, at least release 1.1's | 99.3% lines, 98.4% branches; 96.7% and 90% | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks (W6); 29 checks with the extra DRC rules (W5) | met |
+
+Release 1.x's targets, at 160 MHz, are listed below.
 
 | Target (specification) | Limit | Release 1.1, run W4 (266e592) | Release 1.0, run W2 (8d72b49) | State |
 |---|---|---|---|---|
@@ -87,76 +122,68 @@ runs/.
 
 The statement of work asks for idle and full-load figures from testbench
 activity. Both come from the sign-off power check on the routed netlist of
-release 1.1 (run W4) with extracted parasitics, at the typical corner
-(1.2 V, 25 C), over the window that each run prints. The SRAM figures come
-from the kit's typical SRAM models; no figure is an estimate. Release 1.0's
-figures (run W2) are given for comparison.
+release 2.0 (layout C17, `make check-idle-power` in W6) with extracted parasitics, at the
+typical corner (1.2 V, 25 C) and 175 MHz, over the window that each run
+prints. The SRAM figures come from the kit's typical SRAM models; no figure
+is an estimate. Release 1.1's figures at 160 MHz (run W4) are given for
+comparison.
 
-| Run | Activity | Window (ns) | Corner | Standard cells (mW) | SRAMs (mW) | Total (mW) | Release 1.0 total (mW) |
-|---|---|---|---|---|---|---|---|
-| test=workload | two lanes at one sample a cycle, ratio 16, every detector | 112,088 to 419,288 | typical | 163.02 | 40.73 | 203.75 | 203.68 |
-| test=idle | no valid input, lane data toggling, ring running | 9,687 to 250,527 | typical | 7.68 | 0.002 | 7.68 | 7.63 |
+| Run | Activity | Window (ns) | Standard cells (mW) | SRAMs (mW) | Total (mW) | Release 1.1 total (mW) |
+|---|---|---|---|---|---|---|
+| test=workload | two lanes at one sample a cycle, ratio 16, every detector | 102,629 to 383,484 | 180.12 | 44.55 | 224.66 | 203.75 |
+| test=idle | no valid input, lane data toggling, ring running | 9,007 to 228,787 | 8.09 | 0.002 | 8.09 | 7.68 |
 
-Idle standard-cell power is 4.7% of full load, against the limit of 15%
-(`make check-idle-power` in W4). Clock power is 48.19 mW of the full-load
-total.
+Idle standard-cell power is 4.5% of full load, against the limit of 15%.
+Full load rose by 10.3% against release 1.1, near the frequency ratio of
+9.4%. Clock power is 54.57 mW of the full-load total.
 
 ## Hand-off views
 
-`make eco-views` writes the views of release 1.1 from the ECO database into
-build/eco/views/, and `make views` those of release 1.0 into build/views/:
-the merged GDS, the LEF abstract, Liberty models at the slow, typical and
-fast corners (one session each), the routed netlist with and without supply
-pins, SPEF at each corner, and stand-alone SDC for the func and shift modes.
-`make eco-check-views` and `make check-views` compare them (pins and
-directions, outline, SDC reading and port timing of the models against the
-routed block); in W4 the largest of the 84 port differences was 29.3 ps,
-pessimistic. doc/integration.rst gives the chip team the pin map, supplies,
-clocks, budgets, resets, scan, the changes of release 1.1 with the views to
-read again, and the known limitations. Nothing built is committed.
+`make views` writes the views of release 2.0 into build/views/: the merged
+GDS, the LEF abstract, Liberty models at the slow, typical and fast corners
+(one session each), the routed netlist with and without supply pins, SPEF
+at each corner, and stand-alone SDC for the func and shift modes. `make
+check-views` compares them (pins and directions, outline, SDC reading and
+port timing of the models against the routed block); on C17's views the
+largest of the 84 port differences was 39.2 ps, pessimistic, and `make
+check-drop-in` found the LEF and DEF equal to release 1.1's footprint.
+doc/integration.rst gives the chip team the pin map, supplies, clocks,
+budgets, resets, scan, what release 2.0 changes and keeps (section 12), the
+spare-cell map (doc/spare_cells.csv) and the known limitations. Nothing
+built is committed. The views of release 1.1 are built from its commit.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/spec.rst), the interface (doc/interface.rst),
-the review table (doc/design_review.rst), the reference model, the RTL, the
-testbench and its twelve runs, the lane-rule check, synthesis and the
-routed-netlist equivalence proof, floorplan, scan (17 chains, shift
-simulation), clock trees, routing, GDS, the hand-off views and their check,
-the whole sign-off run with the release bars, and the project's own checks.
-RTL was frozen at 20b8a64; it changed once after that, at eb841ec, in its
-array declarations alone, for the rtl check (runs/rtl_check.rst). Release
-1.0's RTL, constraints and layout scripts are unchanged since; ECO 1 is the
-patches in eco/ and the script flow/eco1.tcl, signed off in W4 with its
-frozen table and goals (runs/eco1.rst).
+Closed for release 2.0: the 175 MHz limits, the testbench of release 1.1
+unchanged, the folded RTL (no pipeline change was needed, runs/speed175.rst
+section 1), the specification's clocks, SRAM lead, budgets and spare cells
+(sections 12, 16, 17), the drop-in footprint and its check, the SRAM clock
+lead with its post-route trim, the spare cells with their map and check,
+the whole sign-off command (W5, and W6 with the release bars), and every
+own check but the lane skew.
 
 Open, each written down where it belongs:
 
-* The TopMetal2 strap pitch behind the IR feed points is an assumption for
-  the chip team to confirm (doc/integration.rst, section 4).
-* Three mutants survive the sign-off draw, because none changes a port. The
-  lane-rule check catches two, and the third is equivalent (tests/README.rst,
-  section 8). No drawn mutant lay in the overload logic of ECO 1, which
-  hand-made faults cover (tests/README.rst, section 12).
-* The rtl check rests on random runs for 1,765 arithmetic registers of the
-  multipliers and products, which its proof leaves undecided (run W4).
-* Setup slack is 0.023 ns above, and hold slack 0.011 ns below, the figures
-  of the first closed layout (W1 +0.286 and +0.085 ns), after the layout of
-  the revised netlist (runs/closure.rst). ECO 1 moved neither.
-* The release bars leave out the kit's extra DRC rules for a block of over
-  10,000 cells. Run X1 passed them 3 of 3 on W2's GDS, and run X2
-  (`signoff run --only drc`, 61 min) 3 of 3 on the ECO GDS of W3, which
-  differs from W4's only in the dates of its record headers. The density
-  rules were not run, since the block
-  carries no metal fill (runs/release.rst).
-* The block holds no spare cells, so ECO 1 changed the base layers as well
-  as the metal layers (runs/eco1.rst, section 3).
-* The ECO script's repair branch has not run, since nothing needed repair.
-* The project's direct proof of the ECO netlist against the patched RTL is
-  unreliable: on the same netlist it ended EQUIVALENT within 3 minutes twice,
-  ran out of its 1800 s budget in W3 and W4, and was stopped undecided in
-  four further attempts. The two-step proof replaced it after W4, so the
-  release run itself did not include the proof that now stands; Q1 ran it
-  on W4's build (runs/eco1.rst, section 6).
+* The lane skew of 156 and 186 ps misses the plan's 150 ps target, listed
+  in tests/pending (runs/speed175.rst, section 5). Release 2.0 is therefore
+  not signed off.
+* The direct proof of the routed netlist against the RTL ran out of its
+  budget on C17's netlist; the two-step proof stands in (tests/README.rst,
+  section 14).
+* Three mutants survive the sign-off draw, as in release 1.x, because none
+  changes a port. The lane-rule check catches two, and the third is
+  equivalent (tests/README.rst, section 8). The testbench was locked in this
+  job, so no test was added.
+* The rtl check rests on random runs for 1,766 arithmetic registers of the
+  multipliers and products, which its proof leaves undecided (W5, W6).
+* The spares are 3.5% of the cells, against about 2% in the plan, and 332
+  groups against about 360, because each group holds twelve cells and the
+  grid keeps to the gaps between the TopMetal1 straps (specification 17.1).
+* Carried over from release 1.x: the TopMetal2 strap pitch behind the IR
+  feed points is an assumption for the chip team; the SPEF views read about
+  4% more capacitance than sign-off; the Liberty models leave the
+  clock-to-output derate to the chip and drop the scan_out exception; the
+  density rules were not run, since the block carries no metal fill.
 
 ## Building and testing
 
@@ -172,7 +199,8 @@ floorplan check with its failure cases, clock trees, routing, the SRAM lead
 trim on the routed wires, GDS, the clock check, the spare-cell check, the
 two-step equivalence proof of the routed netlist, the scan shift
 simulation, the views, and the TopMetal2, views, feed-point and drop-in
-checks, each with its failure case.
+checks, each with its failure case. It took 21 min 26 s on a clean clone of
+36d7642 with an empty HOME, beside other runs on the machine.
 
 `make signoff` rebuilds the layout and the views from the committed files,
 runs the whole sign-off command on `signoff/gimpo_det_175.toml`, and then
