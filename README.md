@@ -199,8 +199,8 @@ floorplan check with its failure cases, clock trees, routing, the SRAM lead
 trim on the routed wires, GDS, the clock check, the spare-cell check, the
 two-step equivalence proof of the routed netlist, the scan shift
 simulation, the views, and the TopMetal2, views, feed-point and drop-in
-checks, each with its failure case. It took 21 min 26 s on a clean clone of
-36d7642 with an empty HOME, beside other runs on the machine.
+checks, each with its failure case. It took 18 min 27 s on a clean clone of
+64ae2a9 with an empty HOME (21 min 26 s at 36d7642 beside other runs).
 
 `make signoff` rebuilds the layout and the views from the committed files,
 runs the whole sign-off command on `signoff/gimpo_det_175.toml`, and then
