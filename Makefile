@@ -212,23 +212,38 @@ check-floorplan-fails: $(BUILD)/3_place.def
 	grep -q 'die (0.00 0.00 2680.32 1806.84) differs from the fixed outline' $(BUILD)/logs/check_wider_die.log
 	echo "floorplan check caught the wider die"
 
-check-clock: $(FINAL)/6_final.def
-	CHECK_DB=$(FINAL)/6_final.odb CHECK_SPEF=$(FINAL)/6_final.spef \
+# Branch latencies as the tree step estimated them, for the clock check to
+# set beside the routed ones
+$(FINAL)/clock_estimate.txt: $(FINAL)/6_final.def scripts/clock_estimate.tcl scripts/clock_branches.tcl
+	CHECK_DB=$(FINAL)/4_cts.odb CHECK_ESTIMATE=$@ \
+	    $(call run_layout,scripts/clock_estimate.tcl,$(FINAL)/logs/clock_estimate.log)
+
+check-clock: $(FINAL)/6_final.def $(FINAL)/clock_estimate.txt
+	CHECK_DB=$(FINAL)/6_final.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(FINAL)/clock_estimate.txt \
 	    $(call run_layout,scripts/check_clock.tcl,$(FINAL)/logs/check_clock.log)
 	grep -v '^\[' $(FINAL)/logs/check_clock.log
 
 # The check must catch an SRAM whose clock pins hang on its capture
-# registers' leaf, with no lead
-check-clock-fails: $(FINAL)/6_final.def
+# registers' leaf, with no lead, and a lane register that no clock reaches
+check-clock-fails: $(FINAL)/6_final.def $(FINAL)/clock_estimate.txt
 	CHECK_DB=$(FINAL)/6_final.odb CASE_DB=$(FINAL)/no_lead.odb \
 	    $(call run_layout,tests/cases/no_lead.tcl,$(FINAL)/logs/no_lead.log)
-	if CHECK_DB=$(FINAL)/no_lead.odb CHECK_SPEF=$(FINAL)/6_final.spef \
+	if CHECK_DB=$(FINAL)/no_lead.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(FINAL)/clock_estimate.txt \
 	    $(call run_layout_status,scripts/check_clock.tcl,$(FINAL)/logs/check_clock_no_lead.log); then \
 	    echo "clock check passed an SRAM without lead"; exit 1; fi
 	grep '^FAIL' $(FINAL)/logs/check_clock_no_lead.log
 	grep -q '^FAIL: .*u_dec\.u_d0\.u_macro pin .* has no lead branch of its own' $(FINAL)/logs/check_clock_no_lead.log
 	grep -q '^FAIL: .*u_dec\.u_d0\.u_macro clock lead .* at slow, outside 0\.450 to 0\.600' $(FINAL)/logs/check_clock_no_lead.log
 	echo "clock check caught the SRAM without lead"
+	CHECK_DB=$(FINAL)/6_final.odb CASE_DB=$(FINAL)/unclocked_register.odb \
+	    $(call run_layout,tests/cases/unclocked_register.tcl,$(FINAL)/logs/unclocked_register.log)
+	if CHECK_DB=$(FINAL)/unclocked_register.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(FINAL)/clock_estimate.txt \
+	    $(call run_layout_status,scripts/check_clock.tcl,$(FINAL)/logs/check_clock_unclocked.log); then \
+	    echo "clock check passed a register that no clock reaches"; exit 1; fi
+	grep '^FAIL' $(FINAL)/logs/check_clock_unclocked.log
+	grep -q '^FAIL: no clock reaches the register clock pin g_lane.*u_engine\.avg_difference.*_DFF_P_/CLK$$' \
+	    $(FINAL)/logs/check_clock_unclocked.log
+	echo "clock check caught the register without clock"
 
 signoff-rtl:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants

@@ -6,6 +6,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/clock_groups.tcl
+source scripts/clock_branches.tcl
 
 set layout_db  $::env(CHECK_DB)
 set parasitics $::env(CHECK_SPEF)
@@ -76,22 +77,79 @@ proc mean {values} {
 # -----------------------------------------------------------------------------
 
 set groups [sram_groups $block]
+set capture_pins {}
+foreach group $groups {
+    lappend capture_pins {*}[lindex $group 2]
+}
 
-# Register clock pins by clock and region: each lane, and the logic common
-# to both lanes. Macros and clock gates are left out.
+# Every register clock pin in the block, by clock, region, gate branch and
+# whether it captures SRAM read data. A register that no clock reaches
+# fails, so that it cannot drop out of the skew unseen.
+lassign [register_branches $block $capture_pins] branches spares
+puts "spare registers with their clock tied low, left out: $spares"
+# The timer's list of edge-triggered registers must hold no other cell
+set sorted [dict create]
+dict for {key pins} $branches {
+    foreach pin $pins {
+        dict set sorted $pin 1
+    }
+}
+set unsorted 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $pin]]]
+    if {$iterm eq "NULL"} {
+        fail "register clock pin [get_full_name $pin] is not in the layout"
+        continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1" ||
+        [string match ${spare_prefix}* [$inst getName]]} {
+        continue
+    }
+    if {![dict exists $sorted "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+        incr unsorted
+        if {$unsorted <= 10} {
+            fail "register clock pin [get_full_name $pin] ([[$inst getMaster] getName]) is in no branch"
+        }
+    }
+}
+
 set sinks {}
-foreach clock {core_clk ring_clk} {
-    foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
-        set name [string map {[ \\[ ] \\]} [get_full_name $pin]]
-        if {[[[[$block findITerm $name] getInst] getMaster] isBlock]} {
-            continue
+dict for {key pins} $branches {
+    lassign $key clock region branch part
+    if {$clock eq "none"} {
+        foreach pin [lrange $pins 0 9] {
+            fail "no clock reaches the register clock pin $pin"
         }
-        if {[regexp {^g_lane\\\[(\d+)\\\]\.} $name -> lane]} {
-            set region lane$lane
-        } else {
-            set region common
+        if {[llength $pins] > 10} {
+            fail "no clock reaches [expr {[llength $pins] - 10}] further register clock pins"
         }
-        dict lappend sinks [list $clock $region] $pin
+        continue
+    }
+    dict lappend sinks [list $clock $region] {*}$pins
+}
+
+# Latency of every sink in every scene. A pin whose arrival cannot be read
+# fails the check.
+set latency [dict create]
+dict for {scene mode_corner} $scene_names {
+    set missing {}
+    dict for {key pins} $sinks {
+        lassign $key clock region
+        foreach pin $pins {
+            set time [clock_latency [get_pins $pin] $clock $scene]
+            if {$time eq ""} {
+                lappend missing $pin
+            } else {
+                dict set latency $scene $pin $time
+            }
+        }
+    }
+    foreach pin [lrange $missing 0 9] {
+        fail "no clock latency can be read at $pin in $scene"
+    }
+    if {[llength $missing] > 10} {
+        fail "no clock latency can be read at [expr {[llength $missing] - 10}] further register clock pins in $scene"
     }
 }
 
@@ -108,9 +166,8 @@ dict for {scene mode_corner} $scene_names {
         lassign $key clock region
         set times {}
         foreach pin $pins {
-            set time [clock_latency $pin $clock $scene]
-            if {$time ne ""} {
-                lappend times $time
+            if {[dict exists $latency $scene $pin]} {
+                lappend times [dict get $latency $scene $pin]
             }
         }
         if {[llength $times] == 0} {
@@ -125,6 +182,91 @@ dict for {scene mode_corner} $scene_names {
             fail [format "%s skew in %s is %.3f ns in mode %s at %s, over %.3f" \
                 $clock $region $skew $mode $corner $lane_skew_limit]
         }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Lane branches
+# -----------------------------------------------------------------------------
+
+# The clock-tree step's estimate of each branch, written by
+# scripts/clock_estimate.tcl on the tree stage's database
+set estimate [dict create]
+set estimate_gates [dict create]
+set estimate_file [expr {[info exists ::env(CHECK_ESTIMATE)] ? $::env(CHECK_ESTIMATE) : ""}]
+if {$estimate_file eq "" || ![file exists $estimate_file]} {
+    fail "no clock-tree estimate to compare the branches with ('$estimate_file')"
+} else {
+    set channel [open $estimate_file]
+    foreach line [split [read $channel] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        switch -- [lindex $line 0] {
+            branch {
+                lassign $line - scene clock region branch part count low average high
+                dict set estimate [list $scene $clock $region $branch $part] [list $count $low $average $high]
+            }
+            gate {
+                lassign $line - scene gate net loads load slew length kind
+                dict set estimate_gates [list $scene $gate] [list $loads $load $slew $length $kind]
+            }
+            default {
+                fail "unknown line in $estimate_file: $line"
+            }
+        }
+    }
+    close $channel
+}
+
+# Each lane branch on the routed wires, with the estimate beside it
+puts ""
+puts [format "%-6s %-6s %-6s %-10s %-8s %6s %7s %7s %7s  %7s %7s %7s  %7s" \
+    mode corner region branch part sinks min mean max "est min" "mean" "max" "added"]
+dict for {scene mode_corner} $scene_names {
+    lassign $mode_corner mode corner
+    foreach key [lsort [dict keys $branches]] {
+        lassign $key clock region branch part
+        if {$clock ne "core_clk" || ![string match lane* $region]} {
+            continue
+        }
+        set times {}
+        foreach pin [dict get $branches $key] {
+            if {[dict exists $latency $scene $pin]} {
+                lappend times [dict get $latency $scene $pin]
+            }
+        }
+        if {[llength $times] == 0} {
+            continue
+        }
+        lassign [latency_stats $times] low average high
+        set estimate_key [list $scene $clock $region $branch $part]
+        if {[dict exists $estimate $estimate_key]} {
+            lassign [dict get $estimate $estimate_key] count est_low est_average est_high
+            set estimated [format "%7.3f %7.3f %7.3f  %7.3f" $est_low $est_average $est_high \
+                [expr {$average - $est_average}]]
+        } else {
+            set estimated [format "%7s %7s %7s  %7s" - - - -]
+        }
+        puts [format "%-6s %-6s %-6s %-10s %-8s %6d %7.3f %7.3f %7.3f  %s" \
+            $mode $corner $region $branch $part [llength $times] $low $average $high $estimated]
+    }
+}
+
+# Each gate output on the routed wires, with the estimate beside it
+puts ""
+puts [format "%-6s %-40s %5s %8s %8s %8s  %8s %8s %8s" \
+    corner gate loads "load pF" "slew ns" "wire um" "est pF" "slew" "hpwl um"]
+foreach scene {slow fast} {
+    foreach row [gate_outputs $block $scene] {
+        lassign $row gate net loads load slew length kind
+        if {[dict exists $estimate_gates [list $scene $gate]]} {
+            lassign [dict get $estimate_gates [list $scene $gate]] - est_load est_slew est_length
+            set estimated [format "%8.4f %8.3f %8.1f" $est_load $est_slew $est_length]
+        } else {
+            set estimated [format "%8s %8s %8s" - - -]
+        }
+        puts [format "%-6s %-40s %5d %8.4f %8.3f %8.1f  %s" $scene $gate $loads $load $slew $length $estimated]
     }
 }
 
