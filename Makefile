@@ -46,7 +46,8 @@ LAYOUT_INPUTS    := flow/settings.tcl flow/corners.tcl flow/constraints/$(DESIGN
 CTS_INPUTS       := $(LAYOUT_INPUTS) flow/clock_groups.tcl flow/cts.tcl $(LAYOUT_HOOKS)
 ROUTE_INPUTS     := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/clock_groups.tcl flow/route.tcl $(LAYOUT_HOOKS) \
                     $(wildcard signoff/pending)
-LEAD_INPUTS      := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/clock_groups.tcl flow/lead_eco.tcl $(LAYOUT_HOOKS)
+LEAD_INPUTS      := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/clock_groups.tcl flow/clock_branches.tcl \
+                    flow/clock_balance.tcl flow/lead_eco.tcl $(LAYOUT_HOOKS)
 FINISH_INPUTS    := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/finish.tcl $(wildcard signoff/pending)
 GDS_INPUTS       := flow/settings.tcl scripts/merge_gds.py
 
@@ -214,7 +215,7 @@ check-floorplan-fails: $(BUILD)/3_place.def
 
 # Branch latencies as the tree step estimated them, for the clock check to
 # set beside the routed ones
-$(FINAL)/clock_estimate.txt: $(FINAL)/6_final.def scripts/clock_estimate.tcl scripts/clock_branches.tcl
+$(FINAL)/clock_estimate.txt: $(FINAL)/6_final.def scripts/clock_estimate.tcl flow/clock_branches.tcl
 	CHECK_DB=$(FINAL)/4_cts.odb CHECK_ESTIMATE=$@ \
 	    $(call run_layout,scripts/clock_estimate.tcl,$(FINAL)/logs/clock_estimate.log)
 

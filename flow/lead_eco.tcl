@@ -1,12 +1,14 @@
 # -----------------------------------------------------------------------------
 # lead_eco.tcl
-# SRAM clock lead trimmed on the routed layout
+# SRAM clock lead and lane balance trimmed on the routed layout
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/layout_checks.tcl
 source flow/clock_groups.tcl
+source flow/clock_branches.tcl
+source flow/clock_balance.tcl
 
 read_db $build_dir/5_2_route.odb
 set ::clock_tree_built 1
@@ -90,13 +92,33 @@ set_dont_touch [get_cells sram_g*_lead*]
 # Routing of the touched nets
 # -----------------------------------------------------------------------------
 
-# The new stages are legalized in the free sites beside the macros, and the
-# nets whose pins changed lose their wires and are routed again
-puts "lead nets touched: [llength [lsort -unique $touched]]"
-if {[llength $touched] > 0} {
+# The cells given are legalized in free sites while every other cell stays
+# where it is, and the nets whose pins changed lose their wires and are
+# routed again
+proc reroute_changes {touched movable report} {
+    global block min_signal_layer max_signal_layer
+    puts "nets touched: [llength $touched], cells to legalize: [llength $movable]"
+    if {[llength $touched] == 0} {
+        return
+    }
+    set free [dict create]
+    foreach inst $movable {
+        dict set free [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
-    foreach net [lsort -unique $touched] {
-        if {[$net getWire] ne "NULL"} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
@@ -105,12 +127,79 @@ if {[llength $touched] > 0} {
     detailed_route \
         -bottom_routing_layer $min_signal_layer \
         -top_routing_layer $max_signal_layer \
-        -output_drc $build_dir/5_3_lead_drc.rpt \
+        -output_drc $report \
         -verbose 1
-    check_router_drc $build_dir/5_3_lead_drc.rpt
+    check_router_drc $report
 }
+
+# Parasitics of the routed wires, through a SPEF file as in the final step
+proc extract_again {spef} {
+    global platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef  $spef
+}
+
+set touched [lsort -unique [lmap net $touched {$net getName}]]
+set movable {}
+foreach inst [$block getInsts] {
+    if {[string match sram_g*_lead* [$inst getName]]} {
+        lappend movable $inst
+    }
+}
+reroute_changes $touched $movable $build_dir/5_3_lead_drc.rpt
+
+# -----------------------------------------------------------------------------
+# Lane balance on extracted wires
+# -----------------------------------------------------------------------------
+
+# The tree builder ends a lane's gated branches up to 0.1 ns apart, and
+# neither the placement nor the global-route estimate of that gap holds
+# once routed, so the branches are balanced here. Each unit that ends
+# before its lane's latest gets delay stages ahead of its gate, or ahead of
+# its registers on an ungated leaf. The first round may add and remove
+# stages, the second only resizes the stage nearest each unit, on wires
+# extracted after the first.
+extract_again $build_dir/5_3_balance.spef
+lassign [balance_lanes $block 0] touched movable
+set_dont_touch [get_cells *_balance*]
+reroute_changes $touched $movable $build_dir/5_3_balance_drc.rpt
+
+extract_again $build_dir/5_3_balance.spef
+unset_dont_touch [get_cells *_balance*]
+lassign [balance_lanes $block 1] touched movable
+set_dont_touch [get_cells *_balance*]
+reroute_changes $touched $movable $build_dir/5_3_balance_drc.rpt
+
+# -----------------------------------------------------------------------------
+# Hold after the balance
+# -----------------------------------------------------------------------------
+
+# The stages move whole branches after the last repair on global routes, so
+# hold is repaired once more on extracted wires. Only new hold cells move.
+extract_again $build_dir/5_3_balance.spef
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.05
+set movable {}
+set touched {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend movable $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend touched [[$iterm getNet] getName]
+            }
+        }
+    }
+}
+puts "hold cells added after the balance: [llength $movable]"
+reroute_changes [lsort -unique $touched] $movable $build_dir/5_3_hold_drc.rpt
+report_worst_slack -min -digits 3
 
 write_db $build_dir/5_3_lead.odb
 check_placement -verbose
 check_routed
-layout_verdict "SRAM lead trim"
+layout_verdict "SRAM lead and lane balance trim"

@@ -6,7 +6,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/clock_groups.tcl
-source scripts/clock_branches.tcl
+source flow/clock_branches.tcl
 
 set layout_db  $::env(CHECK_DB)
 set parasitics $::env(CHECK_SPEF)

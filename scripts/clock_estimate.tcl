@@ -6,7 +6,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/clock_groups.tcl
-source scripts/clock_branches.tcl
+source flow/clock_branches.tcl
 
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
