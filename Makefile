@@ -225,7 +225,8 @@ check-clock: $(FINAL)/6_final.def $(FINAL)/clock_estimate.txt
 	grep -v '^\[' $(FINAL)/logs/check_clock.log
 
 # The check must catch an SRAM whose clock pins hang on its capture
-# registers' leaf, with no lead, and a lane register that no clock reaches
+# registers' leaf, with no lead, a lane register that no clock reaches and
+# one clocked four buffers late
 check-clock-fails: $(FINAL)/6_final.def $(FINAL)/clock_estimate.txt
 	CHECK_DB=$(FINAL)/6_final.odb CASE_DB=$(FINAL)/no_lead.odb \
 	    $(call run_layout,tests/cases/no_lead.tcl,$(FINAL)/logs/no_lead.log)
@@ -245,6 +246,15 @@ check-clock-fails: $(FINAL)/6_final.def $(FINAL)/clock_estimate.txt
 	grep -q '^FAIL: no clock reaches the register clock pin g_lane.*u_engine\.avg_difference.*_DFF_P_/CLK$$' \
 	    $(FINAL)/logs/check_clock_unclocked.log
 	echo "clock check caught the register without clock"
+	CHECK_DB=$(FINAL)/6_final.odb CASE_DB=$(FINAL)/late_register.odb \
+	    $(call run_layout,tests/cases/late_register.tcl,$(FINAL)/logs/late_register.log)
+	if CHECK_DB=$(FINAL)/late_register.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(FINAL)/clock_estimate.txt \
+	    $(call run_layout_status,scripts/check_clock.tcl,$(FINAL)/logs/check_clock_late.log); then \
+	    echo "clock check passed a lane register clocked late"; exit 1; fi
+	grep '^FAIL' $(FINAL)/logs/check_clock_late.log
+	grep -q '^FAIL: core_clk skew in lane0 is 0\.[0-9]* ns in mode func at slow, over 0\.150$$' \
+	    $(FINAL)/logs/check_clock_late.log
+	echo "clock check caught the lane register clocked late"
 
 signoff-rtl:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
