@@ -26,19 +26,19 @@ gimpo_det_175,bench_samples_per_cycle,1
 gimpo_det_175,bench_updates_per_cycle,0.25
 gimpo_det_175,bench_workload_from_ns,102629
 gimpo_det_175,bench_workload_to_ns,383484
-gimpo_det_175,cell_area_um2,2.14088e+06
+gimpo_det_175,cell_area_um2,2.14209e+06
 gimpo_det_175,core_area_um2,4.57435e+06
 gimpo_det_175,die_area_um2,4.84204e+06
 gimpo_det_175,excepted_endpoints,920
 gimpo_det_175,exceptions,20
-gimpo_det_175,hold_slack_ns,0.08716
+gimpo_det_175,hold_slack_ns,0.095205
 gimpo_det_175,max_delays_ns,45.714
 gimpo_det_175,period_ns,5.714
-gimpo_det_175,power_mw,224.661
-gimpo_det_175,setup_slack_ns,0.083473
+gimpo_det_175,power_mw,224.806
+gimpo_det_175,setup_slack_ns,0.031137
 gimpo_det_175,synth_cells,112407
 gimpo_det_175,timed_endpoints,68798
-gimpo_det_175,wire_length_um,5.64493e+06
+gimpo_det_175,wire_length_um,5.64593e+06
 gimpo_det_eco1,bench_cycles,72490
 gimpo_det_eco1,bench_idle_from_ns,9687
 gimpo_det_eco1,bench_idle_to_ns,250527
