@@ -161,3 +161,55 @@ G3    The SRAM enables need up to 0.97 ns of setup  low       The lead's window 
       delay that shrinks to about 0.2 ns at the               their hold cells at the fast corner.              sign-off slack on
       fast corner.                                                                                              the SRAM inputs
 ====  ============================================  ========  ================================================  ==================
+
+5 Lane clock review
+===================
+
+Release 2.0 missed the lane skew target, and the balance step of release
+2.1 changes the clock tree above the lane gates (specification, section
+12.3). The step was reviewed against the specification before its script
+was written, with concrete cases worked on the routed layout C17, and the
+clock check was reviewed for samples that it could lose. The findings are
+listed below with the fix and the test or run that covers each.
+
+====  ============================================  ========  ================================================  ==================
+Case  Failing case                                  Severity  Fix                                               Covered by
+====  ============================================  ========  ================================================  ==================
+K1    The clock check left out of the skew any      high      Sinks come from every register of the layout,     check-clock-fails
+      register whose arrival it could not read, so            sorted by the gate above it. A register clock     (register cut off
+      a register that no clock reaches shrank the             pin that no clock reaches, or whose latency       its clock)
+      sample unseen.                                          cannot be read, fails.
+B1    A delay stage costs about 0.105 ns at the     high      Each unit keeps the stage set, of nine tried,     clock check on B1
+      slow corner and its sizes span only 25 ps,              whose midrange lies nearest the aim, and the      (100 and 93 ps
+      so a 30 ps window on each branch is met only            check judges the lane skew itself.                slow)
+      by chance.
+B2    With the aim at the latest branch and         high      The aim is the latest unit without stages, so a   lead ECO log
+      stages only added, an overshoot becomes the             unit that overshoots never sets it, and each      (aim units)
+      new aim and each round adds 0.1 ns to the               round may take stages out.
+      lane.
+B3    The SRAM lead trim moved lane 0's decimator   medium    The balance runs after the lead trim, on wires    clock check on B1
+      branch by 0.030 ns in C17, as much as the               extracted again.
+      whole tolerance.
+B4    Stages added on routed wires come after the   high      Hold is repaired on the extracted wires after     sign-off slack,
+      last timing repair, so a branch moved by                the balance (140 hold cells in B1), and the       hold at fast in
+      0.1 ns meets no hold repair.                            stages are held through it.                       both modes (W7)
+B5    A stage could change an SRAM lead.            none      The stages stand above the gates and every lead   clock check lead
+                                                              tap, so each lead is common to its SRAM and its   table (unchanged
+                                                              capture registers.                                from C17)
+B6    Scan hops and paths into the scheduler from   medium    Covered by the hold repair of B4.                 sign-off slack,
+      unmoved branches lose about 0.05 ns of hold                                                               shift_fast (W7)
+      at the fast corner (0.140 ns to about 0.09).
+B7    Idle power: the stages sit above the gates    low       Eight stages in B1.                               idle power check
+      and toggle at idle, 3.6 to 7.9 uW each.                                                                   (W7)
+B8    The port reference follows the mean of all    medium    The documents now state the mean over all         sign-off slack and
+      registers, two thirds of which the change               registers (specification 12.1, interface 2.2).    clocks (W7)
+      delays, while the documents spoke of the                stream_tready keeps positive setup, and the
+      port registers' mean; stream_tready setup               port registers lie within 0.5 ns of the mean.
+      falls by about 0.1 ns.
+B9    The specification spoke of root gates, but    low       Specification 11.5, 12.3 and 16.3 restated.       -
+      the gates hang four or five trunk levels
+      down.
+B10   One of lane 0's ungated leaves also clocks    low       No lane 0 leaf took a stage in B1. A stage would  clock check,
+      two common registers, the decimator gates'              drive only the lane's registers on the leaf.      common region
+      enable sources.
+====  ============================================  ========  ================================================  ==================

@@ -162,20 +162,24 @@ ring_clk  50 MHz     the ring controller, asynchronous to core_clk
 
 The insertion delays below are the block's clock trees from the port to
 the registers of the released layout, from the project's clock check (one
-extraction, 5% derate not applied, run C17). The chip's clock tree must
-balance the mean against the clocks of the front end and the trace memory.
+extraction, 5% derate not applied, layout B1 of release 2.1). The chip's
+clock tree must balance the mean against the clocks of the front end and
+the trace memory.
 
 ========  =======  ======================  ======================  ==============
 Clock     Corner   Registers, min to max   Mean                    Skew
 ========  =======  ======================  ======================  ==============
-core_clk  slow     1.834 to 2.021 ns       1.875 to 1.916 ns       0.186 ns
-core_clk  fast     0.805 to 0.875 ns       0.825 to 0.838 ns       0.063 ns
+core_clk  slow     1.855 to 2.027 ns       1.876 to 1.998 ns       0.100 ns
+core_clk  fast     0.813 to 0.883 ns       0.825 to 0.873 ns       0.053 ns
 ring_clk  slow     1.213 to 1.247 ns       1.242 ns                0.034 ns
 ring_clk  fast     0.524 to 0.532 ns       0.531 ns                0.008 ns
 ========  =======  ======================  ======================  ==============
 
-The mean of core_clk is given for lane 0, lane 1 and the common logic,
-and the skew for the worst of the three. Each SRAM's clock pins lead the
+The mean of core_clk is given for the common logic, lane 0 and lane 1
+(1.876, 1.973 and 1.998 ns slow), and the skew for the worst of the three.
+Release 2.0's lanes had means of 1.898 and 1.916 ns slow. The lanes now
+arrive later because each lane's early branches wait for its latest
+(GIMPO-DET specification, section 12.3). Each SRAM's clock pins lead the
 registers that capture its read data by 0.46 to 0.60 ns at the slow corner
 and 0.21 to 0.26 ns at the fast corner, on purpose (GIMPO-DET
 specification, section 12.3). In scan shift the tester drives both clock

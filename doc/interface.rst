@@ -58,8 +58,9 @@ scan_out          out  17     shift       south  chain outputs
 2.2 Timing
 ----------
 
-Port delays count from the mean arrival of the port's clock at the
-registers behind the port. The internal budget is the period less the
+Port delays count from the mean arrival of the port's clock over all of
+its registers in the block, and the registers behind the ports lie within
+0.5 ns of that mean. The internal budget is the period less the
 external delay and the 0.19 ns setup uncertainty, before the 5% derate. Every
 minimum external delay is zero, so hold is met with the input changing at
 the clock edge and 0.05 ns of hold uncertainty. The budgets are listed below.

@@ -635,8 +635,8 @@ way, all within L.
 11.5 Clock gating
 -----------------
 
-Each lane has root clock gates (sg13g2_slgcp_1) for its decimator and for
-its scheduler and engine, and the readout has its own. They are enabled from
+Each lane has clock gates (sg13g2_slgcp_1) for its decimator and for its
+scheduler and engine, and the readout has its own. They are enabled from
 registered activity (samples in flight, FIFO not empty, pipeline busy,
 readout pending, clear sweep). Only the input valid registers, the activity
 logic and the status flags run free. The input data registers load only when
@@ -666,8 +666,9 @@ Both modes use a setup uncertainty of 0.19 ns and a hold uncertainty of
 cells and nets). Setup and hold are checked at the slow corner (1.08 V,
 125 C), and hold also at the fast corner (1.32 V, -40 C, with the SRAMs'
 -55 C view). The clocks are ideal until the clock tree is built and
-propagated after it. Port delays count from the mean arrival of the clock at
-the port registers.
+propagated after it. Port delays count from the mean arrival of the clock
+over all of its registers, and the registers at the ports must lie within
+0.5 ns of that mean.
 
 12.2 Crossings
 --------------
@@ -726,8 +727,28 @@ tap the two branches share every buffer, so only the tree below the tap,
 about 0.6 ns, carries on-chip variation that the read path does not get
 back. The clock-tree step builds the lead by query (``sram_g<lane>_<unit>_lead``
 cells), and ``make check-clock`` reports the lead of every SRAM in both
-modes at the slow and the fast corner. Elsewhere the skew target is 150 ps
-within a lane.
+modes at the slow and the fast corner.
+
+The skew target is 150 ps within a lane, at the slow and the fast corner in
+both modes. The gates do not stand at the root of the tree. The tree builder
+hangs each of them on a leaf of the ``core_clk`` trunk, four or five buffer
+levels down, and balances a gated branch against the rest of its lane only
+coarsely. In release 2.0 the decimator gates, one level deeper on a shared
+leaf and loaded by their SRAMs' lead buffers, ended their branches 0.09 to
+0.10 ns behind the scheduler gates, and neither the placement nor the
+global-route estimate predicted that gap within 0.1 ns of the routed value.
+The branches of each lane are therefore balanced on the extracted routed
+wires. A unit is a gate with every register below it, or the lane's ungated
+registers on one leaf net. The latest unit without stages sets the lane's
+aim, and each other unit gets up to two buffer stages (``sg13g2_buf_1`` to
+``sg13g2_buf_16``) ahead of its gate's clock pin or ahead of its registers,
+chosen by query so that its midrange at the slow corner lies nearest the
+aim. The stages stand above the gates and above every SRAM lead tap, so they
+change no lead and keep the gating as listed above, and they run at idle.
+The routed ECO step builds them (``lane<N>_<unit>_balance`` cells) after
+the SRAM lead trim, resizes them once more on wires extracted again and
+repairs hold after them. ``make check-clock`` reports every branch of each
+lane with the tree step's estimate beside it.
 
 13 Scan and test
 ================
@@ -1027,7 +1048,7 @@ stream_tready                5.714 - 3.1 - 0.19            2.42 ns              
                                                                                                  registers
 ring ports                   20 - 8 - 0.19                 11.81 ns                              registered in and out
 shift-mode ports             40 - 10 - 0.19                29.81 ns                              -
-clock-gate enable            5.714 - 0.19 - 0.25 (gate     5.27 ns less the tree below the gate  gates at the lane roots
+clock-gate enable            5.714 - 0.19 - 0.25 (gate     5.27 ns less the tree below the gate  gates on the trunk's leaves
                              setup)
 clock crossings              one core period, no clock     5.714 ns                              no hold check
                              latency
