@@ -937,21 +937,25 @@ standard-cell power from testbench activity on the routed netlist with
 extracted parasitics. In the idle run the lane data toggles while
 lane_valid is low, as the front end may drive it.
 
-The figures of release 2.0 are listed below. They come from the sign-off
-power check on the routed layout C17 at 175 MHz and the typical corner
-(1.2 V, 25 C), counted over the window that each run prints (run W5 and
+The figures of release 2.1 are listed below. They come from the sign-off
+power check on the routed layout B1 at 175 MHz and the typical corner
+(1.2 V, 25 C), counted over the window that each run prints (run W7 and its
 ``make check-idle-power``), and the SRAM figures from the kit's typical SRAM
 models.
 
 =============  ==================  ===============  =========  =========
 Run            Window (ns)         Standard cells   SRAMs      Total
 =============  ==================  ===============  =========  =========
-test=workload  102,629 to 383,484  180.12 mW        44.55 mW   224.66 mW
-test=idle      9,007 to 228,787    8.09 mW          0.002 mW   8.09 mW
+test=workload  102,629 to 383,484  180.26 mW        44.55 mW   224.81 mW
+test=idle      9,007 to 228,787    8.22 mW          0.002 mW   8.22 mW
 =============  ==================  ===============  =========  =========
 
-Idle standard-cell power is therefore 4.5% of full load. Release 1.1 drew
-203.75 mW at full load and 7.68 mW idle at 160 MHz.
+Idle standard-cell power is therefore 4.6% of full load. The clock tree
+(tree buffers, SRAM lead and lane balance stages, and the gates, with the
+wires they drive) draws 54.71 mW of the full-load figure and 3.74 mW of the
+idle one, of which the eight balance stages draw 0.15 mW in both runs.
+Release 2.0 drew 224.66 mW at full load and 8.09 mW idle, and release 1.1
+203.75 mW and 7.68 mW at 160 MHz.
 
 16 Derived timing budgets
 =========================
