@@ -398,3 +398,49 @@ idle        8.09 mW (4.5%)   7.68 mW (4.7%)   0.002 mW
 
 The static IR drop of release 2.0 from release 1.1's feed points is 0.069%
 on VDD and 0.070% on VSS.
+
+13 Release 2.1, the lane clock balance
+======================================
+
+Release 2.1 is release 2.0 with the clock branches of each lane balanced on
+the routed wires (GIMPO-DET specification, section 12.3), which brings the
+lane skew within its 150 ps target. The RTL, the synthesized netlist, the
+ID (0x4744_0101), the ports and their budgets, the floorplan, the
+place of every release 2.0 cell, the spare cells and the scan chain order
+are release 2.0's. The routed ECO step added eight clock buffers ahead of
+the lane gates and leaf nets and 140 hold buffers, resized one input
+buffer, filled around them and rerouted their nets.
+``make check-drop-in`` passes on the new DEF and LEF against release 1.1's
+footprint, as for release 2.0.
+
+The items below differ from release 2.0, and the chip team must read them
+again.
+
+=====================  ==============================================================
+View                   Change
+=====================  ==============================================================
+GDS                    148 cells and their wires added, the fill around them
+routed netlist         the same cells added, so it must be read again for
+                       gate-level simulation and for the chip's netlist
+SPEF files             the new nets, and the wires of the nets they split
+Liberty models         insertion delays and the port arcs that follow them: the
+                       lanes' mean clock arrival is 0.075 and 0.082 ns later at
+                       the slow corner (section 5)
+SDC files              written again with the views; the constraints are
+                       unchanged
+=====================  ==============================================================
+
+The LEF keeps its outline, pins and supply straps, the synthesized netlist
+and the RTL are unchanged, and the IR feed points of section 4 stand. The
+power of release 2.1 is listed below with release 2.0's (runs W7 and W5 in
+the block's repository).
+
+==========  ===============  ===============  =============================
+Run         Release 2.1      Release 2.0      Of which the clock tree in 2.1
+==========  ===============  ===============  =============================
+full load   224.81 mW        224.66 mW        54.71 mW
+idle        8.22 mW (4.6%)   8.09 mW (4.5%)   3.74 mW
+==========  ===============  ===============  =============================
+
+The static IR drop of release 2.1 is 0.069% on VDD and 0.070% on VSS, as
+in release 2.0.

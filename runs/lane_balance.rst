@@ -150,3 +150,91 @@ The lane skew is now the spread inside the widest branch plus what the
 stages leave between the midranges. The layout is the same byte for byte
 when rebuilt from a clean clone at 5d264b4 (the CI run of section 5), so
 the step repeats exactly at 8 threads.
+
+4 Before and after
+==================
+
+The figures of release 2.0's layout C17 and of release 2.1's layout B1 are
+listed below. Sign-off figures are from runs W5 (C17) and W7 (B1), the lane
+skew and the leads from the clock check, and the clock-tree power from the
+power check's instance table (``scripts/clock_power.py``; for C17 that of
+run W6, whose layout is C17's byte for byte).
+
+=================================  =======================  =======================
+Figure                             C17 (release 2.0)        B1 (release 2.1)
+=================================  =======================  =======================
+setup, slow                        +0.083 ns, 2P read of    +0.031 ns, stream_tready
+                                   lane 1's D1              into the readout
+hold, fast                         +0.087 ns (shift),       +0.095 ns (both modes)
+                                   +0.095 ns (func)
+lane skew, slow                    156 and 186 ps           100 and 93 ps
+lane skew, fast                    61 and 63 ps             53 and 36 ps
+SRAM lead, slow                    0.465 to 0.597 ns        0.465 to 0.597 ns
+SRAM lead, fast                    0.206 to 0.260 ns        0.206 to 0.260 ns
+clock cells                        2,575 tree buffers, 16   the same and 8 balance
+                                   lead cells, 5 gates      stages
+hold cells added after routing     none                     140
+cell area                          2,140,880 um2            2,142,090 um2
+clock-tree power, full load        54.57 mW                 54.71 mW
+clock-tree power, idle             3.60 mW                  3.74 mW
+power, full load                   224.66 mW                224.81 mW
+power, idle                        8.09 mW (4.5%)           8.22 mW (4.6%)
+=================================  =======================  =======================
+
+The balance cost 0.15 mW and 52 ps of setup. The worst setup path moved from
+the SRAM reads, which the stages leave alone, to the stream_tready input,
+because the port delays count from the mean arrival over all registers and
+the scheduler branches, two thirds of the lane registers, now arrive about
+0.1 ns later, while the readout's registers behind tready do not move.
+
+5 What failed or went unchecked
+===============================
+
+* The first plan balanced each branch's midrange into a 30 ps window at the
+  tree stage, by adding stages only. The review of section 2 showed that a
+  stage is too coarse for that window and that the aim could ratchet, and a
+  probe on C17's tree database, routed globally again, showed the
+  global-route estimate misplacing lane 0's ungated registers against its
+  decimator branch by 0.115 ns. The step was therefore written for the
+  extracted routed wires. The probe's script is not part of the flow.
+* Nothing failed in B1. Each round's choices stand in the ECO log, and the
+  layout rebuilds byte for byte.
+* The stages move whole branches after the last repair on global routes.
+  Hold is repaired after them, but setup is not, so stream_tready's
+  +0.031 ns is the margin that the layout has.
+* The balance is judged at the slow corner only. The fast corner follows
+  (53 and 36 ps) and the clock check judges both, but nothing aims at it.
+* The clock check does not report the typical corner, and where the 140
+  hold cells stand was not tabulated.
+
+6 Sign-off
+==========
+
+Run W7 was the whole sign-off command with ``--record`` on layout B1,
+through ``make signoff SIGNOFF_FLAGS="--record -j 6"`` at 5d264b4, in
+95 min 5 s with the own checks. It ended SIGNOFF PASS gimpo_det_175 with
+29 checks passed, the kit's extra DRC rules included (frozen, rebuilt,
+levels, faults and record not applicable), and wrote 20 figures to
+runs/signoff.csv. Its main lines are below.
+
+::
+
+    PASS  slack        39 of 39 items passed
+          setup/func/slow_1p08V_125C  0.031137 ns, stream_tready to u_readout.stream_tdata[10]
+          hold/func/fast_1p32V_m40C   0.095205 ns, u_config.core_cfg_k_rms[24] to g_lane[0]...k_rms[24]
+    PASS  clocks       16 of 16 items passed, port skew 0.118 ns slow (at most 0.5)
+    PASS  power        224.8 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    PASS  ir           drop/VDD 0.069333 %, drop/VSS 0.070417 %
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      96.667 % (29 of 30), control 90 % (18 of 20)
+    PASS  drc          3 of 3 items passed, 862 KLayout rules
+    PASS  lvs          11 of 11 items passed
+    SIGNOFF PASS gimpo_det_175: 29 passed
+
+Every own check passed in the same run, with no pending row: the clock check
+(100 and 93 ps slow, every lead in its window), four-state reset, lane
+rules, the two-step proof of the routed netlist (EQUIVALENT), scan shift (17
+chains, 16,336 flops), TopMetal2, feed points (612 and 595, release 1.1's),
+idle power (4.6%), views (84 port checks, largest difference 39.2 ps),
+spare cells (3,984 in 332 groups unchanged) and drop-in (188 pins, 10
+macros, 69 straps).
