@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Lane clock balance: the lane skew closed (release 2.1)
-=====================================================
+======================================================
 
 Release 2.0 met every sign-off bar at 175 MHz but missed the lane skew
 target of 150 ps at the slow corner, with 156 ps in lane 0 and 186 ps in
@@ -38,14 +38,14 @@ Lane    Branch      Part     Sinks  Min    Mean   Max    Estimated   Routed
 
 The gate outputs on the routed wires are listed below, at the slow corner.
 
-=======================  =====  =======  =======  =======
-Gate                     Loads  Load     Slew     Wire
-=======================  =====  =======  =======  =======
+=======================  =====  =======  ========  =======
+Gate                     Loads  Load     Slew      Wire
+=======================  =====  =======  ========  =======
 lane 0 decimator         3      31.2 fF  0.207 ns  18.2 um
 lane 0 scheduler         1      18.3 fF  0.131 ns  13.6 um
 lane 1 decimator         3      28.6 fF  0.191 ns  28.9 um
 lane 1 scheduler         1      18.7 fF  0.133 ns  17.4 um
-=======================  =====  =======  =======  =======
+=======================  =====  =======  ========  =======
 
 The table decides the redesign.
 
