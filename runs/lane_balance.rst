@@ -147,9 +147,9 @@ Lane    Branch      Part     Sinks  Min    Mean   Max    Estimated
 ======  ==========  =======  =====  =====  =====  =====  ==========
 
 The lane skew is now the spread inside the widest branch plus what the
-stages leave between the midranges. The layout is the same byte for byte
-when rebuilt from a clean clone at 5d264b4 (the CI run of section 5), so
-the step repeats exactly at 8 threads.
+stages leave between the midranges. The CI run on a clean clone of 5d264b4
+rebuilt the layout with the same final DEF, byte for byte, so the step
+repeats exactly at 8 threads.
 
 4 Before and after
 ==================
