@@ -11,9 +11,9 @@ Every layout run below used 8 threads.
 1 Measurement of C17
 ====================
 
-Layout C17 (release 2.0) was rebuilt from the head at 1b50403, where make
+Layout C17 (release 2.0) was rebuilt from the head at 93505b7, where make
 found every stage up to date, and its final DEF has C17's SHA-256. The clock
-check now prints each lane branch on the extracted routed wires, split into
+check of 1b50403 prints each lane branch on the extracted routed wires, split into
 the registers that capture SRAM read data and the rest, with the latency
 that the clock-tree stage estimated for it (the tree stage's database with
 placement parasitics). Its slow-corner rows in mode func are listed below,
