@@ -238,3 +238,14 @@ chains, 16,336 flops), TopMetal2, feed points (612 and 595, release 1.1's),
 idle power (4.6%), views (84 port checks, largest difference 39.2 ps),
 spare cells (3,984 in 332 groups unchanged) and drop-in (188 pins, 10
 macros, 69 straps).
+
+Run W8 was the release run: ``make signoff SIGNOFF_FLAGS="--release -j 6"``
+from a clean clone of 5606a43 with an empty build folder, in 87 min 43 s
+while a CI run shared the machine. It rebuilt the layout at the pinned 8
+threads, and its final DEF has the same SHA-256 as B1's (ef923e62...). The
+sign-off command ended SIGNOFF PASS gimpo_det_175 with the release bars: 30
+checks passed, record 22 of 22 against W7's figures, the kit's extra DRC
+rules left out as the release bars allow for a block of over 10,000 cells
+(W7 ran them, 3 of 3). Its slacks equal W7's. Every own check passed with
+no pending row, the clock check at 100 and 93 ps slow and 53 and 36 ps
+fast, and ``make signoff`` exited 0. Release 2.1 is signed off.

@@ -38,6 +38,7 @@ W5     d1f93cb   sign-off        112,407     +0.083    0       +0.087    0      
 W6     36d7642   release 2.0     112,407     +0.083    0       +0.087    0         0      2.14        speed175.rst
 B1     2627dd1   routed, GDS     112,417     +0.057    0       +0.105    0         0      2.14        lane_balance.rst
 W7     5d264b4   sign-off        112,407     +0.031    0       +0.095    0         0      2.14        lane_balance.rst
+W8     5606a43   release 2.1     112,407     +0.031    0       +0.095    0         0      2.14        lane_balance.rst
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
 
 Overflow in P1 is the placement-time estimate of global routing (edges over
@@ -79,4 +80,5 @@ From B1 on, the runs are those of release 2.1, whose layout balances each
 lane's clock branches on the routed wires. B1's slacks are the layout
 flow's own figures after the balance and its hold repair, and W7's the
 sign-off command's. runs/signoff.csv now holds the figures of gimpo_det_175
-that W7 recorded (``--record`` on the whole run), in place of W5's.
+that W7 recorded (``--record`` on the whole run), in place of W5's, and
+the release run W8 compared its own with them and passed 22 of 22.
