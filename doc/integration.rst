@@ -242,7 +242,8 @@ section 8.
 ===============
 
 The block has 17 scan chains, listed below with their lengths in the routed
-netlist of release 2.0 (``make scan-shift``, run C17). The 332 spare flops
+netlist of release 2.0 (``make scan-shift``, run C17), which release 2.1
+keeps, as its scan shift in runs W7 and W8 shows. The 332 spare flops
 have no clock and are on no chain.
 
 =================================================  ===========  =============================
@@ -305,12 +306,11 @@ The points below are known and are not closed by the block.
 * The sign-off comparison of the netlist with the RTL rests on random runs
   for 1,765 arithmetic registers of the multipliers and products, which its
   proof leaves undecided (run W4 in the block's repository, 1,766 in W2).
-* The clock skew within each lane is 156 and 186 ps at the slow corner
-  (61 and 63 ps at the fast corner), over the 150 ps target of the plan,
-  because each decimator's branch ends about 0.1 ns behind the rest of its
-  lane (run C17). Setup and hold are met with it.
-* The SPEF, Liberty and SDC views are those of release 2.0 alone. Release
-  1.1's views are built from its own commit (266e592).
+* Setup is met by 0.031 ns at the slow corner, on the stream_tready input,
+  which is the smallest margin of the block (release 2.1, run W7).
+* The SPEF, Liberty and SDC views are those of release 2.1 alone. Release
+  2.0's and 1.1's views are built from their own commits (36d7642 and
+  266e592).
 
 11 Changes in release 1.1
 =========================
