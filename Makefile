@@ -226,34 +226,27 @@ check-clock: $(FINAL)/6_final.def $(FINAL)/clock_estimate.txt
 
 # The check must catch an SRAM whose clock pins hang on its capture
 # registers' leaf, with no lead, a lane register that no clock reaches and
-# one clocked four buffers late
+# one clocked four buffers late. The three faults go into one layout, so
+# that one run of the check shows each of them.
 check-clock-fails: $(FINAL)/6_final.def $(FINAL)/clock_estimate.txt
 	CHECK_DB=$(FINAL)/6_final.odb CASE_DB=$(FINAL)/no_lead.odb \
 	    $(call run_layout,tests/cases/no_lead.tcl,$(FINAL)/logs/no_lead.log)
-	if CHECK_DB=$(FINAL)/no_lead.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(FINAL)/clock_estimate.txt \
-	    $(call run_layout_status,scripts/check_clock.tcl,$(FINAL)/logs/check_clock_no_lead.log); then \
-	    echo "clock check passed an SRAM without lead"; exit 1; fi
-	grep '^FAIL' $(FINAL)/logs/check_clock_no_lead.log
-	grep -q '^FAIL: .*u_dec\.u_d0\.u_macro pin .* has no lead branch of its own' $(FINAL)/logs/check_clock_no_lead.log
-	grep -q '^FAIL: .*u_dec\.u_d0\.u_macro clock lead .* at slow, outside 0\.450 to 0\.600' $(FINAL)/logs/check_clock_no_lead.log
-	echo "clock check caught the SRAM without lead"
-	CHECK_DB=$(FINAL)/6_final.odb CASE_DB=$(FINAL)/unclocked_register.odb \
+	CHECK_DB=$(FINAL)/no_lead.odb CASE_DB=$(FINAL)/unclocked_register.odb \
 	    $(call run_layout,tests/cases/unclocked_register.tcl,$(FINAL)/logs/unclocked_register.log)
-	if CHECK_DB=$(FINAL)/unclocked_register.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(FINAL)/clock_estimate.txt \
-	    $(call run_layout_status,scripts/check_clock.tcl,$(FINAL)/logs/check_clock_unclocked.log); then \
-	    echo "clock check passed a register that no clock reaches"; exit 1; fi
-	grep '^FAIL' $(FINAL)/logs/check_clock_unclocked.log
-	grep -q '^FAIL: no clock reaches the register clock pin g_lane.*u_engine\.avg_difference.*_DFF_P_/CLK$$' \
-	    $(FINAL)/logs/check_clock_unclocked.log
-	echo "clock check caught the register without clock"
-	CHECK_DB=$(FINAL)/6_final.odb CASE_DB=$(FINAL)/late_register.odb \
+	CHECK_DB=$(FINAL)/unclocked_register.odb CASE_DB=$(FINAL)/clock_faults.odb \
 	    $(call run_layout,tests/cases/late_register.tcl,$(FINAL)/logs/late_register.log)
-	if CHECK_DB=$(FINAL)/late_register.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(FINAL)/clock_estimate.txt \
-	    $(call run_layout_status,scripts/check_clock.tcl,$(FINAL)/logs/check_clock_late.log); then \
-	    echo "clock check passed a lane register clocked late"; exit 1; fi
-	grep '^FAIL' $(FINAL)/logs/check_clock_late.log
+	if CHECK_DB=$(FINAL)/clock_faults.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(FINAL)/clock_estimate.txt \
+	    $(call run_layout_status,scripts/check_clock.tcl,$(FINAL)/logs/check_clock_faults.log); then \
+	    echo "clock check passed a layout with three clock faults"; exit 1; fi
+	grep '^FAIL' $(FINAL)/logs/check_clock_faults.log
+	grep -q '^FAIL: .*u_dec\.u_d0\.u_macro pin .* has no lead branch of its own' $(FINAL)/logs/check_clock_faults.log
+	grep -q '^FAIL: .*u_dec\.u_d0\.u_macro clock lead .* at slow, outside 0\.450 to 0\.600' $(FINAL)/logs/check_clock_faults.log
+	echo "clock check caught the SRAM without lead"
+	grep -q '^FAIL: no clock reaches the register clock pin g_lane.*u_engine\.avg_difference.*_DFF_P_/CLK$$' \
+	    $(FINAL)/logs/check_clock_faults.log
+	echo "clock check caught the register without clock"
 	grep -q '^FAIL: core_clk skew in lane0 is 0\.[0-9]* ns in mode func at slow, over 0\.150$$' \
-	    $(FINAL)/logs/check_clock_late.log
+	    $(FINAL)/logs/check_clock_faults.log
 	echo "clock check caught the lane register clocked late"
 
 signoff-rtl:
