@@ -39,7 +39,8 @@ the layout, byte for byte the DEF of B1, and its views. The sign-off command end
 with the release bars: 30 checks passed, record 22 of 22 against W7's
 figures (frozen, rebuilt, levels and faults not applicable). Every own check
 then passed, the clock check among them with no pending row, and `make
-signoff` exited 0. Later commits change documents only.
+signoff` exited 0. Later commits change documents, and the clock check's
+failure cases, which now share one layout and one run of the check in CI.
 
 Run W7 was the whole sign-off command with `--record` on layout B1 (built
 at 2627dd1, whose layout scripts and constraints are the head's): SIGNOFF
@@ -237,8 +238,9 @@ trim and lane balance on the routed wires, GDS, the clock check with its
 three failure cases, the spare-cell check, the
 two-step equivalence proof of the routed netlist, the scan shift
 simulation, the views, and the TopMetal2, views, feed-point and drop-in
-checks, each with its failure case. It took 18 min 27 s on a clean clone of
-64ae2a9 with an empty HOME (21 min 26 s at 36d7642 beside other runs).
+checks, each with its failure case. It took 20 min 59 s on a clean clone of
+affa525 with an empty HOME (32 min 49 s at c2fb7c9, which ran the clock
+check once for each failure case).
 
 `make signoff` rebuilds the layout and the views from the committed files,
 runs the whole sign-off command on `signoff/gimpo_det_175.toml`, and then
