@@ -32,12 +32,25 @@ def read_map(path):
         return {row["group"]: (float(row["x"]), float(row["y"])) for row in rows}
 
 
+def read_used(path):
+    """Names and masters of the spare cells that an ECO uses"""
+    try:
+        with open(path) as handle:
+            rows = csv.DictReader(line for line in handle if not line.startswith("#"))
+            if rows.fieldnames is None or not {"spare", "master"} <= set(rows.fieldnames):
+                sys.exit(f"check_spare_cells: {path} has no spare and master columns")
+            return [(row["spare"].strip(), row["master"].strip()) for row in rows]
+    except OSError as error:
+        sys.exit(f"check_spare_cells: cannot read {path}: {error.strerror}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare cells of a routed layout held against placement")
     parser.add_argument("--placed", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--map", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--used", help="spare cells used by an ECO (CSV)")
     args = parser.parse_args()
 
     fail = Failures()
@@ -65,8 +78,21 @@ def main():
     for name in sorted(set(final.spares) - set(placed.spares)):
         fail(f"{name} was not placed as a spare cell")
 
+    # Cells an ECO uses keep master and place, with their pins free
+    used = set()
+    for name, master in read_used(args.used) if args.used else []:
+        if name in used:
+            fail(f"{name} is listed twice in {args.used}")
+        elif name not in placed.spares:
+            fail(f"{name} of {args.used} is no spare cell")
+        elif master != placed.spares[name]["master"]:
+            fail(f"{name} is listed as {master}, placed as {placed.spares[name]['master']}")
+        used.add(name)
+
     # Inputs on the group's own tie, outputs open
     for name, cell in sorted(final.spares.items()):
+        if name in used:
+            continue
         match = GROUP_NAME.match(name)
         if not match:
             fail(f"{name} belongs to no group")
@@ -103,8 +129,12 @@ def main():
             print(f"FAIL: {fail.count - SHOWN} more")
         print(f"spare-cell check: {fail.count} failure(s) in {args.final}")
         sys.exit(1)
-    print(f"spare-cell check: {len(final.spares)} cells in {len(found)} groups unchanged since "
-          f"placement, tied and open ({args.final})")
+    if args.used:
+        print(f"spare-cell check: {len(final.spares)} cells in {len(found)} groups unchanged since "
+              f"placement, {len(used)} of them used and the others tied and open ({args.final})")
+    else:
+        print(f"spare-cell check: {len(final.spares)} cells in {len(found)} groups unchanged since "
+              f"placement, tied and open ({args.final})")
 
 
 if __name__ == "__main__":
