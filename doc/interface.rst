@@ -17,8 +17,8 @@ sections 2 to 7, and is not repeated here.
 Each check named in this document has a run of the top-level testbench that
 covers it. The runs are ``workload``, ``zerospan``, ``idle``, ``resets``,
 ``apply``, ``backpressure``, ``overlap``, ``extremes``, ``boundary``,
-``ring`` and ``random`` (plusarg ``+test=NAME``), and from version 1.1
-``overload``.
+``ring`` and ``random`` (plusarg ``+test=NAME``), from version 1.1
+``overload``, and from version 1.2 ``clear``.
 
 2 Ports
 =======
@@ -277,7 +277,8 @@ leaves DWELL unchanged and sets write_refused.
 
 The following table shows a read of ID (address 0x00) in version 1.1, whose
 value is 0x4744_0101. In version 1.0 the value is 0x4744_0100, and the last
-data byte is 0x00.
+data byte is 0x00. In version 1.2 the value is 0x4744_0102, and the last data
+byte is 0x02.
 
 =====  =============  ============  ==============  =============  ===============================
 Cycle  ring_in_valid  ring_in_data  ring_out_valid  ring_out_data  Note
@@ -305,8 +306,9 @@ writes. The registers are listed below.
 =======  ============  ======  ===========  ============================================
 Address  Name          Access  Reset        Contents
 =======  ============  ======  ===========  ============================================
-0x00     ID            R       0x4744_0101  block identifier 0x4744 and version 1.1
-                                            (0x4744_0100 in version 1.0)
+0x00     ID            R       0x4744_0102  block identifier 0x4744 and version 1.2
+                                            (0x4744_0101 in version 1.1, 0x4744_0100
+                                            in version 1.0)
 0x01     CTRL          RW      0x0000_02F6  mode, enables and ratio (section 6.2)
 0x02     DWELL         RW      0x0000_0400  [23:0] dwell length N
 0x03     K_CHARGE      RW      0x4000_0000  k of the quasi-peak charge step
@@ -359,8 +361,8 @@ in zero span N is a non-zero multiple of ``256 * R``.
 The STATUS bits are listed below. Bits 0 to 2 belong to the ring domain. The
 other bits come from the core through synchronizers, so a change in the core
 shows in STATUS within three ``ring_clk`` cycles. The core's sticky bits are
-cleared by a core reset and at the capture of each apply, and cannot be
-cleared from the ring.
+cleared by a core reset, at the capture of each apply and, from version 1.2,
+by a write to STATUS.
 
 =====  ===============  ======  ====================================================================
 Bit    Name             Kind    Set when
@@ -379,14 +381,54 @@ Bit    Name             Kind    Set when
 11     overload 1       sticky  enabled lane 1 accepted a full-scale sample, from version 1.1
 =====  ===============  ======  ====================================================================
 
-Bits 10 and 11 read as zero in version 1.0. From version 1.1 they follow the
-rules above for the core's sticky bits, with the timing below.
+Bits 10 and 11 read as zero in version 1.0. An overload bit changes in the
+core two ``core_clk`` cycles after the rising edge that transfers the
+full-scale sample (section 3.1). A STATUS read whose address byte arrives at
+the third rising edge of ``ring_clk`` after that change, or later, returns
+the bit set.
 
-* An overload bit changes in the core two ``core_clk`` cycles after the
-  rising edge that transfers the full-scale sample (section 3.1).
-* A STATUS read whose address byte arrives at the third rising edge of
-  ``ring_clk`` after that change, or later, returns the bit set.
-* A write of ones to STATUS and a ring reset leave the bits set.
+From version 1.2 a write to STATUS clears each of bits 2 and 4 to 11 whose
+data bit is 1, as a write of 1 to bit 2 does in every version. A bit whose
+data bit is 0 keeps its value, and bits 0, 1 and 3 ignore the write. In
+versions 1.0 and 1.1 a write to STATUS leaves bits 4 to 11 unchanged. The
+core's bits clear some cycles after the write, so a read can return them
+set for a short time. The cycles are counted below from the cycle in which
+the write's done byte leaves on ``ring_out_data`` (cycle 7 of the write
+example in section 5.3), and a cycle is named by the arrival of the read's
+address byte.
+
+=========================  ==========================================================
+Address byte of the read   STATUS bit of a cleared sticky bit
+=========================  ==========================================================
+cycle 2 (the earliest)     either value
+cycle 3                    either value
+cycle 4 or later           clear, unless a new event has set the bit again
+=========================  ==========================================================
+
+The outcomes where a clear meets another request are listed below.
+
+================================  =======================================================  =====
+Requests                          Outcome                                                  Run
+================================  =======================================================  =====
+event in the clear's core cycle   The event wins and the bit stays set.                    clear
+event one core cycle earlier      The bit is clear, because the event came before the      clear
+                                  clear.
+event one core cycle later        The bit is set again.                                    clear
+clear write and apply capture     Every sticky bit is clear after the apply, whether or    clear
+                                  not the clear falls in the capture's core cycle.
+two clear writes                  Cannot meet. A packet takes eight ``ring_clk`` cycles,   clear
+                                  and a clear reaches the core within one.
+ring reset with a clear in        The clear takes effect once with the written bits, in    clear
+flight                            both lanes, or not at all. A ring reset before the
+                                  write's idle cycle cancels the write, and the reset
+                                  itself starts no clear.
+core reset with a clear in        The bits are clear from the reset. A clear still         clear
+flight, or after clears           pending at the end of the reset is served once, and
+                                  no earlier clear is repeated, so an event after the
+                                  reset sets its bit.
+================================  =======================================================  =====
+
+A ring reset leaves the core's sticky bits as they are.
 
 6.4 Refused writes
 ------------------

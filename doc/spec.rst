@@ -364,8 +364,8 @@ register is 32 bits, and unused bits read as zero.
 =======  ============  ======  ===============  ===================================================
 Address  Name          Access  Reset            Contents
 =======  ============  ======  ===============  ===================================================
-0x00     ID            R       0x4744_0101      block identifier and version, 0x4744_0100 in
-                                                version 1.0
+0x00     ID            R       0x4744_0102      block identifier and version, 0x4744_0101 in
+                                                version 1.1, 0x4744_0100 in version 1.0
 0x01     CTRL          RW      0x0000_02F6      [0] zero_span, [2:1] lane enable, [7:4] detector
                                                 enable {rms, avg, qp, peak}, [10:8] ratio code
 0x02     DWELL         RW      0x0000_0400      [23:0] N, frames in sweep, samples in zero span
@@ -389,8 +389,9 @@ refused write sets the write_refused status bit.
 ----------
 
 The status register holds the bits below. The core's bits are synchronized
-into the ring clock. They are cleared by a core reset and at the capture of
-each apply, and are otherwise sticky.
+into the ring clock. They are cleared by a core reset, at the capture of
+each apply and, from version 1.2, by a write to STATUS (section 7.6), and
+are otherwise sticky.
 
 =====  =================  =======================================================================
 Bit    Name               Set when
@@ -457,6 +458,52 @@ It changes in the core two core_clk cycles after the rising edge that
 transfers the sample, and a change shows in STATUS within three ring_clk
 cycles. A STATUS read whose address byte arrives at the third rising edge of
 ring_clk after the change, or later, therefore returns the bit set.
+
+7.6 Status clear
+----------------
+
+From release 2.2 (version 1.2) a write to STATUS clears each of the core's
+sticky bits 4 to 11 whose data bit is 1, as it clears write_refused with
+bit 2. Bits with a data bit of 0 keep their value, and the level bits 0, 1
+and 3 ignore the write. The apply capture and the core reset clear the bits
+as before.
+
+At the commit of a STATUS write the ring node loads data bits 11:4 into an
+8-bit clear mask and raises clear_request for exactly one ring_clk cycle.
+The mask flops have no reset. The request is reset by the ring reset. In
+config_sync the request passes a two-stage synchronizer (``u_clear_sync``,
+on core_clk and the core reset) and an edge flop (``clear_request_seen``),
+and ``core_status_clear`` is the one-cycle pulse of the synchronized
+request with the edge flop still low. Each lane takes the pulse with its
+four mask bits, and every sticky flop follows
+
+    st <= (st & ~clear_start & ~(status_clear & mask)) | event
+
+so an event in the pulse's cycle wins, and a clear in the capture's cycle
+leaves the bit clear. The mask is held data. It is loaded at the ring edge
+that raises the request, two core stages ahead of its use, and the next
+STATUS write, which alone changes it, commits eight ring cycles later. The
+synchronized request qualifies it, so the mask's power-up value reaches no
+flop until the first write.
+
+The pulse takes the bits at the third core_clk edge after the commit edge
+(the first edge after it samples the request). The core's copy follows one
+edge later and crosses through the ring synchronizers, so a STATUS read
+whose address byte arrives at the fourth ring_clk edge after the commit
+(cycle 4 after the write's done byte), or later, returns the bits clear.
+A read in cycle 2 or 3 may still return them set.
+
+The resets act as follows.
+
+* A ring reset before the commit cancels the write. A ring reset after it
+  drops the request at once, so the clear happens with the written mask if
+  the first core stage has already taken the request, and otherwise not at
+  all, in both lanes alike. The mask is kept, and the reset raises no
+  request, so it starts no clear.
+* A core reset clears the bits, the synchronizer and the edge flop. The
+  request is a pulse, not a level, so a request that has ended is not seen
+  again after the reset, whatever the number of earlier writes, and a
+  request still high at the release is served once.
 
 8 Ring protocol
 ===============
@@ -525,7 +572,9 @@ lane samples are dropped.
 
 From version 1.1 the overload bits (section 7.5) follow the same reset rules
 as the other core status bits. A core reset clears them, and a ring reset
-leaves them set in the core.
+leaves them set in the core. From release 2.2 the ring reset also resets the
+status clear request but not its mask, and the core reset resets the
+request's synchronizer (section 7.6).
 
 In test mode (``test_mode`` high) every synchronized reset is held released,
 so that scan shift and capture never reset the flops.
@@ -683,6 +732,9 @@ Only the signals below cross between ``core_clk`` and ``ring_clk``.
 * The acknowledge toggle, the configuration request after a core reset and
   the core's status bits, core to ring, each through a two-stage
   synchronizer.
+* From release 2.2, the status clear request, ring to core, through a
+  two-stage synchronizer, and the clear mask, held data qualified by the
+  synchronized request (section 7.6).
 * The reset of the core half of the handshake, asserted by either reset and
   released through a ``core_clk`` reset synchronizer.
 
@@ -776,6 +828,22 @@ second stage.
 With about 10,000 core flops (section 17) a core chain holds about 630 flops,
 which takes 25 us to shift at 40 ns. The synthesized count replaces this
 figure.
+
+Release 2.1 has 16,336 flops on the chains, 1,003 or 1,004 on each core
+chain and 281 on chain 16. Spare flops stay off the chains until a change
+uses them. Release 2.2 puts twelve spare flops to use (section 7.6). Its
+three core flops enter chain 9 as one segment in the order of the
+synchronizer, first stage, second stage and edge flop, so that the first
+stage drives only the second. Its nine ring flops enter chain 16. The
+chains of release 2.2 are listed below.
+
+=======  ==================  =======================
+Chain    Release 2.2 flops   Change from release 2.1
+=======  ==================  =======================
+9        1,007               +3
+16       290                 +9
+others   1,003 or 1,004      none
+=======  ==================  =======================
 
 13.2 Test controls
 ------------------
