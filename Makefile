@@ -16,7 +16,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all ci signoff synth synth-units floorplan place picture early equivalence check-floorplan \
+.PHONY: all ci signoff signoff-2.1 synth synth-units floorplan place picture early equivalence check-floorplan \
         check-floorplan-fails signoff-rtl bench cts route gds check-clock check-clock-fails clean FORCE \
         spare-map spare-report check-spare-cells check-spare-cells-fails
 .DELETE_ON_ERROR:
@@ -215,12 +215,14 @@ check-floorplan-fails: $(BUILD)/3_place.def
 
 # Branch latencies as the tree step estimated them, for the clock check to
 # set beside the routed ones
-$(FINAL)/clock_estimate.txt: $(FINAL)/6_final.def scripts/clock_estimate.tcl flow/clock_branches.tcl
-	CHECK_DB=$(FINAL)/4_cts.odb CHECK_ESTIMATE=$@ \
-	    $(call run_layout,scripts/clock_estimate.tcl,$(FINAL)/logs/clock_estimate.log)
+CLOCK_ESTIMATE ?= $(FINAL)/clock_estimate.txt
 
-check-clock: $(FINAL)/6_final.def $(FINAL)/clock_estimate.txt
-	CHECK_DB=$(FINAL)/6_final.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(FINAL)/clock_estimate.txt \
+$(BUILD)/clock_estimate.txt: $(BUILD)/6_final.def scripts/clock_estimate.tcl flow/clock_branches.tcl
+	CHECK_DB=$(BUILD)/4_cts.odb CHECK_ESTIMATE=$@ \
+	    $(call run_layout,scripts/clock_estimate.tcl,$(BUILD)/logs/clock_estimate.log)
+
+check-clock: $(FINAL)/6_final.def $(CLOCK_ESTIMATE)
+	CHECK_DB=$(FINAL)/6_final.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(CLOCK_ESTIMATE) \
 	    $(call run_layout,scripts/check_clock.tcl,$(FINAL)/logs/check_clock.log)
 	grep -v '^\[' $(FINAL)/logs/check_clock.log
 
@@ -228,14 +230,14 @@ check-clock: $(FINAL)/6_final.def $(FINAL)/clock_estimate.txt
 # registers' leaf, with no lead, a lane register that no clock reaches and
 # one clocked four buffers late. The three faults go into one layout, so
 # that one run of the check shows each of them.
-check-clock-fails: $(FINAL)/6_final.def $(FINAL)/clock_estimate.txt
+check-clock-fails: $(FINAL)/6_final.def $(CLOCK_ESTIMATE)
 	CHECK_DB=$(FINAL)/6_final.odb CASE_DB=$(FINAL)/no_lead.odb \
 	    $(call run_layout,tests/cases/no_lead.tcl,$(FINAL)/logs/no_lead.log)
 	CHECK_DB=$(FINAL)/no_lead.odb CASE_DB=$(FINAL)/unclocked_register.odb \
 	    $(call run_layout,tests/cases/unclocked_register.tcl,$(FINAL)/logs/unclocked_register.log)
 	CHECK_DB=$(FINAL)/unclocked_register.odb CASE_DB=$(FINAL)/clock_faults.odb \
 	    $(call run_layout,tests/cases/late_register.tcl,$(FINAL)/logs/late_register.log)
-	if CHECK_DB=$(FINAL)/clock_faults.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(FINAL)/clock_estimate.txt \
+	if CHECK_DB=$(FINAL)/clock_faults.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(CLOCK_ESTIMATE) \
 	    $(call run_layout_status,scripts/check_clock.tcl,$(FINAL)/logs/check_clock_faults.log); then \
 	    echo "clock check passed a layout with three clock faults"; exit 1; fi
 	grep '^FAIL' $(FINAL)/logs/check_clock_faults.log
@@ -262,17 +264,30 @@ ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floor
     place early check-floorplan check-floorplan-fails route gds check-clock check-clock-fails \
     check-spare-cells check-spare-cells-fails \
     equivalence-final equivalence-final-fails scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
-    check-feed-points check-feed-points-fails check-drop-in check-drop-in-fails
+    check-feed-points check-feed-points-fails check-drop-in check-drop-in-fails \
+    eco-rtl eco-equivalence eco eco-names eco-names-fails eco-layers eco-layers-fails \
+    eco-scan-chains-fails eco-spare-cells-fails
+	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) reset-xcheck lane-rules check-clock equivalence-final \
+	    scan-shift check-spare-cells check-drop-in
 
 # The whole sign-off run and the project's own checks of what it does not
-# measure, on the layout rebuilt from the committed files. SIGNOFF_FLAGS
-# passes --release or --record to the sign-off command.
+# measure, on layouts rebuilt from the committed files. make signoff signs
+# off release 2.2, the metal-only change on release 2.1's rebuilt layout,
+# and make signoff-2.1 signs off release 2.1 itself. SIGNOFF_FLAGS passes
+# --release or --record to the sign-off command.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    := reset-xcheck lane-rules check-clock equivalence-final scan-shift \
                  check-top-metal2 check-feed-points check-idle-power check-views \
                  check-spare-cells check-drop-in
 
-signoff: gds views
+signoff: eco eco-synth gds
+	status=0; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(ECO_OVERRIDES) $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k eco-layers eco-names || status=1; \
+	exit $$status
+
+signoff-2.1: gds views
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
@@ -404,16 +419,18 @@ check-idle-power: $(FINAL)/6_final.def
 
 .PHONY: equivalence-final equivalence-direct equivalence-final-fails
 
-EQUIV_RTL   ?= $(RTL_FILES)
-EQUIV_SYNTH ?= $(BUILD)/synth
-EQUIV_OUT   ?= $(BUILD)/equivalence_final
+EQUIV_RTL    ?= $(RTL_FILES)
+EQUIV_SYNTH  ?= $(BUILD)/synth
+EQUIV_GOLDEN ?= $(BUILD)/1_synth.v
+EQUIV_PROOF  ?= equivalence
+EQUIV_OUT    ?= $(BUILD)/equivalence_final
 
 # The routed netlist is proved in two steps: against the synthesized
 # netlist here, and that netlist against the RTL (make equivalence). The
 # direct proof against the RTL (equivalence-direct) took from 95 s to over
 # its 1800 s budget on the same kind of netlist, so it is kept apart.
-equivalence-final: $(FINAL)/6_final.v $(BUILD)/1_synth.v equivalence
-	$(call run_equivalence_netlists,$(EQUIV_OUT),$(BUILD)/1_synth.v,$(FINAL)/6_final.v,$(SLOW_LIBS),$(EQUIV_SYNTH)/reference.v.boxes)
+equivalence-final: $(FINAL)/6_final.v $(EQUIV_GOLDEN) $(EQUIV_PROOF)
+	$(call run_equivalence_netlists,$(EQUIV_OUT),$(EQUIV_GOLDEN),$(FINAL)/6_final.v,$(SLOW_LIBS),$(EQUIV_SYNTH)/reference.v.boxes)
 
 equivalence-direct: $(FINAL)/6_final.v
 	$(call run_equivalence_final,$(BUILD)/equivalence_direct,$(FINAL)/6_final.v,$(SLOW_LIBS),$(EQUIV_RTL),$(EQUIV_SYNTH))
@@ -442,7 +459,7 @@ SCAN_NETLIST ?= $(FINAL)/6_final.v
 # Every chain must pass its pattern with exactly the netlist's length
 scan-shift: $(SCAN_NETLIST)
 	rm -rf $(SCAN_SHIFT) && mkdir -p $(SCAN_SHIFT)
-	scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_SHIFT)/chains.f
+	scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_SHIFT)/chains.f $(if $(SPARES_USED),--used $(SPARES_USED))
 	$(call run_scan_shift,$(SCAN_SHIFT),tests/scan_shift_tb.sv $(SCAN_NETLIST),$(SIM_MODELS),scan_shift_tb,$(SCAN_SHIFT)/chains.f)
 	grep '^SCAN' $(SCAN_SHIFT)/sim.log
 	grep -q '^SCAN PASS' $(SCAN_SHIFT)/sim.log
@@ -620,8 +637,8 @@ spare-report: $(BUILD)/3_place.def
 # Every spare cell must keep its master and place from placement on, with
 # its inputs on its group's ties and its outputs open
 check-spare-cells: $(FINAL)/6_final.def
-	python3 scripts/check_spare_cells.py --placed $(FINAL)/3_place.def --final $(FINAL)/6_final.def \
-	    --map $(SPARE_MAP) --lef $(CELL_LEF)
+	python3 scripts/check_spare_cells.py --placed $(BUILD)/3_place.def --final $(FINAL)/6_final.def \
+	    --map $(SPARE_MAP) --lef $(CELL_LEF) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # The check must catch one spare cell moved by ten sites and one resized
 check-spare-cells-fails: $(FINAL)/6_final.def
@@ -629,7 +646,7 @@ check-spare-cells-fails: $(FINAL)/6_final.def
 	for change in moved:'moved from' resized:'is sg13g2_nor2_2, placed as sg13g2_nor2_1'; do \
 	    case=$${change%%:*}; \
 	    python3 tests/cases/spare_changed.py $$case $(FINAL)/6_final.def $(FINAL)/spare_cases/$$case.def || exit 1; \
-	    if python3 scripts/check_spare_cells.py --placed $(FINAL)/3_place.def \
+	    if python3 scripts/check_spare_cells.py --placed $(BUILD)/3_place.def \
 	        --final $(FINAL)/spare_cases/$$case.def --map $(SPARE_MAP) --lef $(CELL_LEF) \
 	        > $(FINAL)/spare_cases/$$case.log 2>&1; then \
 	        echo "spare-cell check passed a $$case spare cell"; exit 1; fi; \
@@ -638,3 +655,11 @@ check-spare-cells-fails: $(FINAL)/6_final.def
 	        || { echo "spare-cell check missed the $$case spare cell"; exit 1; }; \
 	    echo "spare-cell check caught the $$case spare cell"; \
 	done
+
+# -----------------------------------------------------------------------------
+# Release 2.2
+# -----------------------------------------------------------------------------
+
+include eco/eco2.mk
+include eco/checks.mk
+include eco/layers.mk

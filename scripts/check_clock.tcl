@@ -86,7 +86,29 @@ foreach group $groups {
 # whether it captures SRAM read data. A register that no clock reaches
 # fails, so that it cannot drop out of the skew unseen.
 lassign [register_branches $block $capture_pins] branches spares
+
+# Spare registers that a metal change has put to use are registers like any
+# other. Only those whose clock stays on their group's tie are left out.
+proc tied_spare {inst} {
+    global spare_prefix
+    set net [[$inst findITerm CLK] getNet]
+    expr {$net eq "NULL" || [string match ${spare_prefix}*_low [$net getName]]}
+}
+
+set used_spares {}
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && [$inst findITerm CLK] ne "NULL" && ![tied_spare $inst]} {
+        lassign [clock_source [$inst findITerm CLK]] clock gate
+        if {$clock eq ""} {
+            set clock none
+        }
+        dict lappend branches [list $clock common [gate_branch $gate] other] "[$inst getName]/CLK"
+        lappend used_spares $inst
+        incr spares -1
+    }
+}
 puts "spare registers with their clock tied low, left out: $spares"
+puts "spare registers in use, counted with the common registers: [llength $used_spares]"
 # The timer's list of edge-triggered registers must hold no other cell
 set sorted [dict create]
 dict for {key pins} $branches {
@@ -103,7 +125,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     }
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1" ||
-        [string match ${spare_prefix}* [$inst getName]]} {
+        ([string match ${spare_prefix}* [$inst getName]] && [tied_spare $inst])} {
         continue
     }
     if {![dict exists $sorted "[$inst getName]/[[$iterm getMTerm] getName]"]} {
@@ -181,6 +203,46 @@ dict for {scene mode_corner} $scene_names {
         if {$skew > $lane_skew_limit} {
             fail [format "%s skew in %s is %.3f ns in mode %s at %s, over %.3f" \
                 $clock $region $skew $mode $corner $lane_skew_limit]
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Leaves with spare registers in use
+# -----------------------------------------------------------------------------
+
+# Each leaf that took a spare register, with its sinks and the latency of
+# the spare against the leaf's other registers
+if {[llength $used_spares] > 0} {
+    puts ""
+    puts [format "%-22s %-36s %5s %-6s %9s %9s" "spare register" "clock net" sinks corner "spare ns" "others ns"]
+    foreach inst $used_spares {
+        set net  [[$inst findITerm CLK] getNet]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [$iterm getInst] ne $inst} {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        set sink_count [expr {[llength $pins] + 1}]
+        foreach scene {slow fast} {
+            set own "[$inst getName]/CLK"
+            set others {}
+            foreach pin $pins {
+                if {[dict exists $latency $scene $pin]} {
+                    lappend others [dict get $latency $scene $pin]
+                }
+            }
+            set others_text [format %9s -]
+            if {[llength $others] > 0} {
+                set others_text [format %9.3f [mean $others]]
+            }
+            if {![dict exists $latency $scene $own]} {
+                fail "no clock latency can be read at $own in $scene"
+                continue
+            }
+            puts [format "%-22s %-36s %5d %-6s %9.3f %s" [$inst getName] [$net getName] $sink_count $scene \
+                [dict get $latency $scene $own] $others_text]
         }
     }
 }
