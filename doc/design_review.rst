@@ -213,3 +213,47 @@ B10   One of lane 0's ungated leaves also clocks    low       No lane 0 leaf too
       two common registers, the decimator gates'              drive only the lane's registers on the leaf.      common region
       enable sources.
 ====  ============================================  ========  ================================================  ==================
+
+6 Status clear review
+=====================
+
+Release 2.2 lets a STATUS write clear the core's sticky bits, built in metal
+from spare cells of release 2.1's routed layout (specification, section
+7.6). The section of the ECO plan on the change was reviewed by one reviewer
+who had no part in it. The reviewer read the plan, the interface, the
+specification, the RTL and the spare map, and ran nothing. The findings are
+listed below with the fix and the test or check that covers each. The test
+``clear`` runs in ``test=ring,overload,clear``.
+
+====  ============================================  ========  ================================================  ========================
+Case  Failing case                                  Severity  Fix                                               Covered by
+====  ============================================  ========  ================================================  ========================
+H1    The plan sent the request as a toggle. After  medium    The request is high for one ring cycle and is     test ``clear``: core
+      an odd number of STATUS writes the toggle               reset by the ring reset. The core acts on the     reset after 1 to 4
+      stayed high, while a core reset cleared                 rising edge of its synchronized copy              writes with an event 2
+      the core's copy, so the core saw one more               (specification 7.6).                              to 5 core cycles after
+      request after the release and repeated the                                                                the release, and at
+      last clear.                                                                                               each core edge around
+                                                                                                                a clear in flight; a
+                                                                                                                toggle-request mutant
+                                                                                                                fails it
+H2    The mask flops were reset by the ring reset.  medium    The mask flops have no reset, and the ring reset  test ``clear``: ring
+      A ring reset while the core took a clear                only cuts the request short. A clear then takes   reset at 15 times
+      could clear part of the mask under the core             effect with the written mask in both lanes or in  around a clear, both
+      edge, in one lane only, and leave a sticky              neither (specification 7.6).                      lanes equal and no
+      flop metastable.                                                                                          unknown; a mask-reset
+                                                                                                                mutant fails it; the
+                                                                                                                four-state reset check:
+                                                                                                                the mask's unknown
+                                                                                                                power-up value reaches
+                                                                                                                no control output
+H3    Each used flop was to be spliced into the     low       The three core flops enter chain 9 as one         ``make
+      chain link nearest to it, so the first                  segment in synchronizer order, and the nine       eco-scan-chains-fails``
+      stage of the request synchronizer drove the             ring flops enter the ring chain 16. The chain     and ``make
+      scan input of an unrelated flop. The chain              trace (``scripts/scan_chains.py``) and the        eco-spare-cells-fails``
+      trace and the spare-cell check left out                 spare-cell check                                  (testbench runs, section
+      every spare cell.                                       (``scripts/check_spare_cells.py``) take the list  17); sign-off crossings
+                                                              of used spares (``--used``).                      check, PASS with 7 of
+                                                                                                                7 items in a sign-off
+                                                                                                                run of the change
+====  ============================================  ========  ================================================  ========================

@@ -308,9 +308,9 @@ The points below are known and are not closed by the block.
   proof leaves undecided (run W4 in the block's repository, 1,766 in W2).
 * Setup is met by 0.031 ns at the slow corner, on the stream_tready input,
   which is the smallest margin of the block (release 2.1, run W7).
-* The SPEF, Liberty and SDC views are those of release 2.1 alone. Release
-  2.0's and 1.1's views are built from their own commits (36d7642 and
-  266e592).
+* The SPEF, Liberty and SDC views are those of releases 2.1 and 2.2 alone
+  (``make views`` and ``make eco-views``). Release 2.0's and 1.1's views are
+  built from their own commits (36d7642 and 266e592).
 
 11 Changes in release 1.1
 =========================
@@ -444,3 +444,76 @@ idle        8.22 mW (4.6%)   8.09 mW (4.5%)   3.74 mW
 
 The static IR drop of release 2.1 is 0.069% on VDD and 0.070% on VSS, as
 in release 2.0.
+
+14 Release 2.2, status clear in metal
+=====================================
+
+Release 2.2 is release 2.1 with the status clear of version 1.2: a write to
+STATUS clears each of the core's sticky bits 4 to 11 whose data bit is 1,
+and ID reads 0x4744_0102 (GIMPO-DET specification, section 7.6, and
+GIMPO-DET interface, section 6.3). The change was made on release 2.1's
+routed layout in metal only. It connects 54 spare cells and routes 153 nets
+again, and no cell was added, removed, moved or resized. Nets whose wires
+reach TopMetal1 were left as they are.
+
+The items below differ from release 2.1, and the chip team must read them
+again.
+
+=====================  ==============================================================
+Item                   Change
+=====================  ==============================================================
+masks                  eight: Metal2 to Metal5 and Via1 to Via4 (``make eco-layers``);
+                       Metal1 and every other layer are unchanged
+routed netlist         the 54 spare cells connected, so it must be read again for
+                       gate-level simulation and for the chip's netlist
+SPEF files             the rerouted nets
+Liberty models         written again from the changed layout
+STATUS writes          a write of 1 to any of bits 4 to 11 now clears that bit, so
+                       software that writes ones to STATUS to clear write_refused
+                       clears the core's sticky bits too (GIMPO-DET interface,
+                       section 6.3)
+ID                     0x4744_0102 (0x4744_0101 in releases 1.1 to 2.1)
+scan chains            chain 9 three flops longer (1,007 flops) and chain 16 nine
+                       flops longer (290 flops) than in section 8, so the chip's
+                       scan patterns must be generated again
+=====================  ==============================================================
+
+The items below stay exactly as they are in release 2.1. Release 2.2's
+sign-off holds the outline, pins, pin order, placement, base layers, clock
+tree, TopMetal1 and TopVia1 against release 2.1's routed layout.
+
+=====================  ==============================================================
+Item                   Kept from release 2.1
+=====================  ==============================================================
+LEF abstract           outline, signal pins and supply pins
+outline and pins       die 2,679.84 x 1,806.84 um and the 188 signal pins
+macros                 the ten SRAMs, their places and orientations
+supply straps          the TopMetal1 straps and their TopVia1 vias
+base layers            every layer below Metal1
+placement              the place and master of every cell, spare cells included
+clock tree             every clock buffer and gate, with twelve new sinks on existing
+                       leaf nets, the spare flops of the change
+=====================  ==============================================================
+
+The cells used are listed with their function and place in
+``doc/spare_cells_used.csv`` in the block's repository. They come from 18 of
+the 332 groups, and the other 314 groups are whole. The twelve flops are the
+ring node's clear request and its eight mask bits on ``ring_clk``, and the
+two synchronizer stages and the edge flop of the request on ``core_clk``.
+The spare cells used and left are listed below by master.
+
+================  =========  ====  =====
+Master            In place   Used  Left
+================  =========  ====  =====
+sg13g2_sdfrbpq_1  332        12    320
+sg13g2_mux2_1     332        12    320
+sg13g2_a21o_1     332        7     325
+sg13g2_nand4_1    664        6     658
+sg13g2_buf_2      332        5     327
+sg13g2_nand2_1    332        5     327
+sg13g2_nor4_1     332        4     328
+sg13g2_nor2_1     332        2     330
+sg13g2_inv_1      332        1     331
+tie cells         664        0     664
+total             3,984      54    3,930
+================  =========  ====  =====

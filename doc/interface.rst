@@ -395,12 +395,16 @@ core's bits clear some cycles after the write, so a read can return them
 set for a short time. The cycles are counted below from the cycle in which
 the write's done byte leaves on ``ring_out_data`` (cycle 7 of the write
 example in section 5.3), and a cycle is named by the arrival of the read's
-address byte.
+address byte. The table holds for a ``core_clk`` period below 10 ns, which
+covers both speed grades. In general a read returns the bit clear from
+cycle 3 + floor(4 * T_core / T_ring), because the clear reaches the core's
+status register within four ``core_clk`` cycles of the commit and its
+synchronizer adds two ``ring_clk`` edges.
 
 =========================  ==========================================================
 Address byte of the read   STATUS bit of a cleared sticky bit
 =========================  ==========================================================
-cycle 2 (the earliest)     either value
+cycle 2 (the earliest)     the value before the clear
 cycle 3                    either value
 cycle 4 or later           clear, unless a new event has set the bit again
 =========================  ==========================================================

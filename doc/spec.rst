@@ -491,7 +491,8 @@ The pulse takes the bits at the third core_clk edge after the commit edge
 edge later and crosses through the ring synchronizers, so a STATUS read
 whose address byte arrives at the fourth ring_clk edge after the commit
 (cycle 4 after the write's done byte), or later, returns the bits clear.
-A read in cycle 2 or 3 may still return them set.
+A read in cycle 2 or 3 may still return them set. The count holds for a
+core_clk period below 10 ns (interface, section 6.3).
 
 The resets act as follows.
 

@@ -132,3 +132,7 @@ eco-check-views: $(ECO_FLOW)/6_final.gds
 
 eco-checks: $(ECO_FLOW)/6_final.gds $(ECO)/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) $(OWN_CHECKS)
+
+# The committed list of used spare cells is the stage's
+spare-used-map: $(ECO_SPARES)
+	cp $(ECO_SPARES) doc/spare_cells_used.csv
