@@ -19,12 +19,15 @@ eco-layers: $(BUILD)/6_final.gds $(ECO_FLOW)/6_final.gds
 	cat $(ECO_FLOW)/layer_changes.txt; \
 	exit $$status
 
-# The compare must catch one logic cell moved by a site
+# The compare must catch one logic cell moved by a site. It runs on a
+# window of 100 um around the cell, which the full compare contains, to keep
+# the case short.
 eco-layers-fails: $(BUILD)/6_final.gds $(ECO_FLOW)/6_final.gds
 	mkdir -p $(ECO_LAYER_CASES)
 	klayout -b -r tests/cases/moved_cell_gds.py \
 	    -rd in_file=$(ECO_FLOW)/6_final.gds -rd out_file=$(ECO_LAYER_CASES)/moved_cell.gds
 	if $(LAYER_CHANGES) -rd before=$(BUILD)/6_final.gds -rd after=$(ECO_LAYER_CASES)/moved_cell.gds \
+	    -rd window="$$(cat $(ECO_LAYER_CASES)/moved_cell.gds.window)" \
 	    > $(ECO_LAYER_CASES)/moved_cell.log 2>&1; then \
 	    echo "layer compare passed a moved cell"; exit 1; fi
 	grep '^FAIL' $(ECO_LAYER_CASES)/moved_cell.log

@@ -67,6 +67,16 @@ def read(gds_file):
     return layout, top
 
 
+# An optional window in um limits the compare to the shapes that overlap
+# it, in both files alike
+window_text = globals().get("window", "")
+window = None
+if window_text:
+    try:
+        window = pya.DBox(*[float(value) for value in window_text.split()])
+    except (TypeError, ValueError):
+        fail(f"window must be four numbers in um, not '{window_text}'")
+
 before, before_top = read(options["before"])
 after, after_top = read(options["after"])
 if abs(before.dbu - after.dbu) > 1e-9:
@@ -79,6 +89,8 @@ dbu = before.dbu
 
 
 def shapes(layout, top, key):
+    if window is not None:
+        return top.begin_shapes_rec_overlapping(layout.layer(*key), window)
     return top.begin_shapes_rec(layout.layer(*key))
 
 
@@ -141,6 +153,8 @@ for key in keys:
 
 seconds = time.time() - start
 total = sum(len(names) for names in changed.values())
+if window is not None:
+    print(f"layer_changes: compared within the window {window} um alone")
 print(f"layer_changes: {total} of {len(keys)} layers differ "
       f"({len(changed['routing'])} routing, {len(changed['base'])} base, "
       f"{len(changed['top metal'])} top metal) in {seconds:.1f} s")

@@ -41,3 +41,9 @@ instance.transform(pya.Trans(step, 0))
 layout.write(out_file)
 print(f"moved_cell_gds: {out_file} has {name} ({instance.cell.name}) "
       f"moved by {SITE_MICRONS} um to {instance.trans}")
+
+# A window of 100 um around the cell, for a compare of that area alone
+box = instance.dbbox()
+centre = box.center()
+with open(out_file + ".window", "w") as handle:
+    handle.write(f"{centre.x - 50:.3f} {centre.y - 50:.3f} {centre.x + 50:.3f} {centre.y + 50:.3f}\n")
