@@ -265,7 +265,7 @@ ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floor
     check-spare-cells check-spare-cells-fails \
     equivalence-final equivalence-final-fails scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
     check-feed-points check-feed-points-fails check-drop-in check-drop-in-fails \
-    eco-rtl eco-equivalence eco eco-names eco-names-fails eco-layers eco-layers-fails \
+    eco-rtl eco-equivalence eco-netlist eco-netlist-equivalence eco eco-names eco-names-fails eco-layers eco-layers-fails \
     eco-scan-chains-fails eco-spare-cells-fails
 	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) reset-xcheck lane-rules check-clock equivalence-final \
 	    scan-shift check-spare-cells check-drop-in
@@ -280,7 +280,7 @@ OWN_CHECKS    := reset-xcheck lane-rules check-clock equivalence-final scan-shif
                  check-top-metal2 check-feed-points check-idle-power check-views \
                  check-spare-cells check-drop-in
 
-signoff: eco eco-synth gds
+signoff: eco eco-synth eco-netlist gds
 	status=0; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(ECO_OVERRIDES) $(OWN_CHECKS) || status=1; \

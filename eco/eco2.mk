@@ -15,7 +15,7 @@ ECO_SCRIPTS  := flow/eco2.tcl flow/settings.tcl flow/corners.tcl flow/layout_che
 ECO_SPARES   := $(ECO_FLOW)/spares_used.csv
 SPARE_PREFIX := $(shell echo 'source flow/settings.tcl; puts $$spare_prefix' | tclsh)
 
-.PHONY: eco eco-source eco-synth eco-rtl eco-equivalence eco-equivalence-final eco-checks eco-views \
+.PHONY: eco eco-source eco-synth eco-netlist eco-netlist-equivalence eco-rtl eco-equivalence eco-equivalence-final eco-checks eco-views \
         eco-check-views eco-layers eco-layers-fails eco-scan-chains-fails eco-spare-cells-fails eco-names eco-names-fails
 
 # -----------------------------------------------------------------------------
@@ -56,6 +56,20 @@ $(ECO)/synth/$(DESIGN).v: $(ECO)/synth.stamp
 
 eco-equivalence: $(ECO)/synth/$(DESIGN).v
 	$(call run_equivalence,$(ECO)/equivalence,$(ECO)/synth,$(SLOW_LIBS))
+
+# The same change made in release 2.1's synthesized netlist is the
+# reference of the sign-off command's comparison with the changed layout.
+# The resynthesized netlist, whose multipliers are built otherwise, leaves
+# that comparison undecided. The patched netlist is proved equal to the
+# resynthesized one.
+eco-netlist: $(ECO)/netlist/$(DESIGN).v
+
+$(ECO)/netlist/$(DESIGN).v: $(BUILD)/1_synth.v scripts/eco_netlist.py
+	mkdir -p $(ECO)/netlist
+	python3 scripts/eco_netlist.py $(BUILD)/1_synth.v --out $@
+
+eco-netlist-equivalence: $(ECO)/netlist/$(DESIGN).v $(ECO)/synth/$(DESIGN).v
+	$(call run_equivalence_netlists,$(ECO)/netlist_equivalence,$(ECO)/synth/$(DESIGN).v,$(ECO)/netlist/$(DESIGN).v,$(SLOW_LIBS),$(ECO)/synth/reference.v.boxes)
 
 # -----------------------------------------------------------------------------
 # Metal-only change on the routed database

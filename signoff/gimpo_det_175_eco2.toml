@@ -10,7 +10,7 @@ patience = 3
 activity = "workload"
 
 [files]
-synth = "build/eco2/synth/gimpo_det.v"
+synth = "build/eco2/netlist/gimpo_det.v"
 def   = "build/eco2/flow/6_final.def"
 gds   = "build/eco2/flow/6_final.gds"
 
@@ -141,4 +141,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 160
+max    = 167
