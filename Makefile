@@ -178,8 +178,9 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 	    > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
 	tail -1 $(BUILD)/logs/6_gds.log
 
-doc/layout_routed.png: $(BUILD)/6_final.gds scripts/picture_gds.py
-	klayout -zz -r scripts/picture_gds.py -rd gds_file=$(BUILD)/6_final.gds \
+# The routed picture is that of the head's release, 2.2
+doc/layout_routed.png: build/eco2/flow/6_final.gds scripts/picture_gds.py
+	klayout -zz -r scripts/picture_gds.py -rd gds_file=build/eco2/flow/6_final.gds \
 	    -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd out_file=$@
 
 # -----------------------------------------------------------------------------
@@ -265,7 +266,7 @@ ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floor
     check-spare-cells check-spare-cells-fails \
     equivalence-final equivalence-final-fails scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
     check-feed-points check-feed-points-fails check-drop-in check-drop-in-fails \
-    eco-rtl eco-equivalence eco-netlist eco-netlist-equivalence eco eco-names eco-names-fails eco-layers eco-layers-fails \
+    eco-rtl eco-equivalence eco-netlist eco eco-names eco-names-fails eco-layers eco-layers-fails \
     eco-scan-chains-fails eco-spare-cells-fails
 	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) reset-xcheck lane-rules check-clock equivalence-final \
 	    scan-shift check-spare-cells check-drop-in
@@ -284,7 +285,7 @@ signoff: eco eco-synth eco-netlist gds
 	status=0; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(ECO_OVERRIDES) $(OWN_CHECKS) || status=1; \
-	$(MAKE) -k eco-layers eco-names || status=1; \
+	$(MAKE) -k eco-layers eco-names eco-netlist-equivalence || status=1; \
 	exit $$status
 
 signoff-2.1: gds views

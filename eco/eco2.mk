@@ -54,8 +54,13 @@ $(ECO)/synth/$(DESIGN).v: $(ECO)/synth.stamp
 	$(call run_synthesis,$(ECO)/synth,$(ECO_RTL))
 	grep -A4 '^cells ' $(ECO)/synth/synth.log
 
-eco-equivalence: $(ECO)/synth/$(DESIGN).v
+# The proof leaves a mark, so that the routed-netlist proof that rests on
+# it does not run it again
+eco-equivalence: $(ECO)/equivalence/proved
+
+$(ECO)/equivalence/proved: $(ECO)/synth/$(DESIGN).v
 	$(call run_equivalence,$(ECO)/equivalence,$(ECO)/synth,$(SLOW_LIBS))
+	touch $@
 
 # The same change made in release 2.1's synthesized netlist is the
 # reference of the sign-off command's comparison with the changed layout.
@@ -131,7 +136,7 @@ eco-names-fails: $(ECO_SPARES)
 ECO_OVERRIDES := FINAL=$(ECO_FLOW) SIGNOFF=$(ECO_SIGNOFF) SPARES_USED=$(ECO_SPARES) \
                  CLOCK_ESTIMATE=$(BUILD)/clock_estimate.txt \
                  EQUIV_RTL="$(ECO_RTL)" EQUIV_SYNTH=$(ECO)/synth EQUIV_GOLDEN=$(ECO)/synth/$(DESIGN).v \
-                 EQUIV_PROOF=eco-equivalence EQUIV_OUT=$(ECO)/equivalence_final \
+                 EQUIV_PROOF=$(ECO)/equivalence/proved EQUIV_OUT=$(ECO)/equivalence_final \
                  XCHECK=$(ECO)/xcheck XCHECK_RTL="$(ECO_RTL)" \
                  LANE_RULES=$(ECO)/lane_rules LANE_RULES_RTL="$(ECO_RTL)" \
                  LANE_RULES_BENCH="$(ECO_BENCH)" LANE_RULES_DESIGN=$(ECO)/design.json \

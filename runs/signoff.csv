@@ -39,6 +39,26 @@ gimpo_det_175,setup_slack_ns,0.031137
 gimpo_det_175,synth_cells,112407
 gimpo_det_175,timed_endpoints,68798
 gimpo_det_175,wire_length_um,5.64593e+06
+gimpo_det_175_eco2,bench_cycles,72521
+gimpo_det_175_eco2,bench_idle_from_ns,9007
+gimpo_det_175_eco2,bench_idle_to_ns,228787
+gimpo_det_175_eco2,bench_samples_per_cycle,1
+gimpo_det_175_eco2,bench_updates_per_cycle,0.25
+gimpo_det_175_eco2,bench_workload_from_ns,102629
+gimpo_det_175_eco2,bench_workload_to_ns,383484
+gimpo_det_175_eco2,cell_area_um2,2.14209e+06
+gimpo_det_175_eco2,core_area_um2,4.57435e+06
+gimpo_det_175_eco2,die_area_um2,4.84204e+06
+gimpo_det_175_eco2,excepted_endpoints,956
+gimpo_det_175_eco2,exceptions,20
+gimpo_det_175_eco2,hold_slack_ns,0.094769
+gimpo_det_175_eco2,max_delays_ns,45.714
+gimpo_det_175_eco2,period_ns,5.714
+gimpo_det_175_eco2,power_mw,224.869
+gimpo_det_175_eco2,setup_slack_ns,0.030763
+gimpo_det_175_eco2,synth_cells,112456
+gimpo_det_175_eco2,timed_endpoints,68850
+gimpo_det_175_eco2,wire_length_um,5.66007e+06
 gimpo_det_eco1,bench_cycles,72490
 gimpo_det_eco1,bench_idle_from_ns,9687
 gimpo_det_eco1,bench_idle_to_ns,250527
