@@ -254,6 +254,5 @@ H3    Each used flop was to be spliced into the     low       The three core flo
       trace and the spare-cell check left out                 spare-cell check                                  (testbench runs, section
       every spare cell.                                       (``scripts/check_spare_cells.py``) take the list  17); sign-off crossings
                                                               of used spares (``--used``).                      check, PASS with 7 of
-                                                                                                                7 items in a sign-off
-                                                                                                                run of the change
+                                                                                                                7 items in run W10
 ====  ============================================  ========  ================================================  ========================

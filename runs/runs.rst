@@ -5,6 +5,8 @@ Run table
 Each run of the layout that decided something is listed below, with the
 commit it ran on and its record. Slacks are at the slow corner for setup and
 at the fast corner for hold, in ns. Area is the placed standard-cell area.
+The commit, release run and targets of each release are collected in the
+release record, releases.rst.
 
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
 Run    Commit    Stage reached   Cells       WNS       TNS     Hold      Overflow  DRC    Area (mm2)  Record
@@ -39,7 +41,23 @@ W6     36d7642   release 2.0     112,407     +0.083    0       +0.087    0      
 B1     2627dd1   routed, GDS     112,417     +0.057    0       +0.105    0         0      2.14        lane_balance.rst
 W7     5d264b4   sign-off        112,407     +0.031    0       +0.095    0         0      2.14        lane_balance.rst
 W8     5606a43   release 2.1     112,407     +0.031    0       +0.095    0         0      2.14        lane_balance.rst
+F1     ebc1787   metal ECO, GDS  112,417     +0.057    0       +0.105    -         0      2.14        eco2.rst
+W9     ebc1787   sign-off 2.2    112,456     -         -       -         -         -      2.14        eco2.rst
+F2     148f03f   metal ECO, GDS  112,417     +0.057    0       +0.105    -         0      2.14        eco2.rst
+W10    148f03f   sign-off 2.2    115,000     +0.031    0       +0.095    -         0      2.14        eco2.rst
+R4     4e8b728   record, 2.2     112,456     +0.031    0       +0.095    -         0      2.14        this page
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
+
+F1 and F2 are release 2.2's metal change on layout B1. F1 ran the stage as
+it stood before 148f03f, which still rerouted nets that reach TopMetal1,
+and W9, the whole sign-off command on F1, was stopped once its frozen check
+had failed on TopMetal1 and TopVia1. W10 is the whole command on F2, whose
+comparison with the resynthesized netlist (115,000 cells) left 460
+registers undecided. R4 is an ``--only`` run with ``--record`` of the
+figure checks on F2 with the patched synthesized netlist as reference
+(112,456 cells), and it wrote the gimpo_det_175_eco2 rows of
+runs/signoff.csv. The WNS and hold of F1 and F2 are the layout stage's own
+figures on the extracted wires.
 
 Overflow in P1 is the placement-time estimate of global routing (edges over
 capacity by one track), not a global route.
