@@ -453,7 +453,8 @@ STATUS clears each of the core's sticky bits 4 to 11 whose data bit is 1,
 and ID reads 0x4744_0102 (GIMPO-DET specification, section 7.6, and
 GIMPO-DET interface, section 6.3). The change was made on release 2.1's
 routed layout in metal only. It connects 54 spare cells and routes 153 nets
-again, and no cell was added, removed, moved or resized. Nets whose wires
+again, and the router moved four neighbour nets as well (157 nets in run
+W10). No cell was added, removed, moved or resized. Nets whose wires
 reach TopMetal1 were left as they are.
 
 The items below differ from release 2.1, and the chip team must read them
@@ -468,6 +469,8 @@ routed netlist         the 54 spare cells connected, so it must be read again fo
                        gate-level simulation and for the chip's netlist
 SPEF files             the rerouted nets
 Liberty models         written again from the changed layout
+LEF obstructions       on Metal2 to Metal5, where the change routed; the outline, pins,
+                       antenna values and supply pins stay
 STATUS writes          a write of 1 to any of bits 4 to 11 now clears that bit, so
                        software that writes ones to STATUS to clear write_refused
                        clears the core's sticky bits too (GIMPO-DET interface,
@@ -485,7 +488,7 @@ tree, TopMetal1 and TopVia1 against release 2.1's routed layout.
 =====================  ==============================================================
 Item                   Kept from release 2.1
 =====================  ==============================================================
-LEF abstract           outline, signal pins and supply pins
+LEF abstract           outline, signal pins with their antenna values and supply pins
 outline and pins       die 2,679.84 x 1,806.84 um and the 188 signal pins
 macros                 the ten SRAMs, their places and orientations
 supply straps          the TopMetal1 straps and their TopVia1 vias

@@ -127,8 +127,11 @@ status terms, a clock, reset and scan-enable net for each of the twelve
 flops (36) and the two chain links.
 
 Run W10 counted 157 nets rerouted against the bound of 167, four more
-than the stage routed, since the detailed router also moved the wires of
-neighbours where it needed room. Its frozen check passed 10 of 10 items
+than the stage routed. A compare of the two DEF files names them: net11486,
+net11489, u_config.cfg_capture_k_discharge[1] and u_ring.cfg_k_qp_meter[0],
+neighbours whose wires the detailed router moved to make room near the used
+groups g12_10 and g11_10. Setting every other net dont_touch before the
+router did not stop that (a trial on F2's inputs gave the same four). Its frozen check passed 10 of 10 items
 (ports, pins, pin order, outline, placement, base layers, clock tree with
 the twelve sinks excepted, and the TopMetal1 and TopVia1 layers), and its
 goals 8 of 8.
@@ -204,6 +207,10 @@ shift, and their data inputs at least 4.5 ns of setup slack.
 6 Gaps
 ======
 
+* Four nets whose pins did not change were rerouted by the detailed router
+  (section 3), so the change routed 157 nets, not only the 153 whose pins
+  changed. Their pins, cells and layers are unchanged, and every check
+  passed on the result.
 * The LEF abstract of release 2.2 equals release 2.1's in its outline,
   pins, antenna values and supply pins, but its obstructions on Metal2 to
   Metal5 follow the rerouted wires. A chip route that used gaps in release
