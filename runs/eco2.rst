@@ -204,7 +204,33 @@ shift, and their data inputs at least 4.5 ns of setup slack.
 * The layer compare took 5 min 30 s on the whole die, and its failure case
   now runs on a 100 um window around the moved cell (27 s).
 
-6 Gaps
+6 Release run W11
+=================
+
+Run W11 was ``make signoff SIGNOFF_FLAGS="--release -j 6"`` on a clean
+clone of 1003231 under /work with an empty build folder, in 71 min 47 s
+while a CI run shared the machine. It rebuilt layout B1 (final DEF SHA-256
+ef923e62...) and layout F2 (6d65a445...), both byte for byte as the
+development build. The sign-off command ended as below, and every own check
+passed after it: the four-state reset check, the lane rules (12 of 12 runs,
+0 rule messages), the clock check, the two-step routed-netlist proof
+(EQUIVALENT twice), the scan shift (17 chains, 16,348 flops), TopMetal2,
+the feed points, idle power (8.28 mW, 4.6%), the views (84 port checks,
+largest difference 39.2 ps), the spare cells (54 used), the drop-in check,
+the layer compare (8 of 34 layers differ, all routing), the name check
+(12 spare registers) and the proof of the patched synthesized netlist
+(EQUIVALENT). make signoff exited 0.
+
+::
+
+    PASS  frozen       10 of 10 items passed, 476 s
+    PASS  equiv        6 of 6 items passed, 471 s
+    PASS  rtl          7 of 7 items passed, 2031 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS gimpo_det_175_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+7 Gaps
 ======
 
 * Four nets whose pins did not change were rerouted by the detailed router

@@ -16,6 +16,7 @@ each was judged on, newest first.
 =======  =======  =======  ===========  =======================  ==========  ================
 Release  Grade    Commit   Release run  Sign-off command         Signed off  Record
 =======  =======  =======  ===========  =======================  ==========  ================
+2.2      175 MHz  1003231  W11          SIGNOFF PASS, 31 checks  yes         eco2.rst
 2.1      175 MHz  5606a43  W8           SIGNOFF PASS, 30 checks  yes         lane_balance.rst
 2.0      175 MHz  36d7642  W6           SIGNOFF PASS, 30 checks  no          speed175.rst
 1.1      160 MHz  266e592  W4           SIGNOFF PASS, 31 checks  yes         eco1.rst

@@ -46,6 +46,7 @@ W9     ebc1787   sign-off 2.2    112,456     -         -       -         -      
 F2     148f03f   metal ECO, GDS  112,417     +0.057    0       +0.105    -         0      2.14        eco2.rst
 W10    148f03f   sign-off 2.2    115,000     +0.031    0       +0.095    -         0      2.14        eco2.rst
 R4     4e8b728   record, 2.2     112,456     +0.031    0       +0.095    -         0      2.14        this page
+W11    1003231   release 2.2     112,456     +0.031    0       +0.095    -         0      2.14        eco2.rst
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
 
 F1 and F2 are release 2.2's metal change on layout B1. F1 ran the stage as
