@@ -57,8 +57,10 @@ comparison with the resynthesized netlist (115,000 cells) left 460
 registers undecided. R4 is an ``--only`` run with ``--record`` of the
 figure checks on F2 with the patched synthesized netlist as reference
 (112,456 cells), and it wrote the gimpo_det_175_eco2 rows of
-runs/signoff.csv. The WNS and hold of F1 and F2 are the layout stage's own
-figures on the extracted wires.
+runs/signoff.csv. W11 is the release run of 2.2, which rebuilt B1 and F2
+byte for byte and passed the sign-off command with the release bars (31
+checks, record 22 of 22 against R4) and every own check. The WNS and hold
+of F1 and F2 are the layout stage's own figures on the extracted wires.
 
 Overflow in P1 is the placement-time estimate of global routing (edges over
 capacity by one track), not a global route.
