@@ -179,8 +179,8 @@ shift, and their data inputs at least 4.5 ns of setup slack.
 5 Failed on the way
 ===================
 
-* ``odb`` refused to disconnect a pin of a spare cell (ODB-0370) or connect
-  one to a tie net (ODB-0373), because both are dont_touch. The stage now
+* The database refused to disconnect a pin of a spare cell or to connect
+  one to a tie net, because both are dont_touch. The stage now
   lifts the flag on what it uses and sets it again after routing.
 * address[1] already had eight sinks and no buffered copy. The stage gives
   such a net a spare buffer beside its driver, which takes over the scan
