@@ -166,9 +166,8 @@ feed-point and drop-in checks, each with its failure cases, for release
 their synthesis and its proof, the metal change and its GDS, and the name,
 layer-compare, chain and spare-cell checks with their failure cases, and
 runs the four-state reset, lane-rule, clock, routed-netlist equivalence,
-scan shift, spare-cell and drop-in checks on it. It took 32 min 57 s on a
-clean clone of 1003231 with an empty HOME, while the release run W11
-shared the machine.
+scan shift, spare-cell and drop-in checks on it. It took 30 min 38 s on a
+clean clone of d2bc1e7 with an empty HOME and the machine to itself.
 
 `make signoff` builds release 2.1's layout and then release 2.2 from the
 committed files, runs the whole sign-off command on
