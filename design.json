@@ -62,7 +62,7 @@
       "+test=overlap",
       "+test=extremes",
       "+test=boundary",
-      "+test=ring,overload",
+      "+test=ring,overload,clear",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -16,6 +16,8 @@ module config_sync #(
 
     // Ring registers and request, held while the apply is pending
     input  logic             ring_request,
+    input  logic             ring_clear_request,
+    input  logic [7:0]       ring_clear_mask,
     input  logic             ring_zero_span,
     input  logic [1:0]       ring_lane_enable,
     input  logic [3:0]       ring_det_enable,
@@ -53,6 +55,8 @@ module config_sync #(
     output logic             core_configured,
     output logic             core_apply_hold,
     output logic             core_clear_start,
+    output logic             core_status_clear,
+    output logic [7:0]       core_status_clear_mask,
     input  logic [LANES-1:0] core_flushed,
     input  logic [LANES-1:0] core_clearing,
     input  logic [LANES-1:0] core_st_fifo_overflow,
@@ -278,6 +282,33 @@ module config_sync #(
             core_cfg_k_rms       <= cfg_capture_k_rms;
         end
     end
+
+    // =========================================================================
+    // Status clear from the ring
+    // =========================================================================
+
+    // The request's rising edge gives a one-cycle pulse. The mask is held
+    // data, stable from before the request until the next STATUS write.
+    logic clear_request_sync;
+    logic clear_request_seen;
+
+    bit_sync u_clear_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (ring_clear_request),
+        .q     (clear_request_sync)
+    );
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            clear_request_seen <= 1'b0;
+        end else begin
+            clear_request_seen <= clear_request_sync;
+        end
+    end
+
+    assign core_status_clear      = clear_request_sync && !clear_request_seen;
+    assign core_status_clear_mask = ring_clear_mask;
 
     // =========================================================================
     // Status towards the ring

@@ -28,6 +28,8 @@ module det_lane (
     input  logic        configured,
     input  logic        apply_hold,
     input  logic        clear_start,
+    input  logic        status_clear,
+    input  logic [3:0]  status_clear_mask,
     output logic        flushed,
     output logic        clearing,
 
@@ -226,10 +228,14 @@ module det_lane (
             st_dropped       <= 1'b0;
             st_overload      <= 1'b0;
         end else begin
-            st_fifo_overflow <= (st_fifo_overflow & ~clear_start) | overflow_event;
-            st_overlap       <= (st_overlap & ~clear_start) | dwell_overlap_event | record_overlap_event;
-            st_dropped       <= (st_dropped & ~clear_start) | dropped_event;
-            st_overload      <= (st_overload & ~clear_start) | overload_event;
+            st_fifo_overflow <= (st_fifo_overflow & ~clear_start & ~(status_clear & status_clear_mask[0]))
+                              | overflow_event;
+            st_overlap       <= (st_overlap & ~clear_start & ~(status_clear & status_clear_mask[1]))
+                              | dwell_overlap_event | record_overlap_event;
+            st_dropped       <= (st_dropped & ~clear_start & ~(status_clear & status_clear_mask[2]))
+                              | dropped_event;
+            st_overload      <= (st_overload & ~clear_start & ~(status_clear & status_clear_mask[3]))
+                              | overload_event;
         end
     end
 

@@ -93,6 +93,8 @@ module gimpo_det #(
     logic [1:0]  ring_status_overload;
     logic        core_acknowledge;
     logic        core_config_request;
+    logic        ring_clear_request;
+    logic [7:0]  ring_clear_mask;
 
     ring_node u_ring (
         .clk                    (ring_clk),
@@ -119,7 +121,9 @@ module gimpo_det #(
         .status_fifo_overflow   (ring_status_fifo_overflow),
         .status_overlap         (ring_status_overlap),
         .status_dropped         (ring_status_dropped),
-        .status_overload        (ring_status_overload)
+        .status_overload        (ring_status_overload),
+        .clear_request          (ring_clear_request),
+        .clear_mask             (ring_clear_mask)
     );
 
     // =========================================================================
@@ -139,6 +143,8 @@ module gimpo_det #(
     logic             core_configured;
     logic             core_apply_hold;
     logic             core_clear_start;
+    logic             core_status_clear;
+    logic [7:0]       core_status_clear_mask;
     logic [LANES-1:0] lane_flushed;
     logic [LANES-1:0] lane_clearing;
     logic [LANES-1:0] lane_fifo_overflow;
@@ -155,6 +161,8 @@ module gimpo_det #(
         .ring_clk                    (ring_clk),
         .ring_rst_n                  (ring_reset_n),
         .ring_request                (ring_request),
+        .ring_clear_request          (ring_clear_request),
+        .ring_clear_mask             (ring_clear_mask),
         .ring_zero_span              (ring_zero_span),
         .ring_lane_enable            (ring_lane_enable),
         .ring_det_enable             (ring_det_enable),
@@ -186,6 +194,8 @@ module gimpo_det #(
         .core_configured             (core_configured),
         .core_apply_hold             (core_apply_hold),
         .core_clear_start            (core_clear_start),
+        .core_status_clear           (core_status_clear),
+        .core_status_clear_mask      (core_status_clear_mask),
         .core_flushed                (lane_flushed),
         .core_clearing               (lane_clearing),
         .core_st_fifo_overflow       (lane_fifo_overflow),
@@ -225,6 +235,9 @@ module gimpo_det #(
             .configured       (core_configured),
             .apply_hold       (core_apply_hold),
             .clear_start      (core_clear_start),
+            .status_clear     (core_status_clear),
+            .status_clear_mask ({core_status_clear_mask[6 + i], core_status_clear_mask[4 + i],
+                                 core_status_clear_mask[2 + i], core_status_clear_mask[i]}),
             .flushed          (lane_flushed[i]),
             .clearing         (lane_clearing[i]),
             .st_fifo_overflow (lane_fifo_overflow[i]),

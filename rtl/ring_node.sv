@@ -35,7 +35,11 @@ module ring_node (
     input  logic [1:0]  status_fifo_overflow,
     input  logic [1:0]  status_overlap,
     input  logic [1:0]  status_dropped,
-    input  logic [1:0]  status_overload
+    input  logic [1:0]  status_overload,
+
+    // Status clear towards the core
+    output logic        clear_request,
+    output logic [7:0]  clear_mask
 );
 
     localparam logic [5:0]  NODE_ID = 6'h01;
@@ -54,8 +58,8 @@ module ring_node (
     localparam logic [7:0]  ADDRESS_APPLY       = 8'h08;
     localparam logic [7:0]  ADDRESS_STATUS      = 8'h09;
 
-    // Version 1.1
-    localparam logic [31:0] ID_VALUE = 32'h4744_0101;
+    // Version 1.2
+    localparam logic [31:0] ID_VALUE = 32'h4744_0102;
 
     // -------------------------------------------------------------------------
     // Core synchronizers
@@ -284,6 +288,31 @@ module ring_node (
             write_refused <= 1'b1;
         end else if (commit && address == ADDRESS_STATUS && data_shift[2]) begin
             write_refused <= 1'b0;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Core status clear
+    // -------------------------------------------------------------------------
+
+    // The mask has no reset, so that a ring reset during a clear cannot
+    // change it under the core. The request is high for one ring cycle and
+    // the next STATUS write is at least seven cycles later.
+    logic status_write;
+
+    assign status_write = commit && address == ADDRESS_STATUS;
+
+    always_ff @(posedge clk) begin
+        if (status_write) begin
+            clear_mask <= data_shift[11:4];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_request <= 1'b0;
+        end else begin
+            clear_request <= status_write;
         end
     end
 

@@ -27,7 +27,7 @@ package det_model_pkg;
     localparam bit [7:0] ADDR_APPLY       = 8'h08;
     localparam bit [7:0] ADDR_STATUS      = 8'h09;
 
-    localparam bit [31:0] ID_VALUE        = 32'h4744_0101;
+    localparam bit [31:0] ID_VALUE        = 32'h4744_0102;
     localparam bit [31:0] CTRL_RESET      = 32'h0000_02F6;
     localparam bit [31:0] DWELL_RESET     = 32'h0000_0400;
     localparam bit [31:0] K_CHARGE_RESET  = 32'h4000_0000;
@@ -351,6 +351,19 @@ package det_model_pkg;
             dropped       = 1'b0;
             overload      = 1'b0;
             fifo_overflow = 1'b0;
+        endfunction
+
+        // Version 1.2: a STATUS write clears the sticky bits whose data bit
+        // is one, in STATUS bit order
+        function void status_write(bit [11:0] data);
+            if (data[ST_FIFO_OVERFLOW + lane])
+                fifo_overflow = 1'b0;
+            if (data[ST_OVERLAP + lane])
+                overlap = 1'b0;
+            if (data[ST_DROPPED + lane])
+                dropped = 1'b0;
+            if (data[ST_OVERLOAD + lane])
+                overload = 1'b0;
         endfunction
 
         // Words still queued in the readout are lost with the core reset
@@ -764,6 +777,10 @@ package det_model_pkg;
         bit        write_refused;
         bit        apply_pending;
 
+        // An accepted STATUS write, for the bench to pass on to the lanes
+        bit        status_cleared;
+        bit [11:0] status_clear_data;
+
         function new();
             reset();
         endfunction
@@ -776,8 +793,10 @@ package det_model_pkg;
             k_qp_meter    = K_METER_RESET;
             k_avg         = K_METER_RESET;
             k_rms         = K_METER_RESET;
-            write_refused = 1'b0;
-            apply_pending = 1'b0;
+            write_refused     = 1'b0;
+            apply_pending     = 1'b0;
+            status_cleared    = 1'b0;
+            status_clear_data = '0;
         endfunction
 
         function det_config_t current();
@@ -835,7 +854,12 @@ package det_model_pkg;
                 ADDR_K_AVG:       k_avg       = data;
                 ADDR_K_RMS:       k_rms       = data;
                 ADDR_APPLY:       apply_pending = 1'b1;
-                ADDR_STATUS:      if (data[ST_WRITE_REFUSED]) write_refused = 1'b0;
+                ADDR_STATUS: begin
+                    if (data[ST_WRITE_REFUSED])
+                        write_refused = 1'b0;
+                    status_cleared    = 1'b1;
+                    status_clear_data = data[11:0];
+                end
                 default: ;
             endcase
             return 1'b0;
