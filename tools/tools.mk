@@ -170,3 +170,16 @@ cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
     || { tail -20 eqcheck.log; exit 1; }; \
 tail -1 eqcheck.log
 endef
+
+# Scope dump: poppy elaborates the testbench and stops after 1 ns, which
+# it reports as a timeout with exit 1. The header of its VCD lists every
+# scope and variable, array elements included, with their widths, and its
+# end marks a good dump.
+define run_scope_dump
+printf '%s\n' $(2) > $(1)/files.f && \
+printf -- '-v %s\n' $(3) >> $(1)/files.f && \
+{ poppy sim -f $(1)/files.f --top $(4) -nospecify --threads 1 --build-threads 1 --seed 1 \
+    -vcd $(1)/scopes.vcd +vcd_arrays -timeout 1000 > $(1)/scopes.log 2>&1; \
+  grep -q '^\$$enddefinitions' $(1)/scopes.vcd; } \
+    || { tail -30 $(1)/scopes.log; exit 1; }
+endef
