@@ -6,7 +6,7 @@
 DESIGN    := gimpo_det
 BUILD     := build/flow
 FINAL     ?= $(BUILD)
-SIGNOFF   ?= signoff/$(DESIGN)_175.toml
+SIGNOFF   ?= signoff/$(DESIGN)_175_lp.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLOW_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 CELL_LEF  := $(shell echo 'source flow/settings.tcl; puts $$cell_lef' | tclsh)
@@ -16,7 +16,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all ci signoff signoff-2.1 synth synth-units floorplan place picture early equivalence check-floorplan \
+.PHONY: all ci signoff synth synth-units floorplan place picture early equivalence check-floorplan \
         check-floorplan-fails signoff-rtl bench cts route gds check-clock check-clock-fails clean FORCE \
         spare-map spare-report check-spare-cells check-spare-cells-fails
 .DELETE_ON_ERROR:
@@ -178,9 +178,8 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 	    > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
 	tail -1 $(BUILD)/logs/6_gds.log
 
-# The routed picture is that of the head's release, 2.2
-doc/layout_routed.png: build/eco2/flow/6_final.gds scripts/picture_gds.py
-	klayout -zz -r scripts/picture_gds.py -rd gds_file=build/eco2/flow/6_final.gds \
+doc/layout_routed.png: $(BUILD)/6_final.gds scripts/picture_gds.py
+	klayout -zz -r scripts/picture_gds.py -rd gds_file=$(BUILD)/6_final.gds \
 	    -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd out_file=$@
 
 # -----------------------------------------------------------------------------
@@ -261,34 +260,21 @@ bench: signoff-rtl
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails synth equivalence floorplan \
+ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails gate-duty gate-duty-fails synth equivalence floorplan \
     place early check-floorplan check-floorplan-fails route gds check-clock check-clock-fails \
     check-spare-cells check-spare-cells-fails \
     equivalence-final equivalence-final-fails scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
-    check-feed-points check-feed-points-fails check-drop-in check-drop-in-fails \
-    eco-rtl eco-equivalence eco-netlist eco eco-names eco-names-fails eco-layers eco-layers-fails \
-    eco-scan-chains-fails eco-spare-cells-fails
-	$(MAKE) --no-print-directory -k $(ECO_OVERRIDES) reset-xcheck lane-rules check-clock equivalence-final \
-	    scan-shift check-spare-cells check-drop-in
+    check-feed-points check-feed-points-fails check-drop-in check-drop-in-fails
 
 # The whole sign-off run and the project's own checks of what it does not
-# measure, on layouts rebuilt from the committed files. make signoff signs
-# off release 2.2, the metal-only change on release 2.1's rebuilt layout,
-# and make signoff-2.1 signs off release 2.1 itself. SIGNOFF_FLAGS passes
-# --release or --record to the sign-off command.
+# measure, on the layout rebuilt from the committed files. SIGNOFF_FLAGS
+# passes --release or --record to the sign-off command.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    := reset-xcheck lane-rules check-clock equivalence-final scan-shift \
+OWN_CHECKS    := reset-xcheck lane-rules gate-duty check-clock equivalence-final scan-shift \
                  check-top-metal2 check-feed-points check-idle-power check-views \
                  check-spare-cells check-drop-in
 
-signoff: eco eco-synth eco-netlist gds
-	status=0; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(ECO_OVERRIDES) $(OWN_CHECKS) || status=1; \
-	$(MAKE) -k eco-layers eco-names eco-netlist-equivalence || status=1; \
-	exit $$status
-
-signoff-2.1: gds views
+signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
@@ -330,19 +316,21 @@ LANE_RULES_RTL    ?= $(RTL_FILES)
 LANE_RULES_DESIGN ?= design.json
 BENCH_FILES       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 LANE_RULES_BENCH  ?= $(BENCH_FILES)
-RULE_MESSAGES  := \[state sweep\]\|\[state slots\]\|\[input hold\]
-RULE_CASES     := extra_clear_write load_without_valid
+RULE_MESSAGES  := \[state sweep\]\|\[state slots\]\|\[input hold\]\|\[gate cover\]
+RULE_CASES     := extra_clear_write load_without_valid narrow_gate_enable
+RULE_CHECKERS  := tests/lane_rules.sv tests/gate_rules.sv
 
 .PHONY: lane-rules lane-rules-fails
 
-# Every run of the testbench, unchanged, with the rule checker bound into
-# both lanes. Each line of the run list is a name and the run's plusargs.
+# Every run of the testbench, unchanged, with the rule checkers bound into
+# both lanes, their engines and schedulers. Each line of the run list is a
+# name and the run's plusargs.
 lane-rules:
 	rm -rf $(LANE_RULES) && mkdir -p $(LANE_RULES)
 	python3 -c 'import json; [print("_".join(word.strip("+").replace("test=", "").replace("=", "") \
 	    for word in args.split() if not word.startswith("+verilator")), args) \
 	    for args in json.load(open("$(LANE_RULES_DESIGN)"))["bench"]["plusargs"]]' > $(LANE_RULES)/runs.txt
-	$(call run_bench_list,$(LANE_RULES),$(LANE_RULES_RTL) $(LANE_RULES_BENCH) tests/lane_rules.sv,$(SIM_MODELS),gimpo_det_tb,$(LANE_RULES)/runs.txt)
+	$(call run_bench_list,$(LANE_RULES),$(LANE_RULES_RTL) $(LANE_RULES_BENCH) $(RULE_CHECKERS),$(SIM_MODELS),gimpo_det_tb,$(LANE_RULES)/runs.txt)
 	@status=0; \
 	while read -r name args; do \
 	    log=$(LANE_RULES)/$$name.log; \
@@ -351,9 +339,10 @@ lane-rules:
 	    messages=$$(grep -c '$(RULE_MESSAGES)' $$log); \
 	    lanes=$$(sed -n 's/^LANE RULES .*g_lane\[\([0-9]\)\].*: \([0-9]*\) sweeps.* \([0-9]*\) write-backs.*/lane \1 \2 sweeps \3 write-backs/p' $$log \
 	        | paste -sd';' - | sed 's/;/, /g'); \
-	    printf 'lane-rules %-14s %-12s exit %-3s %3d rule messages, %s\n' \
-	        $$name "$${verdict:-no verdict}" "$${code:-0}" $$messages "$$lanes"; \
-	    if [ "$$verdict" != "BENCH PASS" ] || [ -n "$$code" ] || [ $$messages -ne 0 ]; then status=1; fi; \
+	    gates=$$(grep -c '^GATE RULES ' $$log); \
+	    printf 'lane-rules %-14s %-12s exit %-3s %3d rule messages, %d gate checkers, %s\n' \
+	        $$name "$${verdict:-no verdict}" "$${code:-0}" $$messages $$gates "$$lanes"; \
+	    if [ "$$verdict" != "BENCH PASS" ] || [ -n "$$code" ] || [ $$messages -ne 0 ] || [ $$gates -ne 4 ]; then status=1; fi; \
 	done < $(LANE_RULES)/runs.txt; \
 	exit $$status
 
@@ -408,11 +397,15 @@ check-feed-points-fails: $(FINAL)/6_final.def
 	echo "feed point check caught the moved point"
 
 # The power check runs twice, once on each activity. Both are standard-cell
-# power on the routed netlist with extracted parasitics.
+# power on the routed netlist with extracted parasitics. The idle figure may
+# also be no more than 5% above release 2.2's 8.28 mW.
+MAX_IDLE_MW ?= 8.69
+
 check-idle-power: $(FINAL)/6_final.def
 	signoff run $(SIGNOFF) --only power --out $(POWER)/full
 	signoff run $(SIGNOFF) --only power -D activity=idle --out $(POWER)/idle
-	python3 scripts/check_idle_power.py $(POWER)/full/report.json $(POWER)/idle/report.json
+	python3 scripts/check_idle_power.py $(POWER)/full/report.json $(POWER)/idle/report.json \
+	    --max-idle-mw $(MAX_IDLE_MW)
 
 # -----------------------------------------------------------------------------
 # Equivalence of the routed netlist
@@ -658,9 +651,7 @@ check-spare-cells-fails: $(FINAL)/6_final.def
 	done
 
 # -----------------------------------------------------------------------------
-# Release 2.2
+# Power
 # -----------------------------------------------------------------------------
 
-include eco/eco2.mk
-include eco/checks.mk
-include eco/layers.mk
+include power.mk

@@ -86,13 +86,16 @@ set dont_use {
 
 # The outline is fixed at RTL freeze. The core margin is the channel in
 # front of the pins, 30.24 um so that the core corner stays on the site, row
-# and track grids.
+# and track grids. The netlist of release 2.3 starts at 66.1 % before the
+# spare cells, because the load enables below the fine clock gates add a
+# multiplexer to each gated register, and release 2.0 placed and routed at
+# 67 % with its spares.
 set core_width         2619.36
 set core_height        1746.36
 set core_margin        30.24
 set die_width          2679.84
 set die_height         1806.84
-set max_utilization    0.66
+set max_utilization    0.67
 set macro_halo_x       10.0
 set macro_halo_y       20.0
 set macro_west_gap     20.0

@@ -5,6 +5,7 @@
 module det_engine (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic [1:0]  slot,
     input  logic        op_valid,
     input  logic        op_readout,
@@ -34,6 +35,8 @@ module det_engine (
 
     // Element k of a stage array is loaded by the k-th edge after the issue
     // edge (0). The state SRAMs are read at edge 0 and written at edge 10.
+    // Every element k register loads only when an operation enters it, and
+    // is read only while that operation is in it.
 
     // State word {S2, S1, S0}
     localparam int QP_METER   = 0;
@@ -116,23 +119,72 @@ module det_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
-        stage_readout[0] <= op_readout;
-        stage_bin[0]     <= op_bin;
-        stage_last[0]    <= op_last;
-        for (int k = 1; k <= 7; k++) begin
-            stage_readout[k] <= stage_readout[k - 1];
-            stage_last[k]    <= stage_last[k - 1];
-        end
-        for (int k = 1; k <= 8; k++) begin
-            stage_bin[k] <= stage_bin[k - 1];
-        end
-    end
-
     always_comb begin
         busy = 1'b0;
         for (int k = 0; k <= 9; k++) begin
             busy = busy || stage_valid[k];
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Stage clock gates
+    // -------------------------------------------------------------------------
+
+    // Each gate's enable is the load enable of its element, straight from a
+    // register, so that the gate sees it in time ahead of its registers. The
+    // write-back element loads for clear writes too.
+    logic       clear_write;
+    logic [9:0] stage_load;
+    wire  [9:0] stage_clk;
+    logic       sums_load;
+    wire        sums_clk;
+
+    always_comb begin
+        stage_load[0] = op_valid;
+        for (int k = 1; k <= 8; k++) begin
+            stage_load[k] = stage_valid[k - 1];
+        end
+        stage_load[9] = stage_valid[8] || clearing;
+        sums_load     = clear_start || stage_valid[0] || stage_valid[2];
+    end
+
+    for (genvar k = 0; k <= 9; k++) begin : g_stage_gate
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (stage_load[k]),
+            .scan_en   (scan_en),
+            .gated_clk (stage_clk[k])
+        );
+    end
+
+    clock_gate u_sums_gate (
+        .clk       (clk),
+        .enable    (sums_load),
+        .scan_en   (scan_en),
+        .gated_clk (sums_clk)
+    );
+
+    always_ff @(posedge stage_clk[0]) begin
+        if (stage_load[0]) begin
+            stage_readout[0] <= op_readout;
+            stage_bin[0]     <= op_bin;
+            stage_last[0]    <= op_last;
+        end
+    end
+
+    for (genvar k = 1; k <= 7; k++) begin : g_stage_fields
+        always_ff @(posedge stage_clk[k]) begin
+            if (stage_load[k]) begin
+                stage_readout[k] <= stage_readout[k - 1];
+                stage_bin[k]     <= stage_bin[k - 1];
+                stage_last[k]    <= stage_last[k - 1];
+            end
+        end
+    end
+
+    always_ff @(posedge stage_clk[8]) begin
+        if (stage_load[8]) begin
+            stage_bin[8] <= stage_bin[7];
         end
     end
 
@@ -177,16 +229,23 @@ module det_engine (
         endcase
     end
 
-    always_ff @(posedge clk) begin
-        record_sum          <= op_sum;
-        record_weight       <= 9'd192 + weight_offset;
-        record_sum_valid[0] <= op_sum_valid;
-        record_block_end[0] <= op_block_end;
-        record_peak[0]      <= op_peak;
-        for (int k = 1; k <= 2; k++) begin
-            record_sum_valid[k] <= record_sum_valid[k - 1];
-            record_block_end[k] <= record_block_end[k - 1];
-            record_peak[k]      <= record_peak[k - 1];
+    always_ff @(posedge stage_clk[0]) begin
+        if (stage_load[0]) begin
+            record_sum          <= op_sum;
+            record_weight       <= 9'd192 + weight_offset;
+            record_sum_valid[0] <= op_sum_valid;
+            record_block_end[0] <= op_block_end;
+            record_peak[0]      <= op_peak;
+        end
+    end
+
+    for (genvar k = 1; k <= 2; k++) begin : g_record_fields
+        always_ff @(posedge stage_clk[k]) begin
+            if (stage_load[k]) begin
+                record_sum_valid[k] <= record_sum_valid[k - 1];
+                record_block_end[k] <= record_block_end[k - 1];
+                record_peak[k]      <= record_peak[k - 1];
+            end
         end
     end
 
@@ -199,7 +258,6 @@ module det_engine (
     logic [31:0]  qp_meter_new;
     logic [31:0]  avg_meter_new;
     logic [31:0]  rms_meter_new;
-    logic         clear_write;
     logic [8:0]   clear_count;
 
     logic         s0_write;
@@ -235,7 +293,7 @@ module det_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[9]) begin
         if (clear_write) begin
             s0_write_bin  <= clear_count[7:0];
             s1_write_bin  <= clear_count[7:0];
@@ -243,7 +301,7 @@ module det_engine (
             s0_write_data <= '0;
             s1_write_data <= '0;
             s2_write_data <= '0;
-        end else begin
+        end else if (stage_valid[8]) begin
             s0_write_bin  <= stage_bin[8];
             s1_write_bin  <= stage_bin[8];
             s2_write_bin  <= stage_bin[8];
@@ -281,14 +339,20 @@ module det_engine (
         .rd_data (s2_read_data)
     );
 
-    // Read capture at the macro, then transport
+    // Read capture at the macro, then transport. The capture registers stay
+    // on the SRAM clock lead's branch, so they have no gate of their own.
     always_ff @(posedge clk) begin
-        s0_capture   <= s0_read_data;
-        s1_capture   <= s1_read_data;
-        s2_capture   <= s2_read_data;
-        s0_transport <= s0_capture;
-        s1_transport <= s1_capture;
-        s2_transport <= s2_capture;
+        s0_capture <= s0_read_data;
+        s1_capture <= s1_read_data;
+        s2_capture <= s2_read_data;
+    end
+
+    always_ff @(posedge stage_clk[2]) begin
+        if (stage_load[2]) begin
+            s0_transport <= s0_capture;
+            s1_transport <= s1_capture;
+            s2_transport <= s2_capture;
+        end
     end
 
     assign memory_word = {s2_transport, s1_transport, s0_transport};
@@ -350,10 +414,18 @@ module det_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
-        pending_word[0] <= final_word;
-        pending_word[1] <= pending_hit[1] ? final_word : pending_word[0];
-        pending_word[2] <= pending_hit[2] ? final_word : pending_word[1];
+    always_ff @(posedge stage_clk[0]) begin
+        if (stage_load[0]) begin
+            pending_word[0] <= final_word;
+        end
+    end
+
+    for (genvar k = 1; k <= 2; k++) begin : g_pending_word
+        always_ff @(posedge stage_clk[k]) begin
+            if (stage_load[k]) begin
+                pending_word[k] <= pending_hit[k] ? final_word : pending_word[k - 1];
+            end
+        end
     end
 
     // Charge selects, one cycle ahead of stage 3: the readout 3 cycles
@@ -428,7 +500,7 @@ module det_engine (
     end
 
     // Block sum of s
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sums_clk) begin
         if (clear_start) begin
             sum_x <= SUM_START[27:0];
         end else if (sum_x_enable && record_block_end[0]) begin
@@ -444,13 +516,25 @@ module det_engine (
     logic [19:0] avg_input [3:1];
     logic [15:0] peak_code [7:1];
 
-    always_ff @(posedge clk) begin
-        charge_weight_product <= k_charge * record_weight;
-        square_low            <= record_sum * record_sum[9:0];
-        square_high           <= record_sum * record_sum[19:10];
-        avg_input[1]          <= cfg_zero_span ? sum_x_total[27:8] : record_sum;
-        avg_input[2]          <= avg_input[1];
-        avg_input[3]          <= avg_input[2];
+    always_ff @(posedge stage_clk[1]) begin
+        if (stage_load[1]) begin
+            charge_weight_product <= k_charge * record_weight;
+            square_low            <= record_sum * record_sum[9:0];
+            square_high           <= record_sum * record_sum[19:10];
+            avg_input[1]          <= cfg_zero_span ? sum_x_total[27:8] : record_sum;
+        end
+    end
+
+    always_ff @(posedge stage_clk[2]) begin
+        if (stage_load[2]) begin
+            avg_input[2] <= avg_input[1];
+        end
+    end
+
+    always_ff @(posedge stage_clk[3]) begin
+        if (stage_load[3]) begin
+            avg_input[3] <= avg_input[2];
+        end
     end
 
     logic [32:0] square_rounded;
@@ -462,9 +546,11 @@ module det_engine (
     end
 
     // The weight is at most 1.0, so the charge weight needs no clamp
-    always_ff @(posedge clk) begin
-        charge_weight <= 32'((charge_weight_product + 41'd128) >> 8);
-        square        <= square_rounded[32] ? 32'hffff_ffff : square_rounded[31:0];
+    always_ff @(posedge stage_clk[2]) begin
+        if (stage_load[2]) begin
+            charge_weight <= 32'((charge_weight_product + 41'd128) >> 8);
+            square        <= square_rounded[32] ? 32'hffff_ffff : square_rounded[31:0];
+        end
     end
 
     // -------------------------------------------------------------------------
@@ -517,7 +603,7 @@ module det_engine (
     end
 
     // Block sums of xsq and of the charge read
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sums_clk) begin
         if (clear_start) begin
             sum_square <= SUM_START;
             sum_charge <= SUM_START;
@@ -542,39 +628,73 @@ module det_engine (
     logic               rms_step [7:3];
     logic               peak_step [7:3];
 
-    always_ff @(posedge clk) begin
-        charge_difference  <= charge_difference_next;
-        charge_coefficient <= charge_rise ? charge_weight : cfg_k_discharge;
-        charge_old[3]      <= charge_read;
-        charge_old[4]      <= charge_old[3];
-        charge_old[5]      <= charge_old[4];
-        qp_input           <= cfg_zero_span ? sum_charge_total[39:8] : charge_read;
-        rms_input          <= cfg_zero_span ? sum_square_total[39:8] : square;
-        meter_carried      <= {base_word[AVG_METER +: 32], base_word[RMS_METER +: 32], base_word[QP_METER +: 32]};
+    always_ff @(posedge stage_clk[3]) begin
+        if (stage_load[3]) begin
+            charge_difference  <= charge_difference_next;
+            charge_coefficient <= charge_rise ? charge_weight : cfg_k_discharge;
+            charge_old[3]      <= charge_read;
+            qp_input           <= cfg_zero_span ? sum_charge_total[39:8] : charge_read;
+            rms_input          <= cfg_zero_span ? sum_square_total[39:8] : square;
+            meter_carried      <= {base_word[AVG_METER +: 32], base_word[RMS_METER +: 32], base_word[QP_METER +: 32]};
+        end
+    end
+
+    for (genvar k = 4; k <= 5; k++) begin : g_charge_old
+        always_ff @(posedge stage_clk[k]) begin
+            if (stage_load[k]) begin
+                charge_old[k] <= charge_old[k - 1];
+            end
+        end
     end
 
     // Flags and held readings along the pipeline
-    always_ff @(posedge clk) begin
-        peak_code[1] <= peak_word(record_peak[0]);
-        peak_code[2] <= peak_code[1];
-        held[3]      <= base_word[HELD +: 64];
-        qp_step[3]   <= meter_step && cfg_det_enable[1];
-        avg_step[3]  <= meter_step && cfg_det_enable[2];
-        rms_step[3]  <= meter_step && cfg_det_enable[3];
-        peak_step[3] <= update && cfg_det_enable[0];
-        for (int k = 3; k <= 7; k++) begin
-            peak_code[k] <= peak_code[k - 1];
+    always_ff @(posedge stage_clk[1]) begin
+        if (stage_load[1]) begin
+            peak_code[1] <= peak_word(record_peak[0]);
         end
-        for (int k = 4; k <= 7; k++) begin
-            qp_step[k]   <= qp_step[k - 1];
-            avg_step[k]  <= avg_step[k - 1];
-            rms_step[k]  <= rms_step[k - 1];
-            peak_step[k] <= peak_step[k - 1];
+    end
+
+    always_ff @(posedge stage_clk[2]) begin
+        if (stage_load[2]) begin
+            peak_code[2] <= peak_code[1];
         end
-        for (int k = 4; k <= 6; k++) begin
-            held[k] <= held_hit[k] ? final_word[HELD +: 64] : held[k - 1];
+    end
+
+    always_ff @(posedge stage_clk[3]) begin
+        if (stage_load[3]) begin
+            peak_code[3] <= peak_code[2];
+            held[3]      <= base_word[HELD +: 64];
+            qp_step[3]   <= meter_step && cfg_det_enable[1];
+            avg_step[3]  <= meter_step && cfg_det_enable[2];
+            rms_step[3]  <= meter_step && cfg_det_enable[3];
+            peak_step[3] <= update && cfg_det_enable[0];
         end
-        held[7] <= held[6];
+    end
+
+    for (genvar k = 4; k <= 7; k++) begin : g_flags
+        always_ff @(posedge stage_clk[k]) begin
+            if (stage_load[k]) begin
+                peak_code[k] <= peak_code[k - 1];
+                qp_step[k]   <= qp_step[k - 1];
+                avg_step[k]  <= avg_step[k - 1];
+                rms_step[k]  <= rms_step[k - 1];
+                peak_step[k] <= peak_step[k - 1];
+            end
+        end
+    end
+
+    for (genvar k = 4; k <= 6; k++) begin : g_held
+        always_ff @(posedge stage_clk[k]) begin
+            if (stage_load[k]) begin
+                held[k] <= held_hit[k] ? final_word[HELD +: 64] : held[k - 1];
+            end
+        end
+    end
+
+    always_ff @(posedge stage_clk[7]) begin
+        if (stage_load[7]) begin
+            held[7] <= held[6];
+        end
     end
 
     // -------------------------------------------------------------------------
@@ -584,8 +704,11 @@ module det_engine (
     logic signed [32:0] charge_increment;
 
     det_engine_mult u_charge_mult (
-        .clk         (clk),
-        .difference  (charge_difference),
+        .partial_clk  (stage_clk[4]),
+        .partial_load (stage_load[4]),
+        .step_clk     (stage_clk[5]),
+        .step_load    (stage_load[5]),
+        .difference   (charge_difference),
         .coefficient (charge_coefficient),
         .step        (charge_increment)
     );
@@ -610,19 +733,25 @@ module det_engine (
     logic [31:0]        avg_meter_old [6:4];
     logic [31:0]        rms_meter_old [6:4];
 
-    always_ff @(posedge clk) begin
-        qp_difference    <= qp_step[3] ? {1'b0, qp_input} - {1'b0, qp_meter_read} : 33'd0;
-        avg_difference   <= avg_step[3] ? {1'b0, avg_input[3], 12'd0} - {1'b0, avg_meter_read} : 33'd0;
-        rms_difference   <= rms_step[3] ? {1'b0, rms_input} - {1'b0, rms_meter_read} : 33'd0;
-        qp_meter_old[4]  <= qp_meter_read;
-        avg_meter_old[4] <= avg_meter_read;
-        rms_meter_old[4] <= rms_meter_read;
-        qp_meter_old[5]  <= qp_meter_old[4];
-        avg_meter_old[5] <= avg_meter_old[4];
-        rms_meter_old[5] <= rms_meter_old[4];
-        qp_meter_old[6]  <= qp_meter_old[5];
-        avg_meter_old[6] <= avg_meter_old[5];
-        rms_meter_old[6] <= rms_meter_old[5];
+    always_ff @(posedge stage_clk[4]) begin
+        if (stage_load[4]) begin
+            qp_difference    <= qp_step[3] ? {1'b0, qp_input} - {1'b0, qp_meter_read} : 33'd0;
+            avg_difference   <= avg_step[3] ? {1'b0, avg_input[3], 12'd0} - {1'b0, avg_meter_read} : 33'd0;
+            rms_difference   <= rms_step[3] ? {1'b0, rms_input} - {1'b0, rms_meter_read} : 33'd0;
+            qp_meter_old[4]  <= qp_meter_read;
+            avg_meter_old[4] <= avg_meter_read;
+            rms_meter_old[4] <= rms_meter_read;
+        end
+    end
+
+    for (genvar k = 5; k <= 6; k++) begin : g_meter_old
+        always_ff @(posedge stage_clk[k]) begin
+            if (stage_load[k]) begin
+                qp_meter_old[k]  <= qp_meter_old[k - 1];
+                avg_meter_old[k] <= avg_meter_old[k - 1];
+                rms_meter_old[k] <= rms_meter_old[k - 1];
+            end
+        end
     end
 
     // -------------------------------------------------------------------------
@@ -634,32 +763,48 @@ module det_engine (
     logic signed [32:0] rms_increment;
 
     det_engine_mult u_qp_mult (
-        .clk         (clk),
-        .difference  (qp_difference),
+        .partial_clk  (stage_clk[5]),
+        .partial_load (stage_load[5]),
+        .step_clk     (stage_clk[6]),
+        .step_load    (stage_load[6]),
+        .difference   (qp_difference),
         .coefficient (k_qp_meter),
         .step        (qp_increment)
     );
 
     det_engine_mult u_avg_mult (
-        .clk         (clk),
-        .difference  (avg_difference),
+        .partial_clk  (stage_clk[5]),
+        .partial_load (stage_load[5]),
+        .step_clk     (stage_clk[6]),
+        .step_load    (stage_load[6]),
+        .difference   (avg_difference),
         .coefficient (k_avg),
         .step        (avg_increment)
     );
 
     det_engine_mult u_rms_mult (
-        .clk         (clk),
-        .difference  (rms_difference),
+        .partial_clk  (stage_clk[5]),
+        .partial_load (stage_load[5]),
+        .step_clk     (stage_clk[6]),
+        .step_load    (stage_load[6]),
+        .difference   (rms_difference),
         .coefficient (k_rms),
         .step        (rms_increment)
     );
 
-    always_ff @(posedge clk) begin
-        qp_charge_new[6] <= saturate($signed({2'b00, charge_old[5]}) + 34'(charge_increment));
-        qp_charge_new[7] <= qp_charge_new[6];
-        qp_meter_new  <= saturate($signed({2'b00, qp_meter_old[6]}) + 34'(qp_increment));
-        avg_meter_new <= saturate($signed({2'b00, avg_meter_old[6]}) + 34'(avg_increment));
-        rms_meter_new <= saturate($signed({2'b00, rms_meter_old[6]}) + 34'(rms_increment));
+    always_ff @(posedge stage_clk[6]) begin
+        if (stage_load[6]) begin
+            qp_charge_new[6] <= saturate($signed({2'b00, charge_old[5]}) + 34'(charge_increment));
+        end
+    end
+
+    always_ff @(posedge stage_clk[7]) begin
+        if (stage_load[7]) begin
+            qp_charge_new[7] <= qp_charge_new[6];
+            qp_meter_new     <= saturate($signed({2'b00, qp_meter_old[6]}) + 34'(qp_increment));
+            avg_meter_new    <= saturate($signed({2'b00, avg_meter_old[6]}) + 34'(avg_increment));
+            rms_meter_new    <= saturate($signed({2'b00, rms_meter_old[6]}) + 34'(rms_increment));
+        end
     end
 
     // -------------------------------------------------------------------------
@@ -694,13 +839,15 @@ module det_engine (
     end
 
     // A readout leaves a zero word behind, which clears the bin
-    always_ff @(posedge clk) begin
-        if (stage_readout[7]) begin
-            final_word <= '0;
-        end else begin
-            final_word <= {peak_hold_new, qp_max_new, avg_max_new, rms_max_new,
-                           avg_meter_new, rms_meter_new,
-                           qp_charge_new[7], qp_meter_new};
+    always_ff @(posedge stage_clk[8]) begin
+        if (stage_load[8]) begin
+            if (stage_readout[7]) begin
+                final_word <= '0;
+            end else begin
+                final_word <= {peak_hold_new, qp_max_new, avg_max_new, rms_max_new,
+                               avg_meter_new, rms_meter_new,
+                               qp_charge_new[7], qp_meter_new};
+            end
         end
     end
 
@@ -712,11 +859,13 @@ module det_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
-        rd_word <= {held_read[RMS_MAX +: 16], held_read[AVG_MAX +: 16],
-                    held_read[QP_MAX +: 16], held_read[PEAK_HOLD +: 16]};
-        rd_bin  <= stage_bin[7];
-        rd_last <= stage_last[7];
+    always_ff @(posedge stage_clk[8]) begin
+        if (stage_load[8]) begin
+            rd_word <= {held_read[RMS_MAX +: 16], held_read[AVG_MAX +: 16],
+                        held_read[QP_MAX +: 16], held_read[PEAK_HOLD +: 16]};
+            rd_bin  <= stage_bin[7];
+            rd_last <= stage_last[7];
+        end
     end
 
     // -------------------------------------------------------------------------

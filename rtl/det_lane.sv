@@ -148,6 +148,7 @@ module det_lane (
     lane_scheduler u_sched (
         .clk             (sched_clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .cfg_zero_span   (cfg_zero_span),
         .apply_hold      (apply_hold),
         .clear_start     (clear_start),
@@ -188,6 +189,7 @@ module det_lane (
     det_engine u_engine (
         .clk             (sched_clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .slot            (slot),
         .op_valid        (op_valid),
         .op_readout      (op_readout),

@@ -5,6 +5,7 @@
 module lane_scheduler (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Configuration and apply
     input  logic        cfg_zero_span,
@@ -114,7 +115,18 @@ module lane_scheduler (
     assign fifo_push = rec_valid & (~fifo_full | fifo_pop);
     assign fifo_drop = rec_valid & ~fifo_push;
 
-    always_ff @(posedge clk) begin
+    // The entries take a record only in a cycle with rec_valid, which comes
+    // straight from the decimator's registers
+    wire fifo_clk;
+
+    clock_gate u_fifo_gate (
+        .clk       (clk),
+        .enable    (rec_valid),
+        .scan_en   (scan_en),
+        .gated_clk (fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk) begin
         if (fifo_push) begin
             fifo_entry[fifo_write] <= {rec_bin, rec_sum, rec_sum_valid, rec_peak, rec_pos, rec_block_end, rec_dwell_end};
         end

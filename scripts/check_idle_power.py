@@ -14,6 +14,7 @@ LIMIT_PCT = 15.0
 parser = argparse.ArgumentParser()
 parser.add_argument("full", help="report.json of the power check on the workload run")
 parser.add_argument("idle", help="report.json of the power check on the idle run")
+parser.add_argument("--max-idle-mw", type=float, help="upper bound of the idle standard-cell power, mW")
 args = parser.parse_args()
 
 
@@ -61,8 +62,16 @@ print(f"{'Run':<10} {'Window ns':>18} {'Total mW':>10} {'Cells mW':>10}")
 print(f"{'workload':<10} {full_from + ' to ' + full_to:>18} {full_total:>10.3f} {full:>10.3f}")
 print(f"{'idle':<10} {idle_from + ' to ' + idle_to:>18} {idle_total:>10.3f} {idle:>10.3f}")
 print(f"idle / full load: {ratio:.1f}% (limit {LIMIT_PCT:g}%)")
+if args.max_idle_mw is not None:
+    print(f"idle standard-cell power: {idle:.3f} mW (limit {args.max_idle_mw:g} mW)")
 
+status = 0
 if ratio > LIMIT_PCT:
-    print("FAIL idle standard-cell power is above its limit")
-    sys.exit(1)
+    print("FAIL idle standard-cell power is above its share of full load")
+    status = 1
+if args.max_idle_mw is not None and idle > args.max_idle_mw:
+    print("FAIL idle standard-cell power is above its bound")
+    status = 1
+if status:
+    sys.exit(status)
 print("PASS")

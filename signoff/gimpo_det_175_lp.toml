@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# gimpo_det_175.toml
-# Sign-off configuration of the detector bank, 175 MHz speed grade (release 2.0)
+# gimpo_det_175_lp.toml
+# Sign-off configuration of the 175 MHz low-power release (2.3)
 # -----------------------------------------------------------------------------
-include  = ["signoff/gimpo_det_175.limits.toml", "signoff/gimpo_det.sources.toml"]
+include  = ["signoff/gimpo_det_175_lp.limits.toml", "signoff/gimpo_det.sources.toml"]
 design   = "design.json"
 patience = 3
 
@@ -61,6 +61,18 @@ from   = ["u_ring.cfg_zero_span", "u_ring.cfg_lane_enable", "u_ring.cfg_det_enab
           "u_ring.cfg_dwell", "u_ring.cfg_k_charge", "u_ring.cfg_k_discharge", "u_ring.cfg_k_qp_meter",
           "u_ring.cfg_k_avg", "u_ring.cfg_k_rms"]
 reason = "the ring refuses configuration writes while an apply is pending, so the registers are stable when the capture, enabled by the synchronized request toggle, samples them"
+
+# The status clear: a one-cycle request through a two-stage synchronizer,
+# and its mask held from the request until the next STATUS write
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.clear_request"]
+reason = "status clear request, high for one ring cycle after a STATUS write commits, through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.clear_mask"]
+reason = "clear mask, loaded with the request at the STATUS write's commit and held until the next STATUS write, at least seven ring cycles later, so that it is stable when the pulse from the synchronized request selects it"
 
 # Resets
 [[crossing]]
