@@ -151,7 +151,7 @@ $(BUILD)/5_2_route.def: $(BUILD)/route.stamp
 # The SRAM clock lead is trimmed on the routed wires
 $(BUILD)/5_3_lead.odb: $(BUILD)/lead.stamp
 	$(call run_layout,flow/lead_eco.tcl,$(BUILD)/logs/5_3_lead.log)
-	grep -E '^sram_g|^lead nets' $(BUILD)/logs/5_3_lead.log
+	grep -E '^round [0-9] +sram_g|^lead nets' $(BUILD)/logs/5_3_lead.log
 
 $(BUILD)/6_final.def: $(BUILD)/finish.stamp
 	$(call run_layout,flow/finish.tcl,$(BUILD)/logs/6_finish.log)
@@ -227,16 +227,18 @@ check-clock: $(FINAL)/6_final.def $(CLOCK_ESTIMATE)
 	grep -v '^\[' $(FINAL)/logs/check_clock.log
 
 # The check must catch an SRAM whose clock pins hang on its capture
-# registers' leaf, with no lead, a lane register that no clock reaches and
-# one clocked four buffers late. The three faults go into one layout, so
-# that one run of the check shows each of them.
+# registers' leaf, with no lead, a lane register that no clock reaches, one
+# clocked four buffers late and a fine gate fed by another. The four faults
+# go into one layout, so that one run of the check shows each of them.
 check-clock-fails: $(FINAL)/6_final.def $(CLOCK_ESTIMATE)
 	CHECK_DB=$(FINAL)/6_final.odb CASE_DB=$(FINAL)/no_lead.odb \
 	    $(call run_layout,tests/cases/no_lead.tcl,$(FINAL)/logs/no_lead.log)
 	CHECK_DB=$(FINAL)/no_lead.odb CASE_DB=$(FINAL)/unclocked_register.odb \
 	    $(call run_layout,tests/cases/unclocked_register.tcl,$(FINAL)/logs/unclocked_register.log)
-	CHECK_DB=$(FINAL)/unclocked_register.odb CASE_DB=$(FINAL)/clock_faults.odb \
+	CHECK_DB=$(FINAL)/unclocked_register.odb CASE_DB=$(FINAL)/late_register.odb \
 	    $(call run_layout,tests/cases/late_register.tcl,$(FINAL)/logs/late_register.log)
+	CHECK_DB=$(FINAL)/late_register.odb CASE_DB=$(FINAL)/clock_faults.odb \
+	    $(call run_layout,tests/cases/gate_below_gate.tcl,$(FINAL)/logs/gate_below_gate.log)
 	if CHECK_DB=$(FINAL)/clock_faults.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(CLOCK_ESTIMATE) \
 	    $(call run_layout_status,scripts/check_clock.tcl,$(FINAL)/logs/check_clock_faults.log); then \
 	    echo "clock check passed a layout with three clock faults"; exit 1; fi
@@ -244,12 +246,15 @@ check-clock-fails: $(FINAL)/6_final.def $(CLOCK_ESTIMATE)
 	grep -q '^FAIL: .*u_dec\.u_d0\.u_macro pin .* has no lead branch of its own' $(FINAL)/logs/check_clock_faults.log
 	grep -q '^FAIL: .*u_dec\.u_d0\.u_macro clock lead .* at slow, outside 0\.450 to 0\.600' $(FINAL)/logs/check_clock_faults.log
 	echo "clock check caught the SRAM without lead"
-	grep -q '^FAIL: no clock reaches the register clock pin g_lane.*u_engine\.avg_difference.*_DFF_P_/CLK$$' \
+	grep -q '^FAIL: no clock reaches the register clock pin g_lane.*u_engine\.avg_difference.*_DFFE_PP_/CLK$$' \
 	    $(FINAL)/logs/check_clock_faults.log
 	echo "clock check caught the register without clock"
 	grep -q '^FAIL: core_clk skew in lane0 is 0\.[0-9]* ns in mode func at slow, over 0\.150$$' \
 	    $(FINAL)/logs/check_clock_faults.log
 	echo "clock check caught the lane register clocked late"
+	grep -q '^FAIL: clock gate g_lane[^ ]*0[^ ]*\.u_lane\.u_engine\.g_stage_gate[^ ]*0[^ ]*\.u_gate\.u_cell lies below two gates' \
+	    $(FINAL)/logs/check_clock_faults.log
+	echo "clock check caught the fine gate below another"
 
 signoff-rtl:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants

@@ -252,7 +252,58 @@ H3    Each used flop was to be spliced into the     low       The three core flo
       stage of the request synchronizer drove the             ring flops enter the ring chain 16. The chain     and ``make
       scan input of an unrelated flop. The chain              trace (``scripts/scan_chains.py``) and the        eco-spare-cells-fails``
       trace and the spare-cell check left out                 spare-cell check                                  (testbench runs, section
-      every spare cell.                                       (``scripts/check_spare_cells.py``) take the list  17); sign-off crossings
+      every spare cell.                                       (``scripts/check_spare_cells.py``) take the list  17, at commit 1003231);
+                                                                                                                sign-off crossings
                                                               of used spares (``--used``).                      check, PASS with 7 of
                                                                                                                 7 items in run W10
+====  ============================================  ========  ================================================  ========================
+
+7 Power recovery review
+=======================
+
+Release 2.3 adds fine clock gates below the unit gates to bring the
+full-load power from 224.87 mW to at most 190 mW at 175 MHz in release
+2.2's footprint (specification, section 12.3). The section of the plan on
+the change was reviewed by one reviewer who had no part in it. The reviewer
+read the requirements, the plan and the standard-cell Liberty files, and ran
+nothing. Findings J1 and J2 rest partly on the plan's words, and J3 on its
+estimate. The findings are listed below with the fix and the test or run
+that covers each.
+
+====  ============================================  ========  ================================================  ========================
+Case  Failing case                                  Severity  Fix                                               Covered by
+====  ============================================  ========  ================================================  ========================
+J1    sg13g2_slgcp_1 comes in one size, so          high      Each fine gate's output is a clock net that the   ``make check-clock``:
+      clusters of different size below one unit               tree step buffers and balances against the other  every fine gate's
+      gate end 0.24 to 0.49 ns apart at the slow              leaves of its unit, and the routed balance takes  branch beside its
+      corner, and a fine gate in an SRAM capture              every fine-gated branch as a unit of its own.     unit's, the lane skew
+      branch would add about 0.70 ns to it and                The SRAMs and their capture registers stay on     at both corners in
+      break the lead window.                                  their unit gate's lead branch with no fine gate.  both modes, the SRAM
+                                                                                                                leads; the check fails
+                                                                                                                a gate fed by another
+                                                                                                                (``make
+                                                                                                                check-clock-fails``)
+J2    The plan let synthesis infer gates beside     medium    Every gate is a ``clock_gate`` instance in the    The synthesis log keeps
+      the hand-written ones, so a register could              RTL and synthesis infers none, so each register   29 gates, the 29
+      pass a second gate about 0.30 ns late.                  passes at most one fine gate below its unit       instances of the gate
+                                                              gate (specification 12.3).                        duty report; ``make
+                                                                                                                check-clock`` fails a
+                                                                                                                gate below two gates
+J3    The estimate counted the registers' clock     medium    The power of release 2.2 was measured by unit,    runs/power.rst section
+      pins twice and took the coefficient copies              class and register bank from the sign-off power   1 (``make
+      and FIFO entries as gated, so the saving                check's instance table and the workload run, and  power-breakdown``,
+      needed was not known against the design.                each candidate's saving computed before the RTL   ``make bank-duty``)
+                                                              changed.
+J4    The plan let a fine gate replace a load       medium    Every fine gate saves power only. The registers   Lane rules ``[gate
+      enable on registers that are read while               keep their load enable, and the gate's enable is  cover]`` on all 12
+      their enable is low, so an enable stuck high            high in every cycle in which one of them loads.   runs, failing the
+      could change the function, and such a mutant            A stuck-high enable then changes power alone.     ``narrow_gate_enable``
+      could not be called equivalent.                                                                           case; ``make
+                                                                                                                gate-duty``, failing
+                                                                                                                the
+                                                                                                                ``stage_gate_open``
+                                                                                                                case; the mutant with a
+                                                                                                                stage enable stuck at 1
+                                                                                                                survives and is listed
+                                                                                                                as equivalent
 ====  ============================================  ========  ================================================  ========================

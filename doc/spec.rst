@@ -685,13 +685,16 @@ way, all within L.
 11.5 Clock gating
 -----------------
 
-Each lane has clock gates (sg13g2_slgcp_1) for its decimator and for its
-scheduler and engine, and the readout has its own. They are enabled from
+Each lane has unit clock gates (sg13g2_slgcp_1) for its decimator and for
+its scheduler and engine, and the readout has its own. They are enabled from
 registered activity (samples in flight, FIFO not empty, pipeline busy,
-readout pending, clear sweep). Only the input valid registers, the activity
-logic and the status flags run free. The input data registers load only when
-``lane_valid`` is high. Each SRAM and the registers that capture its read
-data are clocked from the same gate.
+readout pending, clear sweep). From release 2.3, fine gates below the
+scheduler gate clock each engine stage element, the engine's block sums and
+the record FIFO entries only in cycles in which they load (section 12.3).
+Only the input valid registers, the activity logic and the status flags run
+free. The input data registers load only when ``lane_valid`` is high. Each
+SRAM and the registers that capture its read data are clocked from the same
+unit gate, with no fine gate between.
 
 12 Clocks and clock gating
 ==========================
@@ -746,27 +749,93 @@ ahead of the synchronized toggle that qualifies it.
 12.3 Clock gating
 -----------------
 
-Each gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper. Its
-enable is registered activity, and its test enable is ``scan_en``. The
-gates are listed below.
+Each gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper,
+instantiated in the RTL. Synthesis keeps these instances and infers no gate
+of its own, so every register passes at most one unit gate and at most one
+fine gate below it. A gate's test enable is ``scan_en``, so every register
+shifts in mode shift. The unit gates are listed below.
 
 =========================  ============  ==================================  =================================
 Gate                       Instance      Opens for                           Clocks
 =========================  ============  ==================================  =================================
 lane decimator             u_dec_gate    samples in flight, the clear sweep  decimator registers, its two 2P
                                                                              SRAMs and their capture registers
-lane scheduler and engine  u_sched_gate  records, FIFO not empty, updates    scheduler, engine, its three 1P
-                                         and readouts in flight, buffer      SRAMs and their capture registers
-                                         credits returned, apply hold, the
+lane scheduler and engine  u_sched_gate  records, FIFO not empty, updates    scheduler and engine registers
+                                         and readouts in flight, buffer      and fine gates, its three 1P
+                                         credits returned, apply hold, the   SRAMs and their capture registers
                                          clear sweep
 readout                    u_clock_gate  a word arriving, words buffered,    lane buffers, square root, stream
                                          square root busy, stream word held  registers
 =========================  ============  ==================================  =================================
 
-Each lane has its own pair of gates. The lane valid input registers, the
-activity logic, the status flags, the apply handshake and the reset
+Each lane has its own pair of unit gates. The lane valid input registers,
+the activity logic, the status flags, the apply handshake and the reset
 synchronizers run on ``core_clk`` without a gate. The ring node runs on
 ``ring_clk`` without a gate, because it must answer the ring at idle.
+
+Release 2.3 adds the fine gates below, each lane's own, under its scheduler
+gate. Element k of the engine pipeline (section 11.4) holds the operation
+that the k-th edge after its issue loaded, so it loads exactly when
+``stage_valid[k-1]`` is set (``op_valid`` for element 0), and it is read only
+while ``stage_valid[k]`` is set. The write-back element also loads for each
+clear write, and the block sums at ``clear_start`` and on each record that
+adds to them. Register counts are those of the synthesized netlist, duties
+are the share of core cycles with the gate open in the workload and idle
+windows of the testbench (``make gate-duty``), and the saving is that of the
+registers' clock pins and leaf clock wires estimated from release 2.2's
+measurement (runs/power.rst section 1), 9.62 uW a register at full duty, less
+5 uW for the gate.
+
+==============  ====================================  =========  ==================================  ========  ======  =======  ===========
+Gate            Registers                             Count      Enable (from)                       Workload  Idle    Bound    Saving
+==============  ====================================  =========  ==================================  ========  ======  =======  ===========
+stage 0         operation fields, record fields,      251        ``op_valid`` (scheduler register)   7.81 %    0 %     10 %     2.22 mW
+                pending word 0
+stage 1         products and squares, pending         344        ``stage_valid[0]``                  7.81 %    0 %     10 %     3.05 mW
+                word 1, peak code
+stage 2         transport, pending word 2, weights    514        ``stage_valid[1]``                  7.81 %    0 %     10 %     4.55 mW
+stage 3         charge subtract, inputs, carried      371        ``stage_valid[2]``                  7.81 %    0 %     10 %     3.29 mW
+                meters, held readings, step flags
+stage 4         charge partial products, meter        480        ``stage_valid[3]``                  7.81 %    0 %     10 %     4.25 mW
+                differences
+stage 5         meter partial products, charge step   732        ``stage_valid[4]``                  7.81 %    0 %     10 %     6.49 mW
+stage 6         meter steps, new charge               321        ``stage_valid[5]``                  7.81 %    0 %     10 %     2.84 mW
+stage 7         new meters, held readings             222        ``stage_valid[6]``                  7.81 %    0 %     10 %     1.96 mW
+stage 8         final word, readout word              273        ``stage_valid[7]``                  7.81 %    0 %     10 %     2.42 mW
+stage 9         write-back bins and data              216        ``stage_valid[8] | clearing``       7.81 %    0 %     10 %     1.91 mW
+block sums      sum_x, sum_square, sum_charge         108        ``clear_start | stage_valid[0] |    15.62 %   0 %     20 %     0.87 mW
+                                                                 stage_valid[2]``
+record FIFO     fifo_entry[0..7]                      440        ``rec_valid`` (decimator            6.25 %    0 %     10 %     3.96 mW
+                                                                 registers, one AND)
+==============  ====================================  =========  ==================================  ========  ======  =======  ===========
+
+The estimate comes to 37.8 mW a lane and 75.6 mW for the block, against the
+35 mW by which release 2.2's full-load figure must fall. The engine elements
+also stop loading new operands while they are empty, which saves the data
+power behind them on top of the estimate.
+
+Every fine gate saves power only. The registers below it keep their load
+enable in the RTL, and the gate's enable is high in every cycle in which one
+of them loads, so an enable held high changes power and not function. The
+lane rules check this cover at every gate (``[gate cover]``), and the duty
+report checks that each gate closes within its bound. The engine elements
+loaded on every cycle up to release 2.2, and each now takes the load enable
+given above. After reset an element that has not yet loaded holds an unknown
+value. Every read of such a value is qualified by its stage valid, which is
+reset, and no control output depends on it otherwise, which the four-state
+reset check decides.
+
+A fine gate's clock pin sees the edge a gate delay and the tree below the
+gate ahead of its registers, about 0.5 to 0.7 ns at the slow corner. Its
+enable is therefore a register output, or one gate from registers, and its
+budget is ``5.714 - 0.7 - 0.19`` less the latch setup of the gate, about
+4.7 ns for a clock-to-output and one gate. The unit gates sit higher in the
+tree than before, so their enables, ORs of registered activity, have about
+1.1 ns less than in release 2.2.
+
+The SRAMs and their capture registers hang below their unit gate as in
+release 2.1, with no fine gate, so the lead of section 16.2 holds as
+derived. An SRAM is selected only in a cycle with an access.
 
 Each SRAM and the registers that capture its read data hang below the same
 gate. At 5.714 ns the read does not close on shared clock timing, so each
@@ -792,16 +861,24 @@ leaf and loaded by their SRAMs' lead buffers, ended their branches 0.09 to
 global-route estimate predicted that gap within 0.1 ns of the routed value.
 The branches of each lane are therefore balanced on the extracted routed
 wires. A unit is a gate with every register below it, or the lane's ungated
-registers on one leaf net. The latest unit without stages sets the lane's
-aim, and each other unit gets up to two buffer stages (``sg13g2_buf_1`` to
-``sg13g2_buf_16``) ahead of its gate's clock pin or ahead of its registers,
-chosen by query so that its midrange at the slow corner lies nearest the
-aim. The stages stand above the gates and above every SRAM lead tap, so they
-change no lead and keep the gating as listed above, and they run at idle.
-The routed ECO step builds them (``lane<N>_<unit>_balance`` cells) after
-the SRAM lead trim, resizes them once more on wires extracted again and
-repairs hold after them. ``make check-clock`` reports every branch of each
-lane with the tree step's estimate beside it.
+registers on one leaf net. A unit gate with fine gates below it is never
+moved as a whole, because that would move its fine gates too. Each fine gate
+is then a unit, and the unit gate's own registers are taken by the tree net
+that feeds their leaf buffers, one unit for each such net (or one leaf net,
+where a leaf also clocks something else). The SRAM capture registers below
+such a gate are left out, so that no stage comes between them and their
+SRAM's lead tap, and they stay where the tree step put them. The latest
+unit without stages
+sets the lane's aim, and each other unit gets up to two buffer stages
+(``sg13g2_buf_1`` to ``sg13g2_buf_16``) ahead of its gate's clock pin, its
+leaf buffers or its registers, chosen by query so that its midrange at the
+slow corner lies nearest the aim. The routed ECO step builds them
+(``lane<N>_<unit>_balance`` cells) after the SRAM lead trim, resizes them
+once more on wires extracted again, reads the constraints again, since the
+port budgets count from the mean register arrival that the stages move, and
+repairs setup and then hold on extracted wires by sizing and buffering
+alone. ``make check-clock`` reports every branch of each lane, the fine
+gates' beside their unit's, with the tree step's estimate beside it.
 
 13 Scan and test
 ================

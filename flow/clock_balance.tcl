@@ -33,26 +33,50 @@ proc balance_stages {net} {
     return $stages
 }
 
+# Gates that drive other gates, by name
+proc parent_gates {block} {
+    set parents [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        set parent [lindex [clock_source [$inst findITerm CLK]] 1]
+        if {$parent ne "NULL"} {
+            dict set parents [$parent getName] 1
+        }
+    }
+    return $parents
+}
+
 # The units that the balance moves in one lane: each gate with every
 # register below it, and the lane's ungated registers on each leaf net.
-# A unit's stages stand ahead of its load pins, and its probe pins tell
-# how far the stages move it.
+# A unit gate with fine gates below it is never moved as a whole, so its
+# own registers are taken leaf by leaf like the ungated ones. A unit's
+# stages stand ahead of its load pins, and its probe pins tell how far the
+# stages move it.
 proc lane_units {block lane} {
     set units {}
     set leaves [dict create]
+    set below_parent [dict create]
+    set parents [parent_gates $block]
+
     lassign [register_branches $block {}] branches spares
     dict for {key pins} $branches {
         lassign $key clock region branch part
-        if {$clock ne "core_clk" || $region ne "lane$lane"} {
-            continue
-        }
-        if {$branch eq "ungated"} {
-            foreach pin $pins {
-                dict lappend leaves [[[$block findITerm $pin] getNet] getName] $pin
-            }
+        if {$clock ne "core_clk" || $region ne $lane} {
             continue
         }
         set gate [lindex [clock_source [$block findITerm [lindex $pins 0]]] 1]
+        if {$branch eq "ungated" || [dict exists $parents [$gate getName]]} {
+            foreach pin $pins {
+                set net [[[$block findITerm $pin] getNet] getName]
+                dict lappend leaves $net $pin
+                if {$branch ne "ungated"} {
+                    dict set below_parent $net 1
+                }
+            }
+            continue
+        }
         set gate_name [$gate getName]
         if {[dict exists $units $gate_name]} {
             dict with units $gate_name {
@@ -62,11 +86,56 @@ proc lane_units {block lane} {
         }
         lassign [$gate getLocation] x y
         dict set units $gate_name [dict create \
-            tag       [expr {$branch eq "decimator" ? "dec" : $branch eq "scheduler" ? "sched" : $branch}] \
+            tag       [string map {. _} [expr {$branch eq "decimator" ? "dec" : $branch eq "scheduler" ? "sched" : $branch}]] \
             pins_all  $pins \
             load_pins [list $gate_name/CLK] \
             probe     [list $gate_name/GCLK] \
             location  [list $x $y]]
+    }
+    # Below a unit gate with fine gates, the leaf buffers that clock only
+    # such registers are taken together by the tree net that feeds them, so
+    # that one stage moves every leaf of that net. Any other leaf is a unit
+    # of its own.
+    set groups [dict create]
+    dict for {net pins} $leaves {
+        if {![dict exists $below_parent $net]} {
+            continue
+        }
+        set leaf_net [$block findNet $net]
+        set driver [net_driver $leaf_net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]] ||
+            [string match *_balance* [$driver getName]] ||
+            [llength [$leaf_net getITerms]] != [llength $pins] + 1} {
+            continue
+        }
+        set parent [[$driver findITerm A] getNet]
+        while {[net_driver $parent] ne "NULL" && [string match *_balance* [[net_driver $parent] getName]]} {
+            set parent [[[net_driver $parent] findITerm A] getNet]
+        }
+        dict lappend groups [$parent getName] [list "[$driver getName]/A" $pins]
+        dict unset leaves $net
+    }
+    set index 0
+    dict for {parent members} $groups {
+        set inputs {}
+        set pins {}
+        set xs {}
+        set ys {}
+        foreach member $members {
+            lassign $member input registers
+            lappend inputs $input
+            lappend pins {*}$registers
+            lassign [[[$block findITerm $input] getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        dict set units "group $parent" [dict create \
+            tag       group[incr index] \
+            pins_all  $pins \
+            load_pins $inputs \
+            probe     $inputs \
+            location  [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]]
     }
     set index 0
     dict for {net pins} $leaves {
@@ -78,7 +147,7 @@ proc lane_units {block lane} {
             lappend ys $y
         }
         dict set units "leaf $net" [dict create \
-            tag       ungated[incr index] \
+            tag       leaf[incr index] \
             pins_all  $pins \
             load_pins $pins \
             probe     $pins \
@@ -130,7 +199,7 @@ proc set_unit_stages {block lane unit cells} {
     lappend nets [$net getName]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     lassign [dict get $unit location] x y
-    set name lane${lane}_[dict get $unit tag]_balance
+    set name ${lane}_[dict get $unit tag]_balance
     foreach cell $cells {
         insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -155,7 +224,7 @@ proc balance_lanes {block resize_only} {
     global balance_configs balance_sizes
     set touched {}
     set movable {}
-    foreach lane {0 1} {
+    foreach lane {lane0 lane1 common} {
         set units [lane_units $block $lane]
         set aim ""
         set aim_unit ""
@@ -169,9 +238,9 @@ proc balance_lanes {block resize_only} {
             }
         }
         if {$aim eq ""} {
-            error "every unit of lane $lane has balance stages, so no aim is left"
+            error "every unit of $lane has balance stages, so no aim is left"
         }
-        puts [format "lane %d aim %.3f ns slow (%s)" $lane $aim $aim_unit]
+        puts [format "%s aim %.3f ns slow (%s)" $lane $aim $aim_unit]
 
         dict for {name unit} $units {
             if {$name eq $aim_unit} {

@@ -57,6 +57,15 @@ proc gate_branch {gate} {
     if {[regexp {u_clock_gate} $name]} {
         return readout
     }
+    if {[regexp {g_stage_gate\\?\[(\d+)\\?\]} $name -> stage]} {
+        return scheduler.stage$stage
+    }
+    if {[regexp {u_sums_gate} $name]} {
+        return scheduler.sums
+    }
+    if {[regexp {u_fifo_gate} $name]} {
+        return scheduler.fifo
+    }
     return $name
 }
 

@@ -20,73 +20,11 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# -----------------------------------------------------------------------------
-# Leads on extracted wires
-# -----------------------------------------------------------------------------
-
-# Placement and global-route estimates of the lead miss the extracted value
-# by up to 0.13 ns, so the lead is judged here on the routed wires. A group
-# that lies outside its window gets one delay stage more beside its macro,
-# or one less, or the cell that drives the macro one size step slower or
-# faster, whichever keeps the other end of the window. The extraction goes
-# through a SPEF file, as in the final step, so that every corner reads it.
+# The extraction goes through a SPEF file, as in the final step, so that
+# every corner reads it.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_2_route.spef
 read_spef  $build_dir/5_2_route.spef
-unset_dont_touch [get_cells sram_g*_lead*]
-
-# A delay stage costs about 0.14 ns once routed, a size step of the cell
-# that drives the macro a few 10 ps
-set stage_delay 0.14
-set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
-set larger  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
-
-set touched {}
-foreach group [sram_groups $block] {
-    lassign $group macro clock_pins capture_pins
-    set name [clock_group_name $macro]
-    lassign [sram_lead $group slow] least most
-    set change none
-
-    set driver [clock_driver [lindex $clock_pins 0]]
-    set above  [clock_driver "[$driver getName]/A"]
-    set master [[$driver getMaster] getName]
-    set is_stage [string match ${name}_lead* [$above getName]]
-    if {$most > $lead_high && $least - $stage_delay >= $lead_low + 0.01} {
-        lassign [pin_location [lindex $clock_pins 0]] pin_x pin_y
-        set box      [$macro getBBox]
-        set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set offset   [expr {$macro_halo_y + 4.0}]
-        set y [expr {$pin_y < $centre_y ? $pin_y - $offset : $pin_y + $offset}]
-        set old_net [[$block findITerm [lindex $clock_pins 0]] getNet]
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $clock_pins] \
-            -location [list $pin_x $y] -buffer_name ${name}_lead -net_name ${name}_lead_clock
-        lappend touched $old_net [[$block findITerm [lindex $clock_pins 0]] getNet]
-        set change "stage added"
-    } elseif {$most > $lead_high && [dict exists $smaller $master]} {
-        $driver swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
-        lappend touched [[$driver findITerm A] getNet] [[$driver findITerm X] getNet]
-        set change "[dict get $smaller $master] for $master"
-    } elseif {$least < $lead_low && [dict exists $larger $master]} {
-        $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
-        lappend touched [[$driver findITerm A] getNet] [[$driver findITerm X] getNet]
-        set change "[dict get $larger $master] for $master"
-    } elseif {$least < $lead_low && $is_stage && $most + $stage_delay <= $lead_high - 0.01} {
-        set input_net  [[$driver findITerm A] getNet]
-        set output_net [[$driver findITerm X] getNet]
-        foreach pin $clock_pins {
-            set iterm [$block findITerm $pin]
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $output_net
-        lappend touched $input_net
-        set change "stage taken out"
-    }
-    puts [format "%-12s lead %.3f to %.3f ns slow  %s" $name $least $most $change]
-}
-set_dont_touch [get_cells sram_g*_lead*]
 
 # -----------------------------------------------------------------------------
 # Routing of the touched nets
@@ -140,14 +78,6 @@ proc extract_again {spef} {
     read_spef  $spef
 }
 
-set touched [lsort -unique [lmap net $touched {$net getName}]]
-set movable {}
-foreach inst [$block getInsts] {
-    if {[string match sram_g*_lead* [$inst getName]]} {
-        lappend movable $inst
-    }
-}
-reroute_changes $touched $movable $build_dir/5_3_lead_drc.rpt
 
 # -----------------------------------------------------------------------------
 # Lane balance on extracted wires
@@ -157,7 +87,8 @@ reroute_changes $touched $movable $build_dir/5_3_lead_drc.rpt
 # neither the placement nor the global-route estimate of that gap holds
 # once routed, so the branches are balanced here. Each unit that ends
 # before its lane's latest gets delay stages ahead of its gate, or ahead of
-# its registers on an ungated leaf. The first round may add and remove
+# its registers on an ungated leaf. The common registers, the readout's
+# among them, are balanced the same way. The first round may add and remove
 # stages, the second only resizes the stage nearest each unit, on wires
 # extracted after the first.
 extract_again $build_dir/5_3_balance.spef
@@ -172,21 +103,168 @@ set_dont_touch [get_cells *_balance*]
 reroute_changes $touched $movable $build_dir/5_3_balance_drc.rpt
 
 # -----------------------------------------------------------------------------
-# Hold after the balance
+# Leads on extracted wires
 # -----------------------------------------------------------------------------
 
-# The stages move whole branches after the last repair on global routes, so
-# hold is repaired once more on extracted wires. Only new hold cells move.
+# Placement and global-route estimates of the lead miss the extracted value
+# by up to 0.13 ns, and the balance stages ahead of the capture registers
+# below a unit gate with fine gates move it too, so the lead is judged here,
+# after the balance, on the routed wires. A group
+# that lies outside its window gets one delay stage more beside its macro,
+# or one less, or the cell that drives the macro one size step slower or
+# faster, whichever keeps the other end of the window.
 extract_again $build_dir/5_3_balance.spef
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+unset_dont_touch [get_cells sram_g*_lead*]
+
+# A delay stage costs about 0.14 ns once routed, a size step of the cell
+# that drives the macro a few 10 ps
+set stage_delay 0.14
+set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
+set larger  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+
+# Delay of a lead stage at the slow corner, from its input to its output
+proc stage_time {stage} {
+    set input  [clock_latency [get_pins "[$stage getName]/A"] core_clk slow]
+    set output [clock_latency [get_pins "[$stage getName]/X"] core_clk slow]
+    if {$input eq "" || $output eq ""} {
+        return 1.0
+    }
+    expr {$output - $input}
 }
-repair_timing -hold -hold_margin 0.05
-set movable {}
+
+# Up to five rounds, each making one change at each SRAM whose lead lies
+# outside its window, on the wires in hand
 set touched {}
+for {set round 1} {$round <= 5} {incr round} {
+    set changes 0
+    foreach group [sram_groups $block] {
+        lassign $group macro clock_pins capture_pins
+        set name [clock_group_name $macro]
+        lassign [sram_lead $group slow] least most
+        set change none
+
+        set driver [clock_driver [lindex $clock_pins 0]]
+        set above  [clock_driver "[$driver getName]/A"]
+        set master [[$driver getMaster] getName]
+        set is_stage [string match ${name}_lead* [$above getName]]
+
+        # The stage that a resize takes: the one at the pins, or the nearest
+        # lead stage above it that has a size left in the wanted direction
+        set chain {}
+        set stage $driver
+        while {[string match ${name}_lead* [$stage getName]]} {
+            lappend chain $stage
+            set stage [clock_driver "[$stage getName]/A"]
+        }
+        # A stage may come out with the lead up to 0.04 ns over the top where a
+        # stage above it can still be made slower in a later round
+        set regain -0.01
+        foreach stage [lrange $chain 1 end] {
+            if {[dict exists $smaller [[$stage getMaster] getName]]} {
+                set regain 0.04
+            }
+        }
+        set faster ""
+        set slower ""
+        foreach stage $chain {
+            set size [[$stage getMaster] getName]
+            if {$faster eq "" && [dict exists $larger $size]} {
+                set faster $stage
+            }
+            if {$slower eq "" && [dict exists $smaller $size]} {
+                set slower $stage
+            }
+        }
+        if {$most > $lead_high && $least - $stage_delay >= $lead_low + 0.01} {
+            lassign [pin_location [lindex $clock_pins 0]] pin_x pin_y
+            set box      [$macro getBBox]
+            set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set offset   [expr {$macro_halo_y + 4.0}]
+            set y [expr {$pin_y < $centre_y ? $pin_y - $offset : $pin_y + $offset}]
+            set old_net [[$block findITerm [lindex $clock_pins 0]] getNet]
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $clock_pins] \
+                -location [list $pin_x $y] -buffer_name ${name}_lead -net_name ${name}_lead_clock
+            lappend touched $old_net [[$block findITerm [lindex $clock_pins 0]] getNet]
+            set change "stage added"
+        } elseif {$most > $lead_high && $slower ne ""} {
+            set size [[$slower getMaster] getName]
+            $slower swapMaster [[ord::get_db] findMaster [dict get $smaller $size]]
+            lappend touched [[$slower findITerm A] getNet] [[$slower findITerm X] getNet]
+            set change "[dict get $smaller $size] for $size at [$slower getName]"
+        } elseif {$least < $lead_low && $faster ne ""} {
+            set size [[$faster getMaster] getName]
+            $faster swapMaster [[ord::get_db] findMaster [dict get $larger $size]]
+            lappend touched [[$faster findITerm A] getNet] [[$faster findITerm X] getNet]
+            set change "[dict get $larger $size] for $size at [$faster getName]"
+        } elseif {$least < $lead_low && $is_stage && $most + [stage_time $driver] <= $lead_high + $regain} {
+            set input_net  [[$driver findITerm A] getNet]
+            set output_net [[$driver findITerm X] getNet]
+            foreach pin $clock_pins {
+                set iterm [$block findITerm $pin]
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $output_net
+            lappend touched $input_net
+            set change "stage taken out"
+        }
+        if {$change ne "none"} {
+            incr changes
+        }
+        puts [format "round %d %-12s lead %.3f to %.3f ns slow  %s" $round $name $least $most $change]
+    }
+    if {$changes == 0} {
+        break
+    }
+}
+set_dont_touch [get_cells sram_g*_lead*]
+
+set touched [lsort -unique [lmap net $touched {$net getName}]]
+set movable {}
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
+    if {[string match sram_g*_lead* [$inst getName]]} {
+        lappend movable $inst
+    }
+}
+reroute_changes $touched $movable $build_dir/5_3_lead_drc.rpt
+
+# -----------------------------------------------------------------------------
+# Setup and hold after the balance
+# -----------------------------------------------------------------------------
+
+# Master and place of every cell, to find what a repair added, resized or
+# moved
+proc cell_masters {} {
+    global block
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $masters
+}
+
+# Cells added, resized or moved since the given masters were taken, and the
+# signal nets on their pins
+proc repaired_cells {before} {
+    global block
+    set movable {}
+    set touched {}
+    set now [dict create]
+    foreach inst [$block getInsts] {
+        dict set now [$inst getName] 1
+    }
+    dict for {name place} $before {
+        if {![dict exists $now $name]} {
+            error "the repair took out $name, which leaves its nets without wires"
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            continue
+        }
         lappend movable $inst
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
@@ -194,9 +272,44 @@ foreach inst [$block getInsts] {
             }
         }
     }
+
+    # A change that the repair takes back still leaves its nets without
+    # detailed wires
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend touched [$net getName]
+        }
+    }
+    return [list [lsort -unique $touched] $movable]
 }
+
+# The port budgets count from the mean register clock arrival, which the
+# stages move, so a port path that met its budget before the balance can
+# miss it after (stream_tready in release 2.2). The constraints are read
+# again and setup is repaired on extracted wires, then hold, since the
+# stages move whole branches after the last repair on global routes. Only
+# new and resized cells move.
+extract_again $build_dir/5_3_balance.spef
+read_constraints_again
+report_worst_slack -max -digits 3
+set before [cell_masters]
+# Buffers taken out, pin swaps and logic rebuilt would leave routed nets
+# open, so the repair only sizes and buffers, and the clock tree stays as
+# balanced.
+repair_timing -setup -setup_margin 0.05 -sequence {size buffer} -skip_last_gasp
+lassign [repaired_cells $before] touched movable
+puts "cells added or resized by setup repair after the balance: [llength $movable]"
+reroute_changes $touched $movable $build_dir/5_3_setup_drc.rpt
+
+extract_again $build_dir/5_3_balance.spef
+set before [cell_masters]
+repair_timing -hold -hold_margin 0.05 -skip_cell_moves
+lassign [repaired_cells $before] touched movable
 puts "hold cells added after the balance: [llength $movable]"
-reroute_changes [lsort -unique $touched] $movable $build_dir/5_3_hold_drc.rpt
+reroute_changes $touched $movable $build_dir/5_3_hold_drc.rpt
+extract_again $build_dir/5_3_balance.spef
+report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 write_db $build_dir/5_3_lead.odb

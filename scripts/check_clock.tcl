@@ -136,6 +136,29 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     }
 }
 
+# -----------------------------------------------------------------------------
+# Gates above each register
+# -----------------------------------------------------------------------------
+
+# A register passes at most one gate below a unit gate. A fine gate is one
+# fed by another gate, and no gate may be fed through a fine gate.
+set fine_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set parent [lindex [clock_source [$inst findITerm CLK]] 1]
+    if {$parent eq "NULL"} {
+        continue
+    }
+    lappend fine_gates $inst
+    set grandparent [lindex [clock_source [$parent findITerm CLK]] 1]
+    if {$grandparent ne "NULL"} {
+        fail "clock gate [$inst getName] lies below two gates, [$parent getName] and [$grandparent getName]"
+    }
+}
+puts "fine clock gates: [llength $fine_gates], each below one unit gate"
+
 set sinks {}
 dict for {key pins} $branches {
     lassign $key clock region branch part
