@@ -16,7 +16,7 @@ comma := ,
 
 include tools/tools.mk
 
-.PHONY: all ci signoff synth synth-units floorplan place picture early equivalence check-floorplan \
+.PHONY: all ci signoff path-classes synth synth-units floorplan place picture early equivalence check-floorplan \
         check-floorplan-fails signoff-rtl bench cts route gds check-clock check-clock-fails clean FORCE \
         spare-map spare-report check-spare-cells check-spare-cells-fails
 .DELETE_ON_ERROR:
@@ -241,7 +241,7 @@ check-clock-fails: $(FINAL)/6_final.def $(CLOCK_ESTIMATE)
 	    $(call run_layout,tests/cases/gate_below_gate.tcl,$(FINAL)/logs/gate_below_gate.log)
 	if CHECK_DB=$(FINAL)/clock_faults.odb CHECK_SPEF=$(FINAL)/6_final.spef CHECK_ESTIMATE=$(CLOCK_ESTIMATE) \
 	    $(call run_layout_status,scripts/check_clock.tcl,$(FINAL)/logs/check_clock_faults.log); then \
-	    echo "clock check passed a layout with three clock faults"; exit 1; fi
+	    echo "clock check passed a layout with four clock faults"; exit 1; fi
 	grep '^FAIL' $(FINAL)/logs/check_clock_faults.log
 	grep -q '^FAIL: .*u_dec\.u_d0\.u_macro pin .* has no lead branch of its own' $(FINAL)/logs/check_clock_faults.log
 	grep -q '^FAIL: .*u_dec\.u_d0\.u_macro clock lead .* at slow, outside 0\.450 to 0\.600' $(FINAL)/logs/check_clock_faults.log
@@ -255,6 +255,14 @@ check-clock-fails: $(FINAL)/6_final.def $(CLOCK_ESTIMATE)
 	grep -q '^FAIL: clock gate g_lane[^ ]*0[^ ]*\.u_lane\.u_engine\.g_stage_gate[^ ]*0[^ ]*\.u_gate\.u_cell lies below two gates' \
 	    $(FINAL)/logs/check_clock_faults.log
 	echo "clock check caught the fine gate below another"
+
+# Worst paths of the routed layout by class of the timing budget, and the
+# ten worst setup and hold endpoints
+path-classes: $(FINAL)/6_final.def
+	CLASS_DB=$(FINAL)/6_final.odb CLASS_STAGE=routed CLASS_SPEF=$(FINAL)/6_final.spef \
+	    $(call run_layout,flow/path_classes.tcl,$(FINAL)/logs/path_classes.log)
+	sed -n '/^path classes:/,/^path classes end/p; /^worst setup endpoints/,/^worst endpoints end/p' \
+	    $(FINAL)/logs/path_classes.log
 
 signoff-rtl:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants

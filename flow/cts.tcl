@@ -160,6 +160,21 @@ proc clock_path_inputs {pin_name} {
     return $inputs
 }
 
+# Loads on a net. The kit's fanout limit holds on clock nets too, so a tap
+# must have room for one more load: the lead buffer.
+set max_fanout 8
+
+proc net_loads {name} {
+    global block
+    set loads 0
+    foreach term [[$block findNet $name] getITerms] {
+        if {![$term isOutputSignal]} {
+            incr loads
+        }
+    }
+    expr {$loads + [llength [[$block findNet $name] getBTerms]]}
+}
+
 set lead_buffers 0
 foreach group $groups {
     lassign $group macro clock_pins capture_pins
@@ -186,7 +201,7 @@ foreach group $groups {
             continue
         }
         set top $net
-        if {$tap eq "" && $capture - $time >= $lead_aim + 0.15} {
+        if {$tap eq "" && $capture - $time >= $lead_aim + 0.15 && [net_loads $net] < $max_fanout} {
             set tap $net
         }
     }

@@ -109,10 +109,10 @@ reroute_changes $touched $movable $build_dir/5_3_balance_drc.rpt
 # Placement and global-route estimates of the lead miss the extracted value
 # by up to 0.13 ns, and the balance stages ahead of the capture registers
 # below a unit gate with fine gates move it too, so the lead is judged here,
-# after the balance, on the routed wires. A group
-# that lies outside its window gets one delay stage more beside its macro,
-# or one less, or the cell that drives the macro one size step slower or
-# faster, whichever keeps the other end of the window.
+# after the balance, on the routed wires. A group that lies outside its
+# window gets one of its lead stages one size step larger or smaller,
+# whichever brings the lead nearest its window by query, or else one delay
+# stage more beside its macro, or one less.
 extract_again $build_dir/5_3_balance.spef
 unset_dont_touch [get_cells sram_g*_lead*]
 
@@ -132,6 +132,14 @@ proc stage_time {stage} {
     expr {$output - $input}
 }
 
+# How far a lead lies outside its window, narrowed by 0.01 ns at the bottom
+# and 0.02 ns at the top, because routing the changed nets moved a lead by
+# up to 0.01 ns (run L8)
+proc lead_error {least most} {
+    global lead_low lead_high
+    expr {max(0.0, $lead_low + 0.01 - $least) + max(0.0, $most - ($lead_high - 0.02))}
+}
+
 # Up to five rounds, each making one change at each SRAM whose lead lies
 # outside its window, on the wires in hand
 set touched {}
@@ -145,17 +153,42 @@ for {set round 1} {$round <= 5} {incr round} {
 
         set driver [clock_driver [lindex $clock_pins 0]]
         set above  [clock_driver "[$driver getName]/A"]
-        set master [[$driver getMaster] getName]
         set is_stage [string match ${name}_lead* [$above getName]]
 
-        # The stage that a resize takes: the one at the pins, or the nearest
-        # lead stage above it that has a size left in the wanted direction
+        # The lead stages, from the one at the pins up to the lead buffer
         set chain {}
         set stage $driver
         while {[string match ${name}_lead* [$stage getName]]} {
             lappend chain $stage
             set stage [clock_driver "[$stage getName]/A"]
         }
+
+        # Each lead stage one size step either way, by query on the wires in
+        # hand, because a larger stage also loads the one above it and can
+        # end later. The step that brings the lead nearest its window stays.
+        set error [lead_error $least $most]
+        set best ""
+        set best_error $error
+        if {$error > 0} {
+            foreach stage $chain {
+                set size [[$stage getMaster] getName]
+                foreach table [list $larger $smaller] {
+                    if {![dict exists $table $size]} {
+                        continue
+                    }
+                    set trial [dict get $table $size]
+                    $stage swapMaster [[ord::get_db] findMaster $trial]
+                    lassign [sram_lead $group slow] trial_least trial_most
+                    $stage swapMaster [[ord::get_db] findMaster $size]
+                    set trial_error [lead_error $trial_least $trial_most]
+                    if {$trial_error < $best_error - 0.002} {
+                        set best [list $stage $size $trial]
+                        set best_error $trial_error
+                    }
+                }
+            }
+        }
+
         # A stage may come out with the lead up to 0.04 ns over the top where a
         # stage above it can still be made slower in a later round
         set regain -0.01
@@ -164,18 +197,13 @@ for {set round 1} {$round <= 5} {incr round} {
                 set regain 0.04
             }
         }
-        set faster ""
-        set slower ""
-        foreach stage $chain {
-            set size [[$stage getMaster] getName]
-            if {$faster eq "" && [dict exists $larger $size]} {
-                set faster $stage
-            }
-            if {$slower eq "" && [dict exists $smaller $size]} {
-                set slower $stage
-            }
-        }
-        if {$most > $lead_high && $least - $stage_delay >= $lead_low + 0.01} {
+
+        if {$best ne ""} {
+            lassign $best stage size trial
+            $stage swapMaster [[ord::get_db] findMaster $trial]
+            lappend touched [[$stage findITerm A] getNet] [[$stage findITerm X] getNet]
+            set change "$trial for $size at [$stage getName]"
+        } elseif {$most > $lead_high && $least - $stage_delay >= $lead_low + 0.01} {
             lassign [pin_location [lindex $clock_pins 0]] pin_x pin_y
             set box      [$macro getBBox]
             set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -186,16 +214,6 @@ for {set round 1} {$round <= 5} {incr round} {
                 -location [list $pin_x $y] -buffer_name ${name}_lead -net_name ${name}_lead_clock
             lappend touched $old_net [[$block findITerm [lindex $clock_pins 0]] getNet]
             set change "stage added"
-        } elseif {$most > $lead_high && $slower ne ""} {
-            set size [[$slower getMaster] getName]
-            $slower swapMaster [[ord::get_db] findMaster [dict get $smaller $size]]
-            lappend touched [[$slower findITerm A] getNet] [[$slower findITerm X] getNet]
-            set change "[dict get $smaller $size] for $size at [$slower getName]"
-        } elseif {$least < $lead_low && $faster ne ""} {
-            set size [[$faster getMaster] getName]
-            $faster swapMaster [[ord::get_db] findMaster [dict get $larger $size]]
-            lappend touched [[$faster findITerm A] getNet] [[$faster findITerm X] getNet]
-            set change "[dict get $larger $size] for $size at [$faster getName]"
         } elseif {$least < $lead_low && $is_stage && $most + [stage_time $driver] <= $lead_high + $regain} {
             set input_net  [[$driver findITerm A] getNet]
             set output_net [[$driver findITerm X] getNet]

@@ -7,15 +7,20 @@
 # Environment:
 #   CLASS_DB     the database to read (default: the placed layout)
 #   CLASS_STAGE  placed (ideal clocks, placement parasitics), cts
-#                (propagated clocks, placement parasitics) or grt
-#                (propagated clocks, global-route parasitics); default placed
+#                (propagated clocks, placement parasitics), grt
+#                (propagated clocks, global-route parasitics) or routed
+#                (the final layout with its extracted SPEF at both
+#                corners); default placed
+#   CLASS_SPEF   the SPEF of a routed layout
 #
 # Each endpoint within 0.5 ns of failing is put in the first class whose
 # rule matches its start and end pins. The report gives, for each class,
 # the number of endpoints with negative slack, their total, the worst slack
-# and the worst path's start and end.
+# and the worst path's start and end, then the ten worst setup endpoints
+# and, on a routed layout, the ten worst hold endpoints at the fast corner.
 
 source flow/settings.tcl
+source flow/corners.tcl
 
 set db    [expr {[info exists ::env(CLASS_DB)] ? $::env(CLASS_DB) : "$build_dir/3_place.odb"}]
 set stage [expr {[info exists ::env(CLASS_STAGE)] ? $::env(CLASS_STAGE) : "placed"}]
@@ -26,11 +31,17 @@ read_db $db
 if {$stage ne "placed"} {
     set ::clock_tree_built 1
 }
-read_timing_views $slow_libs
+if {$stage eq "routed"} {
+    read_corner_views
+} else {
+    read_timing_views $slow_libs
+}
 if {$stage ne "placed"} {
     set_propagated_clock [all_clocks]
 }
-if {$stage eq "grt"} {
+if {$stage eq "routed"} {
+    read_spef $::env(CLASS_SPEF)
+} elseif {$stage eq "grt"} {
     set_routing_layers -signal $min_signal_layer-$max_signal_layer
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
@@ -46,6 +57,7 @@ if {$stage eq "grt"} {
 set classes {
     sram_read      {u_macro/}  {}
     sram_inputs    {}  {u_macro/}
+    fine_gate      {}  {(g_stage_gate|u_sums_gate|u_fifo_gate).*/GATE$}
     gate_enable    {}  {/GATE$}
     lane_inputs    {^lane_}  {}
     stream_ports   {^stream_tready}  {}
@@ -87,8 +99,9 @@ proc pin_or_port {name} {
     return [get_ports $name]
 }
 
+set scene_args [expr {$stage eq "routed" ? {-scenes slow} : {}}]
 set ends [find_timing_paths -path_delay max -group_path_count 100000 \
-              -endpoint_path_count 1 -slack_max 0.5 -sort_by_slack]
+              -endpoint_path_count 1 -slack_max 0.5 -sort_by_slack {*}$scene_args]
 
 set stats [dict create]
 foreach {name start_rule end_rule} $classes {
@@ -136,3 +149,25 @@ foreach {name start_rule end_rule} $classes {
     report_checks -path_delay max -from [pin_or_port $worst_start] -to [pin_or_port $worst_end] \
         -fields {fanout cap slew} -digits 3
 }
+
+# The ten worst endpoints of setup, and of hold where the layout is routed
+proc worst_ends {delay scene_args} {
+    set rows [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 \
+                  -sort_by_slack {*}$scene_args]
+    puts [format "%-4s %8s  %-16s %s" rank slack class "start -> end"]
+    set rank 0
+    foreach path_end $rows {
+        set start [pin_name [get_property $path_end startpoint]]
+        set end   [pin_name [get_property $path_end endpoint]]
+        puts [format "%-4d %8.3f  %-16s %s -> %s" [incr rank] [get_property $path_end slack] \
+            [class_of $start $end] $start $end]
+    }
+}
+
+puts "worst setup endpoints"
+worst_ends max $scene_args
+if {$stage eq "routed"} {
+    puts "worst hold endpoints, fast corner"
+    worst_ends min {-scenes fast}
+}
+puts "worst endpoints end"
