@@ -36,7 +36,9 @@ module det_engine (
     // Element k of a stage array is loaded by the k-th edge after the issue
     // edge (0). The state SRAMs are read at edge 0 and written at edge 10.
     // Every element k register loads only when an operation enters it, and
-    // is read only while that operation is in it.
+    // is read only while that operation is in it. The stage arrays are
+    // packed, because their elements load on clocks of their own, which an
+    // unpacked array would leave as a memory with a write port per clock.
 
     // State word {S2, S1, S0}
     localparam int QP_METER   = 0;
@@ -102,9 +104,9 @@ module det_engine (
     // -------------------------------------------------------------------------
 
     logic       stage_valid   [9:0];
-    logic       stage_readout [7:0];
-    logic [7:0] stage_bin     [8:0];
-    logic       stage_last    [7:0];
+    logic [7:0]      stage_readout;
+    logic [8:0][7:0] stage_bin;
+    logic [7:0]      stage_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -213,9 +215,9 @@ module det_engine (
     logic [8:0]  weight_offset;
     logic [19:0] record_sum;
     logic [8:0]  record_weight;
-    logic        record_sum_valid [2:0];
-    logic        record_block_end [2:0];
-    logic [17:0] record_peak      [2:0];
+    logic [2:0]       record_sum_valid;
+    logic [2:0]       record_block_end;
+    logic [2:0][17:0] record_peak;
 
     // Position weight in units of 2^-8, 0.75 plus (Q + 1) / R. The low
     // eight bits of the full 16-bit fraction are always zero.
@@ -254,7 +256,7 @@ module det_engine (
     // -------------------------------------------------------------------------
 
     logic [191:0] final_word;
-    logic [31:0]  qp_charge_new [7:6];
+    logic [7:6][31:0] qp_charge_new;
     logic [31:0]  qp_meter_new;
     logic [31:0]  avg_meter_new;
     logic [31:0]  rms_meter_new;
@@ -392,7 +394,7 @@ module det_engine (
     // result when the field is needed, and a readout stands for zero.
 
     // Final words passing stage 8 before the memory data arrive
-    logic [191:0] pending_word [2:0];
+    logic [2:0][191:0] pending_word;
     logic         pending_have [2:0];
     logic         pending_hit  [2:0];
 
@@ -513,8 +515,8 @@ module det_engine (
     logic [40:0] charge_weight_product;
     logic [29:0] square_low;
     logic [29:0] square_high;
-    logic [19:0] avg_input [3:1];
-    logic [15:0] peak_code [7:1];
+    logic [3:1][19:0] avg_input;
+    logic [7:1][15:0] peak_code;
 
     always_ff @(posedge stage_clk[1]) begin
         if (stage_load[1]) begin
@@ -618,15 +620,15 @@ module det_engine (
 
     logic signed [32:0] charge_difference;
     logic [31:0]        charge_coefficient;
-    logic [31:0]        charge_old [5:3];
+    logic [5:3][31:0]   charge_old;
     logic [31:0]        qp_input;
     logic [31:0]        rms_input;
     logic [95:0]        meter_carried;
-    logic [63:0]        held [7:3];
-    logic               qp_step [7:3];
-    logic               avg_step [7:3];
-    logic               rms_step [7:3];
-    logic               peak_step [7:3];
+    logic [7:3][63:0]   held;
+    logic [7:3]         qp_step;
+    logic [7:3]         avg_step;
+    logic [7:3]         rms_step;
+    logic [7:3]         peak_step;
 
     always_ff @(posedge stage_clk[3]) begin
         if (stage_load[3]) begin
@@ -729,9 +731,9 @@ module det_engine (
     logic signed [32:0] qp_difference;
     logic signed [32:0] avg_difference;
     logic signed [32:0] rms_difference;
-    logic [31:0]        qp_meter_old  [6:4];
-    logic [31:0]        avg_meter_old [6:4];
-    logic [31:0]        rms_meter_old [6:4];
+    logic [6:4][31:0]   qp_meter_old;
+    logic [6:4][31:0]   avg_meter_old;
+    logic [6:4][31:0]   rms_meter_old;
 
     always_ff @(posedge stage_clk[4]) begin
         if (stage_load[4]) begin
