@@ -273,7 +273,7 @@ bench: signoff-rtl
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails gate-duty gate-duty-fails synth equivalence floorplan \
+ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails gate-duty gate-duty-fails engine-mult engine-mult-fails synth equivalence floorplan \
     place early check-floorplan check-floorplan-fails route gds check-clock check-clock-fails \
     check-spare-cells check-spare-cells-fails \
     equivalence-final equivalence-final-fails scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
@@ -283,7 +283,7 @@ ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails gate-duty gate-duty-fai
 # measure, on the layout rebuilt from the committed files. SIGNOFF_FLAGS
 # passes --release or --record to the sign-off command.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    := reset-xcheck lane-rules gate-duty check-clock equivalence-final scan-shift \
+OWN_CHECKS    := reset-xcheck lane-rules gate-duty engine-mult check-clock equivalence-final scan-shift \
                  check-top-metal2 check-feed-points check-idle-power check-views \
                  check-spare-cells check-drop-in
 
@@ -374,6 +374,34 @@ lane-rules-fails:
 	        || { echo "lane rules missed '$$expected' in the $$case case"; exit 1; }; \
 	    echo "lane rules caught the $$case case: $$expected"; \
 	done
+
+# -----------------------------------------------------------------------------
+# Recursion step product
+# -----------------------------------------------------------------------------
+
+ENGINE_MULT      ?= build/engine_mult
+ENGINE_MULT_RTL  ?= rtl/det_engine_mult.sv
+
+.PHONY: engine-mult engine-mult-fails
+
+# The product module against its arithmetic definition on random and
+# extreme operands. The testbench's readings pass the product through a
+# rounded power code, which can hide a wrong low bit.
+engine-mult:
+	rm -rf $(ENGINE_MULT) && mkdir -p $(ENGINE_MULT)
+	$(call run_four_state,$(ENGINE_MULT),$(ENGINE_MULT_RTL) tests/engine_mult_tb.sv,$(SIM_MODELS),engine_mult_tb)
+	grep '^MULT PASS' $(ENGINE_MULT)/sim.log
+
+# The check must catch bit 16 of the partial products stuck at 0
+engine-mult-fails:
+	rm -rf build/engine_mult_fails && mkdir -p build/engine_mult_fails
+	cp --parents $(ENGINE_MULT_RTL) build/engine_mult_fails/
+	patch -s -p1 -d build/engine_mult_fails < tests/cases/mult_bit_stuck.patch
+	if $(MAKE) --no-print-directory engine-mult ENGINE_MULT=build/engine_mult_fails/run \
+	    ENGINE_MULT_RTL=build/engine_mult_fails/$(ENGINE_MULT_RTL) > build/engine_mult_fails/report.txt 2>&1; then \
+	    echo "product check passed a stuck partial product bit"; exit 1; fi
+	grep -m1 '\[engine mult\]' build/engine_mult_fails/run/sim.log
+	echo "product check caught the stuck partial product bit"
 
 # -----------------------------------------------------------------------------
 # Feed points and idle power
