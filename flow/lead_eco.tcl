@@ -112,7 +112,7 @@ reroute_changes $touched $movable $build_dir/5_3_balance_drc.rpt
 # after the balance, on the routed wires. A group that lies outside its
 # window gets one of its lead stages one size step larger or smaller,
 # whichever brings the lead nearest its window by query, or else one delay
-# stage more beside its macro, or one less.
+# stage more beside its macro, or one less, or its tap one level up.
 extract_again $build_dir/5_3_balance.spef
 unset_dont_touch [get_cells sram_g*_lead*]
 
@@ -140,10 +140,10 @@ proc lead_error {least most} {
     expr {max(0.0, $lead_low + 0.01 - $least) + max(0.0, $most - ($lead_high - 0.02))}
 }
 
-# Up to five rounds, each making one change at each SRAM whose lead lies
+# Up to six rounds, each making one change at each SRAM whose lead lies
 # outside its window, on the wires in hand
 set touched {}
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     set changes 0
     foreach group [sram_groups $block] {
         lassign $group macro clock_pins capture_pins
@@ -226,6 +226,30 @@ for {set round 1} {$round <= 5} {incr round} {
             odb::dbNet_destroy $output_net
             lappend touched $input_net
             set change "stage taken out"
+        } elseif {$least < $lead_low && [llength $chain] > 0} {
+            # The capture registers of one SRAM can end up to 0.1 ns apart
+            # once balanced, so that no size or stage count fits. The lead
+            # buffer then moves one tree level up, where its net has room
+            # under the fanout limit, and a later round adds a stage.
+            set lead_buffer [lindex $chain end]
+            set tap_net     [[$lead_buffer findITerm A] getNet]
+            set tap_driver  [net_driver $tap_net]
+            if {$tap_driver ne "NULL" && [regexp {^sg13g2_buf_\d+$} [[$tap_driver getMaster] getName]]} {
+                set upper_net [[$tap_driver findITerm A] getNet]
+                set loads 0
+                foreach term [$upper_net getITerms] {
+                    if {![$term isOutputSignal]} {
+                        incr loads
+                    }
+                }
+                if {$loads < 8} {
+                    set input [$lead_buffer findITerm A]
+                    $input disconnect
+                    $input connect $upper_net
+                    lappend touched $tap_net $upper_net
+                    set change "tap moved up to [$upper_net getName]"
+                }
+            }
         }
         if {$change ne "none"} {
             incr changes
