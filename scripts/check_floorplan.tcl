@@ -66,20 +66,27 @@ foreach {what box fixed} [list die $die $fixed_die core $core $fixed_core] {
     }
 }
 
+# The spare cells are the reserve that the flow adds after the floorplan
+# step's own stop, so they are counted apart, as that stop counts the
+# synthesized netlist alone
 set cell_area  0.0
+set spare_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match ${spare_prefix}* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set core_area   [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-puts [format "utilization   %.1f %% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+puts [format "utilization   %.1f %% (cells %.0f um2, macros %.0f um2), %.1f %% with the spare cells (%.0f um2)" \
+    $utilization $cell_area $macro_area [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_area}] $spare_area]
 if {$stage eq "floorplan" && $utilization > 100 * $max_utilization} {
     fail [format "utilization %.1f %% at the floorplan exceeds %.0f %%" \
         $utilization [expr {100 * $max_utilization}]]
