@@ -409,7 +409,7 @@ engine-mult-fails:
 
 POWER ?= build/power
 
-.PHONY: feed-points check-feed-points check-feed-points-fails check-idle-power
+.PHONY: feed-points check-feed-points check-feed-points-fails check-idle-power check-idle-power-fails
 
 feed-points: $(BUILD)/6_final.def
 	python3 scripts/feed_points.py --def $(BUILD)/6_final.def --out signoff/$(DESIGN).sources.toml
@@ -447,6 +447,16 @@ check-idle-power: $(FINAL)/6_final.def
 	signoff run $(SIGNOFF) --only power -D activity=idle --out $(POWER)/idle
 	python3 scripts/check_idle_power.py $(POWER)/full/report.json $(POWER)/idle/report.json \
 	    --max-idle-mw $(MAX_IDLE_MW)
+
+# On the reports of check-idle-power, the check must fail an idle bound
+# under the measured figure
+check-idle-power-fails:
+	if python3 scripts/check_idle_power.py $(POWER)/full/report.json $(POWER)/idle/report.json \
+	    --max-idle-mw 8.0 > $(POWER)/low_bound.log 2>&1; then \
+	    echo "idle power check passed a bound under the measured figure"; exit 1; fi
+	grep '^FAIL' $(POWER)/low_bound.log
+	grep -q '^FAIL idle standard-cell power is above its bound' $(POWER)/low_bound.log
+	echo "idle power check caught the low bound"
 
 # -----------------------------------------------------------------------------
 # Equivalence of the routed netlist

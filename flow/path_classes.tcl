@@ -156,7 +156,9 @@ proc worst_ends {delay scene_args} {
                   -sort_by_slack {*}$scene_args]
     puts [format "%-4s %8s  %-16s %s" rank slack class "start -> end"]
     set rank 0
-    foreach path_end $rows {
+    foreach path_end [lrange [lsort -real -index 1 [lmap path_end $rows {
+            list $path_end [get_property $path_end slack]}]] 0 9] {
+        set path_end [lindex $path_end 0]
         set start [pin_name [get_property $path_end startpoint]]
         set end   [pin_name [get_property $path_end endpoint]]
         puts [format "%-4d %8.3f  %-16s %s -> %s" [incr rank] [get_property $path_end slack] \
