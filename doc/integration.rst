@@ -8,26 +8,28 @@ GIMPO-DET detector bank: integration notes
 ``gimpo_det`` is the detector stage of the receiver's back-end ASIC. It sits
 between the FFT front end, which feeds its two lanes from the west, and the
 trace memory, which takes its reading stream at the east. It is hardened as
-one flat block in IHP SG13G2 with ten SRAMs, about 112,000 synthesized
-cells and 3,984 spare cells, on a die of 2,679.84 x 1,806.84 um (GIMPO-DET
-specification, section 14.1). Its ports and registers are given in the
-GIMPO-DET interface, and its function in the GIMPO-DET specification. The
-block is one flat level, so its timing is the flat timing of the routed
-netlist.
+one flat block in IHP SG13G2 with ten SRAMs and a grid of spare cells, on a
+die of 2,679.84 x 1,806.84 um (GIMPO-DET specification, section 14.1). Its
+ports and registers are given in the GIMPO-DET interface, and its function
+in the GIMPO-DET specification. The block is one flat level, so its timing
+is the flat timing of the routed netlist.
 
-These notes describe release 2.0, the 175 MHz speed grade, which has the
-function of release 1.1 on a new layout that drops into the chip where
-release 1.1 sits. Section 12 lists what the chip team must read again and
-what stays. Releases 1.0 and 1.1, the 160 MHz grade, are built from their
-own commits (8d72b49 and 266e592), whose integration notes describe them.
+These notes describe the 175 MHz speed grade, whose first release, 2.0,
+has the function of release 1.1 on a new layout that drops into the chip
+where release 1.1 sits. Sections 12 to 15 list what each release from 2.0
+to 2.3 changes for the chip team and what stays. Releases 1.0 and 1.1, the
+160 MHz grade, are built from their own commits (8d72b49 and 266e592),
+whose integration notes describe them.
 
 2 Views
 =======
 
-The views below are built from a clean checkout of the block's repository,
-from the routed database: ``make views`` writes those of release 2.0 into
-``build/views/``. The README names the run and commit of the layout that
-they were built from.
+The views below are built from the routed database of a clean checkout of
+the block's repository. ``make views`` writes those of the head's release,
+2.3, into ``build/views/``, and ``make check-views`` compares them with the
+routed block. Release 2.2's views are built at commit 1003231 and those of
+earlier releases at their own commits (section 10). The README names the
+run and commit of the layout that they were built from.
 
 =======  ============================  ==============================================  ==================
 View     Files                         Contents                                        Corners or modes
@@ -78,7 +80,7 @@ optimistic and 50 ps pessimistic. On the release 1.0 layout every one of
 the 84 port checks agreed within 9 ps except the hold at ``lane_valid[1]``,
 where the models are pessimistic by 29 ps (slow), 18 ps (typical) and
 14 ps (fast). On the release 1.1 layout the largest difference of the 84
-checks is 29.3 ps, pessimistic (``make eco-check-views``).
+checks is 29.3 ps, pessimistic (``make eco-check-views`` at commit 266e592).
 
 3 Pins
 ======
@@ -306,11 +308,15 @@ The points below are known and are not closed by the block.
 * The sign-off comparison of the netlist with the RTL rests on random runs
   for 1,765 arithmetic registers of the multipliers and products, which its
   proof leaves undecided (run W4 in the block's repository, 1,766 in W2).
-* Setup is met by 0.031 ns at the slow corner, on the stream_tready input,
-  which is the smallest margin of the block (release 2.1, run W7).
-* The SPEF, Liberty and SDC views are those of releases 2.1 and 2.2 alone
-  (``make views`` and ``make eco-views``). Release 2.0's and 1.1's views are
-  built from their own commits (36d7642 and 266e592).
+* Setup was met by 0.031 ns at the slow corner in releases 2.1 and 2.2, on
+  the stream_tready input, which was the smallest margin of the block
+  (release 2.1, run W7). Release 2.3 repairs setup after the lane balance,
+  and its margin is +0.063 ns, on the read of lane 0's u_d0, with +0.267 ns
+  on stream_tready (run R5 and ``make path-classes`` on layout L11).
+* The head builds the views of release 2.3 alone (``make views``). The
+  views of release 2.2 are built at commit 1003231, those of release 2.1 at
+  5606a43, and those of releases 2.0, 1.1 and 1.0 at 36d7642, 266e592 and
+  8d72b49.
 
 11 Changes in release 1.1
 =========================
@@ -463,8 +469,8 @@ again.
 =====================  ==============================================================
 Item                   Change
 =====================  ==============================================================
-masks                  eight: Metal2 to Metal5 and Via1 to Via4 (``make eco-layers``);
-                       Metal1 and every other layer are unchanged
+masks                  eight: Metal2 to Metal5 and Via1 to Via4 (``make eco-layers``
+                       at commit 1003231); Metal1 and every other layer are unchanged
 routed netlist         the 54 spare cells connected, so it must be read again for
                        gate-level simulation and for the chip's netlist
 SPEF files             the rerouted nets
@@ -499,10 +505,11 @@ clock tree             every clock buffer and gate, with twelve new sinks on exi
 =====================  ==============================================================
 
 The cells used are listed with their function and place in
-``doc/spare_cells_used.csv`` in the block's repository. They come from 18 of
-the 332 groups, and the other 314 groups are whole. The twelve flops are the
-ring node's clear request and its eight mask bits on ``ring_clk``, and the
-two synchronizer stages and the edge flop of the request on ``core_clk``.
+``doc/spare_cells_used.csv`` at commit 1003231 of the block's repository.
+They come from 18 of the 332 groups, and the other 314 groups are whole.
+The twelve flops are the ring node's clear request and its eight mask bits
+on ``ring_clk``, and the two synchronizer stages and the edge flop of the
+request on ``core_clk``.
 The spare cells used and left are listed below by master.
 
 ================  =========  ====  =====
@@ -520,3 +527,93 @@ sg13g2_inv_1      332        1     331
 tie cells         664        0     664
 total             3,984      54    3,930
 ================  =========  ====  =====
+
+15 Release 2.3, fine clock gating
+=================================
+
+Release 2.3 has the function of release 2.2 in the same footprint at
+175 MHz. Fine clock gates below each lane's scheduler gate clock the
+engine's stage elements, its block sums and the record FIFO entries only
+in cycles in which they load (GIMPO-DET specification, sections 11.5 and
+12.3). They lower the full-load power, whose goal is at most 190 mW against
+release 2.2's 224.87 mW. The status clear of release 2.2 now stands in the
+RTL, and release 2.3 is a new netlist, placement, clock tree, routing and
+spare-cell grid, as release 2.0 was. ``make check-drop-in`` compares the
+new DEF and LEF with release 1.1's footprint (``flow/drop_in_1.1.toml``),
+as for releases 2.0 to 2.2.
+
+Each lane has twelve fine gates, ten for the engine stages, one for the
+block sums and one for the record FIFO, and they clock 4,272 registers in
+each lane. With the five unit gates the block holds 29 clock gates, each an
+``sg13g2_slgcp_1`` that ``scan_en`` opens in shift. Every register below a
+fine gate keeps its load enable, so the gates save power only and the
+function at the ports is that of release 2.2.
+
+The items below differ from release 2.2, and the chip team must read them
+again.
+
+=====================  ==============================================================
+Item                   Change
+=====================  ==============================================================
+GDS                    new placement, clock tree and routing in the same outline
+netlists               new synthesized and routed netlists, with 128,055 synthesized
+                       cells (112,417 in releases 2.0 to 2.2), so they must be read
+                       again for gate-level simulation and for the chip's netlist
+SPEF files             extracted from the new routing
+Liberty models         written again from the new layout, with the insertion delays
+                       and port arcs of the new clock tree. Release 2.3's register
+                       clock latencies are 2.16 to 2.35 ns slow and 0.93 to 1.03 ns
+                       fast (``make check-clock`` on layout L11), and section 5
+                       gives release 2.1's.
+SDC files              written again with the views, from unchanged constraints
+LEF                    obstructions and antenna values of the new layout, with the
+                       outline, pins and supply pins kept
+power                  lower at full load, as listed below
+spare cells            placed again with the new netlist, and none used. The map
+                       ``doc/spare_cells.csv`` is generated again from the new
+                       placement.
+scan chains            stitched again on the new netlist: chains 0 to 15 hold 1,003 or
+                       1,004 core flops each and chain 16 the 290 ring flops
+                       (``make scan-shift``), so the chip's scan patterns must be
+                       generated again
+=====================  ==============================================================
+
+The items below stay exactly as they are in release 2.2.
+
+=====================  ==============================================================
+Item                   Kept from release 2.2
+=====================  ==============================================================
+outline                die 2,679.84 x 1,806.84 um
+signal pins            188 pins: name, direction, layer, shape, place and order on
+                       each edge (section 3)
+macros                 the ten SRAMs, their places and orientations (section 9)
+supply pins            the 69 TopMetal1 straps (34 VDD, 35 VSS), so the TopMetal2
+                       straps and the IR feed points of section 4 do not change
+TopMetal2              nothing drawn on it
+function and ID        release 2.2's, with the status clear of section 14 and ID
+                       0x4744_0102
+port budgets           section 6
+clocks                 core_clk at 175 MHz, ring_clk at 50 MHz and scan shift at
+                       25 MHz (section 5)
+resets                 section 7
+=====================  ==============================================================
+
+An engine element below a fine gate holds an unknown value from reset until
+the first operation loads it. Every read of such a value waits for its
+stage valid, which is reset, so no output of the block is unknown (GIMPO-DET
+specification, section 12.3). A gate-level simulation of the chip may still
+show unknown values inside the block until then.
+
+The power of release 2.3, from testbench activity on the routed netlist
+with extracted parasitics at the typical corner, is listed below with
+release 2.2's (run W10 in the block's repository).
+
+==========  ===============  ===============
+Run         Release 2.3      Release 2.2
+==========  ===============  ===============
+full load   143.20 mW        224.87 mW
+idle        8.52 mW (8.6%)   8.29 mW (4.6%)
+==========  ===============  ===============
+
+The static IR drop of release 2.3 from release 1.1's feed points is
+0.083% on VDD and 0.072% on VSS (run R5).

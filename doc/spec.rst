@@ -848,8 +848,14 @@ and up to six delay stages that trim the lead into its window. Above that
 tap the two branches share every buffer, so only the tree below the tap,
 about 0.6 ns, carries on-chip variation that the read path does not get
 back. The clock-tree step builds the lead by query (``sram_g<lane>_<unit>_lead``
-cells), and ``make check-clock`` reports the lead of every SRAM in both
-modes at the slow and the fast corner.
+cells), on a tap with room for one more load under the fanout limit of 8.
+After the routed balance, which can move the capture registers below a
+unit gate with fine gates, the routed step trims each lead again on
+extracted wires, in up to six rounds: a lead stage one size step either
+way by query, or one stage more or less, or the lead buffer one tree level
+up, aiming 0.01 ns inside the bottom and 0.02 ns inside the top of the
+window. ``make check-clock`` reports the lead of every SRAM in both modes at
+the slow and the fast corner.
 
 The skew target is 150 ps within a lane, at the slow and the fast corner in
 both modes. The gates do not stand at the root of the tree. The tree builder
@@ -1082,6 +1088,19 @@ full-load figure (two lanes busy, R = 16, every detector). Both are
 standard-cell power from testbench activity on the routed netlist with
 extracted parasitics. In the idle run the lane data toggles while
 lane_valid is low, as the front end may drive it.
+
+From release 2.3 the targets below hold, at 175 MHz and the typical corner.
+
+===========================================  ================================================
+Figure                                       Target
+===========================================  ================================================
+full-load power (sign-off power_mw,          at most 190 mW, 15% below release 2.2's
+workload run, SRAMs included)                224.87 mW
+idle standard-cell power                     at most 15% of full load, and at most 8.69 mW,
+                                             5% above release 2.2's 8.28 mW
+open duty of each fine gate                  within its bound in section 12.3, at full load
+                                             and idle
+===========================================  ================================================
 
 The figures of release 2.1 are listed below. They come from the sign-off
 power check on the routed layout B1 at 175 MHz and the typical corner

@@ -4,11 +4,12 @@ GIMPO-DET release record
 
 GIMPO-DET has been released at two speed grades: 160 MHz (core_clk 6.25 ns)
 in releases 1.0 and 1.1, and 175 MHz (core_clk 5.714 ns) in releases 2.0
-to 2.2. Release 2.2 is the head, and its targets are given in the README.
-Release 2.1 is built from the head with ``make signoff-2.1``. It is also
-commit 5606a43, whose ``make signoff`` built it in release run W8. Releases
-1.0 to 2.0 are built with ``make signoff`` from a clean checkout of their
-own commits.
+to 2.2. The head builds release 2.3, which adds fine clock gating to
+release 2.2 and is not yet signed off. Every earlier release is built from
+a clean checkout of its own commit. Commit 1003231 builds release 2.2 with
+``make signoff`` and release 2.1 with ``make signoff-2.1``. Release 2.1 is
+also commit 5606a43, whose ``make signoff`` built it in release run W8.
+Releases 1.0 to 2.0 are built with ``make signoff`` at their own commits.
 
 The releases are listed below with the commit and the release run that
 each was judged on, newest first.
@@ -27,7 +28,101 @@ Every release run passed the sign-off command with the release bars. Each
 figure in the tables below names the run that made it, and the run table
 lists every run with its record.
 
-1 Release 2.1 (175 MHz)
+1 Release 2.2 (175 MHz)
+=======================
+
+Release 2.2 is commit 1003231 and is signed off: SIGNOFF PASS, with every
+own check passing and nothing pending. It lets a STATUS write clear the
+core's sticky bits (ID 0x4744_0102), built from 54 spare cells of release
+2.1's routed layout in the metal and via layers alone. Release run W11 was
+``make signoff SIGNOFF_FLAGS="--release -j 6"`` on a clean clone of 1003231
+with an empty build folder, in 71 min 47 s while a CI run shared the
+machine. It rebuilt release 2.1's layout B1 and the change's layout F2 byte
+for byte and ended SIGNOFF PASS gimpo_det_175_eco2 with the release bars:
+31 checks passed, record 22 of 22 against R4, frozen 10 of 10 and goals 8
+of 8. Every own check then passed, the layer compare, the name check and
+the proof of the patched synthesized netlist among them, and ``make
+signoff`` exited 0. The record of release 2.2 is runs/eco2.rst.
+
+Release 2.2's targets are listed below. The make targets that they name
+are those of commit 1003231, where the metal-only flow and its ``eco-*``
+targets stand. Timing is that of the flat routed netlist. Sign-off figures
+are from the release run W11 (1003231), equal to those of W10 and R4 on
+the same layout F2, and the own checks are W11's.
+
+=================================================================  ========================  ====================================  =============
+Target (specification)                                             Limit                     Release 2.2                           State
+=================================================================  ========================  ====================================  =============
+Core clock, setup at the slow corner, 5% OCV, 0.19 ns uncertainty  175 MHz (5.714 ns)        +0.031 ns, stream_tready into the     met
+                                                                                             readout (release 2.1 +0.031 ns)
+Hold at the slow and fast corners, 0.05 ns uncertainty             positive                  +0.095 ns (fast corner, both modes)   met
+Ring clock 50 MHz, scan shift 25 MHz                               positive slack            met in both modes (slack 39 of 39)    met
+Port budgets (lanes 2.8 ns, stream 3.1 ns, ring 8 ns, shift 25%)   as stated                 sdc 21 of 21 and constrained 19 of    met
+                                                                                             19; port registers within 0.119 ns
+                                                                                             of the mean
+Samples per lane per cycle                                         at least 1.0              1.000 (test=workload)                 met
+Detector updates per lane per cycle                                at least 0.25             0.250 (test=zerospan)                 met
+Static IR drop                                                     3% per rail               0.069% VDD, 0.0705% VSS at release    met
+                                                                                             1.1's feed points
+Idle standard-cell power                                           at most 15% of full load  8.28 mW against 180.32 mW, 4.6%       met
+                                                                                             (``make check-idle-power``)
+Drop-in                                                            release 1.1's outline,    ``make check-drop-in``: 188 pins, 10  met
+                                                                   pins, macros and          macros, 69 straps match; LEF equal
+                                                                   TopMetal1 straps          to release 2.1's outside its
+                                                                                             obstructions
+Metal-only change                                                  no cell added, removed,   frozen 10 of 10, goals 8 of 8 (157    met
+                                                                   resized or moved; base    nets rerouted, at most 167); ``make
+                                                                   layers, TopMetal1 and     eco-layers``: only Metal2 to Metal5
+                                                                   TopVia1 kept              and Via1 to Via4 differ
+Cells                                                              about 105,000 (limit      112,417 synthesized in release 2.0;   met
+                                                                   210,000)                  54 of 3,984 spare cells used, no
+                                                                                             cell added
+Edges, macro orientation, layers                                   lanes west, stream east,  placement and macros checks, ``make   met
+                                                                   ring north; no 90-degree  check-top-metal2``
+                                                                   rotation; Metal1 to
+                                                                   TopMetal1, nothing on
+                                                                   TopMetal2
+DRC and LVS                                                        clean                     DRC 3 of 3 and LVS 11 of 11           met
+SRAM clock lead                                                    0.45 to 0.60 ns slow, 0   0.466 to 0.597 ns slow, 0.206 to      met
+                                                                   to 0.60 ns fast           0.260 ns fast (``make check-clock``)
+Clock skew within a lane                                           150 ps                    100 and 92 ps slow, 53 and 37 ps      met
+                                                                                             fast, both modes (``make
+                                                                                             check-clock``)
+RTL equivalence                                                    proved                    rtl 7 of 7 and equiv 6 of 6; routed   met
+                                                                                             netlist EQUIVALENT in two steps
+                                                                                             (``make eco-equivalence-final``)
+Testbench on RTL and routed netlist                                every run passes          bench 16 of 16 with the clear test,   met
+                                                                                             gatesim 24 of 24
+Coverage and mutants                                               90%; 85% and 70%, at      99.3% lines, 98.4% branches; 96.7%    met
+                                                                   least release 2.1's       and 90%
+Scan                                                               full scan, every chain    17 chains, 16,348 flops, chain 9      met
+                                                                   shifts                    1,007 and chain 16 290 (``make
+                                                                                             scan-shift`` with the used spares)
+Sign-off                                                           SIGNOFF PASS              SIGNOFF PASS with ``--release``, 31   met
+                                                                                             checks (W11)
+=================================================================  ========================  ====================================  =============
+
+The power figures below come from the sign-off power check on layout F2
+(run W10 and ``make check-idle-power``) with extracted parasitics and the
+kit's typical SRAM models, at the typical corner (1.2 V, 25 C) and 175 MHz,
+over the window that each run prints.
+
+=============  ==============================  ==================  ===================  ==========  ==========
+Run            Activity                        Window (ns)         Standard cells (mW)  SRAMs (mW)  Total (mW)
+=============  ==============================  ==================  ===================  ==========  ==========
+test=workload  two lanes at one sample a       102,629 to 383,484  180.32               44.54       224.87
+               cycle, ratio 16, every
+               detector
+test=idle      no valid input, lane data       9,007 to 228,787    8.28                 0.002       8.29
+               toggling, ring running
+=============  ==============================  ==================  ===================  ==========  ==========
+
+The clock tree with its gates and wires (``scripts/clock_power.py`` on the
+power check's instance table) draws 54.73 mW at full load, against 54.71 mW
+in release 2.1. The full-load figure is split by class, unit and register
+bank in runs/power.rst, section 1.
+
+2 Release 2.1 (175 MHz)
 =======================
 
 Release 2.1 is commit 5606a43 and is signed off: SIGNOFF PASS, with every
@@ -126,7 +221,7 @@ table) draws 54.71 mW at full load and 3.74 mW idle, against 54.57 and
 3.60 mW in release 2.0. The eight balance stages draw 0.15 mW and run at
 idle.
 
-2 Release 2.0 (175 MHz)
+3 Release 2.0 (175 MHz)
 =======================
 
 Release 2.0 is commit 36d7642 and is not signed off. It has the function
@@ -195,7 +290,7 @@ Power was measured as for release 2.1, at the typical corner (1.2 V, 25 C)
 and 175 MHz. Runs W5 and W6 gave 224.66 mW in total with test=workload and
 8.09 mW with test=idle, of which the clock tree drew 54.57 mW and 3.60 mW.
 
-3 Release 1.1 (160 MHz)
+4 Release 1.1 (160 MHz)
 =======================
 
 Release 1.1 is commit 266e592 and is signed off: SIGNOFF PASS. It adds the
@@ -257,7 +352,7 @@ Sign-off                                                           SIGNOFF PASS 
                                                                                              checks
 =================================================================  ========================  ====================================  =============
 
-4 Release 1.0 (160 MHz)
+5 Release 1.0 (160 MHz)
 =======================
 
 Release 1.0 is commit 8d72b49 and is signed off: SIGNOFF PASS. Run W2,

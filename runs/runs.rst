@@ -47,6 +47,11 @@ F2     148f03f   metal ECO, GDS  112,417     +0.057    0       +0.105    -      
 W10    148f03f   sign-off 2.2    115,000     +0.031    0       +0.095    -         0      2.14        eco2.rst
 R4     4e8b728   record, 2.2     112,456     +0.031    0       +0.095    -         0      2.14        this page
 W11    1003231   release 2.2     112,456     +0.031    0       +0.095    -         0      2.14        eco2.rst
+S7     51a1d62   synthesis       128,055     -         -       -         -         -      1.84        power.rst
+L6     2615118   routed, GDS     128,055     +0.056    0       +0.118    0         0      -           power.rst
+S8     5d05750   synthesis       128,055     -         -       -         -         -      1.84        power.rst
+L11    ee4bca3   routed, GDS     128,055     +0.039    0       +0.108    0         0      -           power.rst
+R5     ee4bca3   record, 2.3     128,045     +0.063    0       +0.088    0         0      2.33        this page
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
 
 F1 and F2 are release 2.2's metal change on layout B1. F1 ran the stage as
@@ -103,3 +108,15 @@ flow's own figures after the balance and its hold repair, and W7's the
 sign-off command's. runs/signoff.csv now holds the figures of gimpo_det_175
 that W7 recorded (``--record`` on the whole run), in place of W5's, and
 the release run W8 compared its own with them and passed 22 of 22.
+
+From S7 on, the runs are those of release 2.3, fine clock gating on a new
+layout in release 2.2's footprint (runs/power.rst). S7 and S8 are the
+synthesis of the gated RTL before and after its stage arrays were packed,
+with the same cells, and the synthesized area is that of the standard
+cells. L1 to L11 are the layout runs of runs/power.rst, section 3, of which
+L6 and L11 are listed here. Their slacks are the layout flow's own figures
+after the routed balance, setup repair and hold repair, and R5's the
+sign-off command's, whose cells are its size check's count. R5 is the whole
+run with ``--record`` on L11 in the development build, and it wrote the
+gimpo_det_175_lp rows of runs/signoff.csv. No release run of 2.3 has been
+made yet.

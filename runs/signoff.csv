@@ -59,6 +59,26 @@ gimpo_det_175_eco2,setup_slack_ns,0.030763
 gimpo_det_175_eco2,synth_cells,112456
 gimpo_det_175_eco2,timed_endpoints,68850
 gimpo_det_175_eco2,wire_length_um,5.66007e+06
+gimpo_det_175_lp,bench_cycles,72521
+gimpo_det_175_lp,bench_idle_from_ns,9007
+gimpo_det_175_lp,bench_idle_to_ns,228787
+gimpo_det_175_lp,bench_samples_per_cycle,1
+gimpo_det_175_lp,bench_updates_per_cycle,0.25
+gimpo_det_175_lp,bench_workload_from_ns,102629
+gimpo_det_175_lp,bench_workload_to_ns,383484
+gimpo_det_175_lp,cell_area_um2,2.33114e+06
+gimpo_det_175_lp,core_area_um2,4.57435e+06
+gimpo_det_175_lp,die_area_um2,4.84204e+06
+gimpo_det_175_lp,excepted_endpoints,956
+gimpo_det_175_lp,exceptions,20
+gimpo_det_175_lp,hold_slack_ns,0.088048
+gimpo_det_175_lp,max_delays_ns,45.714
+gimpo_det_175_lp,period_ns,5.714
+gimpo_det_175_lp,power_mw,143.201
+gimpo_det_175_lp,setup_slack_ns,0.063062
+gimpo_det_175_lp,synth_cells,128045
+gimpo_det_175_lp,timed_endpoints,68898
+gimpo_det_175_lp,wire_length_um,6.57733e+06
 gimpo_det_eco1,bench_cycles,72490
 gimpo_det_eco1,bench_idle_from_ns,9687
 gimpo_det_eco1,bench_idle_to_ns,250527
