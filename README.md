@@ -26,7 +26,8 @@ pins north-east.
 ## Status
 
 **Release 2.3 is the head and is not yet released.** Its layout L11
-meets every target at the development build: the full-load power is 143.20
+(commit ee4bca3, rebuilt byte for byte by CI on 12ca2ad) meets every
+target at the development build: the full-load power is 143.20
 mW against the goal of 190 mW (release 2.2: 224.87 mW), and the whole sign-off
 command ends SIGNOFF PASS gimpo_det_175_lp with 29 checks on the same
 layout (run R5, `--record` on the development build). The
@@ -82,7 +83,7 @@ the same layout.
 
 * The release run has not been made (runs/power.rst, section 6).
 * Lane 0's skew at the slow corner is 148 ps, 2 ps under its limit, and the
-  balance aims at the slow corner only (runs/power.rst, section 3).
+  balance aims at the slow corner only (runs/power.rst, section 5).
 * Branch coverage fell from 98.4% to 92.3%, because the hold branch of each
   load enable is never taken in simulation (runs/power.rst, section 2).
 * The goal was judged on the first routed layout, not at placement or
