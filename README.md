@@ -93,8 +93,8 @@ the same layout.
 * The rtl check rests on random runs for 1,758 compare points of the
   multipliers and products (runs/power.rst, section 2).
 * The hold cells of the routed balance are not tabulated (runs/lane_balance.rst).
-* CI took 44 min 50 s, over its 30-minute aim, mostly the routed balance
-  and lead trim (runs/power.rst, section 6).
+* CI takes 36 min 33 s alone, over its 30-minute aim, mostly the routed
+  balance and lead trim (runs/power.rst, section 6).
 * The spares are 3.5% of the cells in 332 groups, against about 2% and 360
   in the plan (specification 17.1).
 * The TopMetal2 pitch behind the IR feed points is assumed, the SPEF views
@@ -117,9 +117,9 @@ rules with the gate-cover checker, the gate duty report, synthesis with its
 equivalence proof, the layout flow to GDS with `signoff run --early` on the
 placed DEF, the scan shift simulation, and the floorplan, clock, spare-cell,
 routed-netlist equivalence, TopMetal2, views, feed-point and drop-in
-checks, each with its failure cases, and the product check. It took 44 min
-50 s on a clean clone of 12ca2ad with an empty HOME, while run R5 shared
-the machine, and rebuilt layout L11 byte for byte.
+checks, each with its failure cases, and the product check. It took 36 min
+33 s on a clean clone of 36b6cc4 with an empty HOME and the machine to
+itself, and rebuilt layout L11 byte for byte.
 
 `make signoff` builds the layout from the committed files, runs the whole
 sign-off command on `signoff/gimpo_det_175_lp.toml` and then the project's
