@@ -226,6 +226,16 @@ check-clock: $(FINAL)/6_final.def $(CLOCK_ESTIMATE)
 	    $(call run_layout,scripts/check_clock.tcl,$(FINAL)/logs/check_clock.log)
 	grep -v '^\[' $(FINAL)/logs/check_clock.log
 
+# Balance stages and the hold cells after the balance, by unit, with their
+# power in the runs of make check-idle-power (CLOCK_CELLS_RUNS= leaves the
+# power out)
+CLOCK_CELLS_RUNS ?= full idle
+
+.PHONY: clock-cells
+clock-cells: $(FINAL)/6_final.def
+	python3 scripts/clock_cells.py --final $(FINAL)/6_final.def --before $(FINAL)/5_2_route.def \
+	    $(if $(CLOCK_CELLS_RUNS),--power $(foreach run,$(CLOCK_CELLS_RUNS),$(run)=$(POWER)/$(run)/power/instances.tsv))
+
 # The check must catch an SRAM whose clock pins hang on its capture
 # registers' leaf, with no lead, a lane register that no clock reaches, one
 # clocked four buffers late and a fine gate fed by another. The four faults

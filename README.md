@@ -92,7 +92,6 @@ the same layout.
   floorplan stop raised to 67% (runs/power.rst, section 2).
 * The rtl check rests on random runs for 1,758 compare points of the
   multipliers and products (runs/power.rst, section 2).
-* The hold cells of the routed balance are not tabulated (runs/lane_balance.rst).
 * CI takes 36 min 33 s alone, over its 30-minute aim, mostly the routed
   balance and lead trim (runs/power.rst, section 6).
 * The spares are 3.5% of the cells in 332 groups, against about 2% and 360
@@ -129,7 +128,8 @@ TopMetal2, feed points, idle power, the hand-off views, the spare cells and
 the drop-in footprint. A release run adds `SIGNOFF_FLAGS="--release -j 6"`.
 `make path-classes` sorts the worst paths of the routed layout into the
 classes of the timing budget, `make power-breakdown` splits a power check's
-figure by unit and class, and `make picture` draws the layout.
+figure by unit and class, `make clock-cells` lists the balance stages and
+the hold cells after them by unit, and `make picture` draws the layout.
 
 The project needs the `signoff` command, which is its sign-off, the IHP
 SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout and Verilator. The tools that
