@@ -604,9 +604,9 @@ stage valid, which is reset, so no output of the block is unknown (GIMPO-DET
 specification, section 12.3). A gate-level simulation of the chip may still
 show unknown values inside the block until then.
 
-The power of release 2.3, from testbench activity on the routed netlist
-with extracted parasitics at the typical corner, is listed below with
-release 2.2's (run W10 in the block's repository).
+The power of release 2.3 (release run W12), from testbench activity on
+the routed netlist with extracted parasitics at the typical corner, is
+listed below with release 2.2's (run W10 in the block's repository).
 
 ==========  ===============  ===============
 Run         Release 2.3      Release 2.2
@@ -616,4 +616,4 @@ idle        8.52 mW (8.6%)   8.29 mW (4.6%)
 ==========  ===============  ===============
 
 The static IR drop of release 2.3 from release 1.1's feed points is
-0.083% on VDD and 0.072% on VSS (run R5).
+0.083% on VDD and 0.072% on VSS (release run W12, equal to run R5).

@@ -4,10 +4,11 @@ GIMPO-DET release record
 
 GIMPO-DET has been released at two speed grades: 160 MHz (core_clk 6.25 ns)
 in releases 1.0 and 1.1, and 175 MHz (core_clk 5.714 ns) in releases 2.0
-to 2.2. The head builds release 2.3, which adds fine clock gating to
-release 2.2 and is not yet signed off. Every earlier release is built from
-a clean checkout of its own commit. Commit 1003231 builds release 2.2 with
-``make signoff`` and release 2.1 with ``make signoff-2.1``. Release 2.1 is
+to 2.3. The head builds release 2.3, which adds fine clock gating to
+release 2.2 and was signed off on commit 42f7d6d. Every earlier release is
+built from a clean checkout of its own commit. Commit 1003231 builds
+release 2.2 with ``make signoff`` and release 2.1 with ``make
+signoff-2.1``. Release 2.1 is
 also commit 5606a43, whose ``make signoff`` built it in release run W8.
 Releases 1.0 to 2.0 are built with ``make signoff`` at their own commits.
 
@@ -17,6 +18,7 @@ each was judged on, newest first.
 =======  =======  =======  ===========  =======================  ==========  ================
 Release  Grade    Commit   Release run  Sign-off command         Signed off  Record
 =======  =======  =======  ===========  =======================  ==========  ================
+2.3      175 MHz  42f7d6d  W12          SIGNOFF PASS, 30 checks  yes         power.rst
 2.2      175 MHz  1003231  W11          SIGNOFF PASS, 31 checks  yes         eco2.rst
 2.1      175 MHz  5606a43  W8           SIGNOFF PASS, 30 checks  yes         lane_balance.rst
 2.0      175 MHz  36d7642  W6           SIGNOFF PASS, 30 checks  no          speed175.rst
@@ -28,7 +30,63 @@ Every release run passed the sign-off command with the release bars. Each
 figure in the tables below names the run that made it, and the run table
 lists every run with its record.
 
-1 Release 2.2 (175 MHz)
+1 Release 2.3 (175 MHz)
+=======================
+
+Release 2.3 is commit 42f7d6d and is signed off: SIGNOFF PASS, with every
+own check passing and nothing pending. It has release 2.2's function (ID
+0x4744_0102) in the same footprint, and lowers the full-load power from
+224.87 to 143.20 mW with 24 fine clock gates below the lanes' scheduler
+gates, on a new netlist, placement, clock tree and routing (layout L11).
+Release run W12 was ``make signoff SIGNOFF_FLAGS="--release -j 6"`` on a
+clean clone of 42f7d6d with an empty build folder, in 70 min 33 s with the
+machine to itself. It rebuilt L11 byte for byte and ended SIGNOFF PASS
+gimpo_det_175_lp with the release bars: 30 checks passed, record 22 of 22
+against R5 and goals 4 of 4. Every own check then passed and ``make
+signoff`` exited 0. The record of release 2.3 is runs/power.rst.
+
+Release 2.3's targets are listed below, with the figures of W12. Timing is
+that of the flat routed netlist.
+
+======================================  ==========================  ============================================  ======
+Target (specification)                  Limit                       Release 2.3 (W12)                             State
+======================================  ==========================  ============================================  ======
+Full-load power, workload run, typical  at most 190 mW              143.20 mW (power_mw, goals 4 of 4); release   met
+corner                                                              2.2: 224.87 mW
+Idle standard-cell power                15% of full load and at     8.515 mW, 8.6% of 99.38 mW (``make            met
+                                        most 8.69 mW                check-idle-power``)
+Open duty of each fine gate             its row's bound             engine stages 7.81%, block sums 15.62%, FIFO  met
+                                                                    6.25%, 0% in idle; 29 of 29 (``make
+                                                                    gate-duty``)
+Gate cover                              no miss                     12 runs, 4 gate checkers each, no message     met
+                                                                    (``make lane-rules``)
+Core clock, setup at the slow corner    175 MHz (5.714 ns)          +0.063 ns, SRAM read of lane 0's u_d0         met
+Hold at the slow and fast corners       positive                    +0.088 ns (fast corner, both modes)           met
+Ring clock, scan shift, port budgets    as stated                   slack 39 of 39, sdc 21 of 21, constrained 19  met
+                                                                    of 19
+Clock skew within a lane                150 ps at both corners      148 and 136 ps slow, 53 and 69 ps fast, both  met
+                                                                    modes (``make check-clock``)
+SRAM clock lead                         0.45 to 0.60 ns slow, 0 to  0.453 to 0.595 ns slow, 0.196 to 0.264 ns     met
+                                        0.60 ns fast                fast
+Static IR drop                          3% per rail                 0.083% VDD, 0.072% VSS at release 1.1's feed  met
+                                                                    points
+Drop-in                                 release 1.1's outline,      188 pins, 10 macros, 69 straps match (``make  met
+                                        pins, macros and TopMetal1  check-drop-in``)
+                                        straps
+Cells                                   about 105,000 (limit        128,045 by the size check; 3,984 spare cells  met
+                                        210,000)                    in 332 groups
+DRC and LVS                             clean                       DRC 3 of 3, LVS 11 of 11                      met
+RTL equivalence                         proved                      rtl 7 of 7 (1,758 points on random runs),     met
+                                                                    equiv 6 of 6; routed netlist EQUIVALENT
+Testbench on RTL and routed netlist     every run passes            bench 16 of 16, gatesim 24 of 24              met
+Coverage and mutants                    90%; 85% and 70%            99.3% lines, 92.3% branches; 96.7% and 100%   met
+Scan                                    full scan, every chain      17 chains, 16,348 flops, no wrong bit         met
+                                        shifts                      (``make scan-shift``)
+Sign-off                                SIGNOFF PASS                SIGNOFF PASS with ``--release``, 30 checks    met
+                                                                    (W12)
+======================================  ==========================  ============================================  ======
+
+2 Release 2.2 (175 MHz)
 =======================
 
 Release 2.2 is commit 1003231 and is signed off: SIGNOFF PASS, with every
@@ -122,7 +180,7 @@ power check's instance table) draws 54.73 mW at full load, against 54.71 mW
 in release 2.1. The full-load figure is split by class, unit and register
 bank in runs/power.rst, section 1.
 
-2 Release 2.1 (175 MHz)
+3 Release 2.1 (175 MHz)
 =======================
 
 Release 2.1 is commit 5606a43 and is signed off: SIGNOFF PASS, with every
@@ -221,7 +279,7 @@ table) draws 54.71 mW at full load and 3.74 mW idle, against 54.57 and
 3.60 mW in release 2.0. The eight balance stages draw 0.15 mW and run at
 idle.
 
-3 Release 2.0 (175 MHz)
+4 Release 2.0 (175 MHz)
 =======================
 
 Release 2.0 is commit 36d7642 and is not signed off. It has the function
@@ -290,7 +348,7 @@ Power was measured as for release 2.1, at the typical corner (1.2 V, 25 C)
 and 175 MHz. Runs W5 and W6 gave 224.66 mW in total with test=workload and
 8.09 mW with test=idle, of which the clock tree drew 54.57 mW and 3.60 mW.
 
-4 Release 1.1 (160 MHz)
+5 Release 1.1 (160 MHz)
 =======================
 
 Release 1.1 is commit 266e592 and is signed off: SIGNOFF PASS. It adds the
@@ -352,7 +410,7 @@ Sign-off                                                           SIGNOFF PASS 
                                                                                              checks
 =================================================================  ========================  ====================================  =============
 
-5 Release 1.0 (160 MHz)
+6 Release 1.0 (160 MHz)
 =======================
 
 Release 1.0 is commit 8d72b49 and is signed off: SIGNOFF PASS. Run W2,

@@ -52,6 +52,7 @@ L6     2615118   routed, GDS     128,055     +0.056    0       +0.118    0      
 S8     5d05750   synthesis       128,055     -         -       -         -         -      1.84        power.rst
 L11    ee4bca3   routed, GDS     128,055     +0.039    0       +0.108    0         0      -           power.rst
 R5     ee4bca3   record, 2.3     128,045     +0.063    0       +0.088    0         0      2.33        this page
+W12    42f7d6d   release 2.3     128,045     +0.063    0       +0.088    0         0      2.33        power.rst
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
 
 F1 and F2 are release 2.2's metal change on layout B1. F1 ran the stage as
@@ -118,5 +119,6 @@ L6 and L11 are listed here. Their slacks are the layout flow's own figures
 after the routed balance, setup repair and hold repair, and R5's the
 sign-off command's, whose cells are its size check's count. R5 is the whole
 run with ``--record`` on L11 in the development build, and it wrote the
-gimpo_det_175_lp rows of runs/signoff.csv. No release run of 2.3 has been
-made yet.
+gimpo_det_175_lp rows of runs/signoff.csv. W12 is the release run of 2.3,
+which rebuilt L11 byte for byte from a clean clone of 42f7d6d, compared its
+figures with R5's and passed 22 of 22.

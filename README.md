@@ -25,20 +25,21 @@ pins north-east.
 
 ## Status
 
-**Release 2.3 is the head and is not yet released.** Its layout L11
-(commit ee4bca3, rebuilt byte for byte by CI on 12ca2ad) meets every
-target at the development build: the full-load power is 143.20
-mW against the goal of 190 mW (release 2.2: 224.87 mW), and the whole sign-off
-command ends SIGNOFF PASS gimpo_det_175_lp with 29 checks on the same
-layout (run R5, `--record` on the development build). The
-release run, `make signoff SIGNOFF_FLAGS="--release -j 6"` on a clean clone
-with an empty build folder, has not been made yet, so release 2.3 is not
-signed off. The record is runs/power.rst.
+**Release 2.3 is the head and is signed off.** Release run W12, `make
+signoff SIGNOFF_FLAGS="--release -j 6"` on a clean clone of commit 42f7d6d
+with an empty build folder, rebuilt layout L11 byte for byte and ended
+SIGNOFF PASS gimpo_det_175_lp with the release bars (30 checks, record 22
+of 22 against run R5, goals 4 of 4), with every own check passing, in 70
+min 33 s. The full-load power is 143.20 mW against the goal of 190 mW
+(release 2.2: 224.87 mW). The record is runs/power.rst, and
+runs/releases.rst lists the targets of every release.
 
 Earlier releases are built with `make signoff` from a clean checkout of
 their own commits, and their targets are given in full in
 runs/releases.rst.
 
+* Release 2.3 (175 MHz), commit 42f7d6d, release run W12: signed off,
+  SIGNOFF PASS with 30 checks and every own check (runs/power.rst).
 * Release 2.2 (175 MHz), commit 1003231, release run W11: signed off,
   SIGNOFF PASS with 31 checks and every own check (runs/eco2.rst). Its
   `make signoff-2.1` builds release 2.1 too.
@@ -55,8 +56,8 @@ runs/releases.rst.
 
 Release 2.3's targets are listed below. Timing is that of the flat routed
 netlist at the slow corner for setup and the fast corner for hold. The
-sign-off figures are those of run R5 on layout L11, the own checks' those of
-the same layout.
+sign-off and own-check figures are those of release run W12 on layout L11,
+equal to those of run R5 and of the development build on the same layout.
 
 | Target (specification) | Limit | Release 2.3 | State |
 |---|---|---|---|
@@ -64,26 +65,28 @@ the same layout.
 | Idle standard-cell power | 15% of full load and at most 8.69 mW | 8.515 mW, 8.6% of the 99.38 mW of standard cells at full load (`make check-idle-power`; release 2.2: 8.28 mW) | met |
 | Open duty of each fine gate | its bound (specification 12.3) | engine stages 7.81%, block sums 15.62%, FIFO 6.25%; idle 0% (`make gate-duty`) | met |
 | Gate cover (every load under an open gate) | no miss | 0 messages in 12 runs, 4 checkers each (`make lane-rules`) | met |
-| Core clock, setup at the slow corner | 175 MHz (5.714 ns) | +0.063 ns (R5, SRAM read of lane 0's u_d0); stream_tready +0.267 ns (`make path-classes`) | met |
-| Hold at the slow and fast corners | positive | +0.088 ns (R5, fast corner, both modes) | met |
-| Ring clock 50 MHz, scan shift 25 MHz, port budgets | as stated | met in both modes; sdc 21 of 21, constrained 19 of 19 (R5) | met |
+| Core clock, setup at the slow corner | 175 MHz (5.714 ns) | +0.063 ns (W12, SRAM read of lane 0's u_d0); stream_tready +0.267 ns (`make path-classes`) | met |
+| Hold at the slow and fast corners | positive | +0.088 ns (W12, fast corner, both modes) | met |
+| Ring clock 50 MHz, scan shift 25 MHz, port budgets | as stated | met in both modes; sdc 21 of 21, constrained 19 of 19 (W12) | met |
 | Clock skew within a lane | 150 ps at both corners, both modes | 148 and 136 ps slow, 53 and 69 ps fast; common 125 ps (`make check-clock`) | met |
 | SRAM clock lead | 0.45 to 0.60 ns slow, 0 to 0.60 ns fast | 0.453 to 0.595 ns slow, 0.196 to 0.264 ns fast | met |
-| Static IR drop | 3% per rail | 0.083% VDD, 0.072% VSS at release 1.1's feed points (R5) | met |
+| Static IR drop | 3% per rail | 0.083% VDD, 0.072% VSS at release 1.1's feed points (W12) | met |
 | Drop-in | release 1.1's outline, pins, macros and TopMetal1 straps | 188 pins, 10 macros, 69 straps match (`make check-drop-in`) | met |
 | Cells | about 105,000 (limit 210,000) | 128,055 synthesized (128,045 by the size check); 3,984 spare cells in 332 groups | met |
-| DRC and LVS | clean | DRC 3 of 3 and LVS 11 of 11 (R5) | met |
+| DRC and LVS | clean | DRC 3 of 3 and LVS 11 of 11 (W12) | met |
 | RTL equivalence | proved | rtl 7 of 7 (1,758 points on random runs), equiv 6 of 6; routed netlist EQUIVALENT directly (2 min 56 s) and in two steps | met |
-| Testbench on RTL and routed netlist | every run passes | bench 16 of 16, gatesim 24 of 24 (R5) | met |
+| Testbench on RTL and routed netlist | every run passes | bench 16 of 16, gatesim 24 of 24 (W12) | met |
 | Coverage and mutants | 90%; 85% and 70% | 99.3% lines, 92.3% branches; 96.7% and 100% | met |
 | Scan | full scan, every chain shifts | 17 chains, 16,348 flops, chains of 1,003 or 1,004 and 290 (`make scan-shift`) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with 29 checks on the development build (R5); no release run yet | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks (W12, clean clone of 42f7d6d) | met |
 
 ## Open items
 
-* The release run has not been made (runs/power.rst, section 6).
 * Lane 0's skew at the slow corner is 148 ps, 2 ps under its limit, and the
   balance aims at the slow corner only (runs/power.rst, section 5).
+* The idle figure rose from 8.28 to 8.515 mW, within its bound, because the
+  balance stages on config_sync's leaves run in idle (runs/power.rst,
+  section 4).
 * Branch coverage fell from 98.4% to 92.3%, because the hold branch of each
   load enable is never taken in simulation (runs/power.rst, section 2).
 * The goal was judged on the first routed layout, not at placement or
