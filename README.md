@@ -95,7 +95,7 @@ equal to those of run R5 and of the development build on the same layout.
   floorplan stop raised to 67% (runs/power.rst, section 2).
 * The rtl check rests on random runs for 1,758 compare points of the
   multipliers and products (runs/power.rst, section 2).
-* CI takes 36 min 33 s alone, over its 30-minute aim, mostly the routed
+* CI takes 36 min 15 s alone, over its 30-minute aim, mostly the routed
   balance and lead trim (runs/power.rst, section 6).
 * The spares are 3.5% of the cells in 332 groups, against about 2% and 360
   in the plan (specification 17.1).
@@ -120,7 +120,7 @@ equivalence proof, the layout flow to GDS with `signoff run --early` on the
 placed DEF, the scan shift simulation, and the floorplan, clock, spare-cell,
 routed-netlist equivalence, TopMetal2, views, feed-point and drop-in
 checks, each with its failure cases, and the product check. It took 36 min
-33 s on a clean clone of 36b6cc4 with an empty HOME and the machine to
+15 s on a clean clone of 4aa9270 with an empty HOME and the machine to
 itself, and rebuilt layout L11 byte for byte.
 
 `make signoff` builds the layout from the committed files, runs the whole
