@@ -6,7 +6,7 @@
 DESIGN    := gimpo_det
 BUILD     := build/flow
 FINAL     ?= $(BUILD)
-SIGNOFF   ?= signoff/$(DESIGN)_175_lp.toml
+SIGNOFF   ?= signoff/$(DESIGN)_175_area.toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLOW_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 CELL_LEF  := $(shell echo 'source flow/settings.tcl; puts $$cell_lef' | tclsh)

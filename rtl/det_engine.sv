@@ -132,9 +132,10 @@ module det_engine (
     // Stage clock gates
     // -------------------------------------------------------------------------
 
-    // Each gate's enable is the load enable of its element, straight from a
-    // register, so that the gate sees it in time ahead of its registers. The
-    // write-back element loads for clear writes too.
+    // Each element loads on every edge of its gated clock, so its gate is its
+    // only hold, and it is read only while its stage valid is set. The enable
+    // comes straight from a register so that the gate sees it ahead of its
+    // registers. The write-back gate also opens for the clear sweep.
     logic       clear_write;
     logic [9:0] stage_load;
     wire  [9:0] stage_clk;
@@ -167,27 +168,21 @@ module det_engine (
     );
 
     always_ff @(posedge stage_clk[0]) begin
-        if (stage_load[0]) begin
-            stage_readout[0] <= op_readout;
-            stage_bin[0]     <= op_bin;
-            stage_last[0]    <= op_last;
-        end
+        stage_readout[0] <= op_readout;
+        stage_bin[0]     <= op_bin;
+        stage_last[0]    <= op_last;
     end
 
     for (genvar k = 1; k <= 7; k++) begin : g_stage_fields
         always_ff @(posedge stage_clk[k]) begin
-            if (stage_load[k]) begin
-                stage_readout[k] <= stage_readout[k - 1];
-                stage_bin[k]     <= stage_bin[k - 1];
-                stage_last[k]    <= stage_last[k - 1];
-            end
+            stage_readout[k] <= stage_readout[k - 1];
+            stage_bin[k]     <= stage_bin[k - 1];
+            stage_last[k]    <= stage_last[k - 1];
         end
     end
 
     always_ff @(posedge stage_clk[8]) begin
-        if (stage_load[8]) begin
-            stage_bin[8] <= stage_bin[7];
-        end
+        stage_bin[8] <= stage_bin[7];
     end
 
     // -------------------------------------------------------------------------
@@ -232,22 +227,18 @@ module det_engine (
     end
 
     always_ff @(posedge stage_clk[0]) begin
-        if (stage_load[0]) begin
-            record_sum          <= op_sum;
-            record_weight       <= 9'd192 + weight_offset;
-            record_sum_valid[0] <= op_sum_valid;
-            record_block_end[0] <= op_block_end;
-            record_peak[0]      <= op_peak;
-        end
+        record_sum          <= op_sum;
+        record_weight       <= 9'd192 + weight_offset;
+        record_sum_valid[0] <= op_sum_valid;
+        record_block_end[0] <= op_block_end;
+        record_peak[0]      <= op_peak;
     end
 
     for (genvar k = 1; k <= 2; k++) begin : g_record_fields
         always_ff @(posedge stage_clk[k]) begin
-            if (stage_load[k]) begin
-                record_sum_valid[k] <= record_sum_valid[k - 1];
-                record_block_end[k] <= record_block_end[k - 1];
-                record_peak[k]      <= record_peak[k - 1];
-            end
+            record_sum_valid[k] <= record_sum_valid[k - 1];
+            record_block_end[k] <= record_block_end[k - 1];
+            record_peak[k]      <= record_peak[k - 1];
         end
     end
 
@@ -303,7 +294,7 @@ module det_engine (
             s0_write_data <= '0;
             s1_write_data <= '0;
             s2_write_data <= '0;
-        end else if (stage_valid[8]) begin
+        end else begin
             s0_write_bin  <= stage_bin[8];
             s1_write_bin  <= stage_bin[8];
             s2_write_bin  <= stage_bin[8];
@@ -350,11 +341,9 @@ module det_engine (
     end
 
     always_ff @(posedge stage_clk[2]) begin
-        if (stage_load[2]) begin
-            s0_transport <= s0_capture;
-            s1_transport <= s1_capture;
-            s2_transport <= s2_capture;
-        end
+        s0_transport <= s0_capture;
+        s1_transport <= s1_capture;
+        s2_transport <= s2_capture;
     end
 
     assign memory_word = {s2_transport, s1_transport, s0_transport};
@@ -417,16 +406,12 @@ module det_engine (
     end
 
     always_ff @(posedge stage_clk[0]) begin
-        if (stage_load[0]) begin
-            pending_word[0] <= final_word;
-        end
+        pending_word[0] <= final_word;
     end
 
     for (genvar k = 1; k <= 2; k++) begin : g_pending_word
         always_ff @(posedge stage_clk[k]) begin
-            if (stage_load[k]) begin
-                pending_word[k] <= pending_hit[k] ? final_word : pending_word[k - 1];
-            end
+            pending_word[k] <= pending_hit[k] ? final_word : pending_word[k - 1];
         end
     end
 
@@ -519,24 +504,18 @@ module det_engine (
     logic [7:1][15:0] peak_code;
 
     always_ff @(posedge stage_clk[1]) begin
-        if (stage_load[1]) begin
-            charge_weight_product <= k_charge * record_weight;
-            square_low            <= record_sum * record_sum[9:0];
-            square_high           <= record_sum * record_sum[19:10];
-            avg_input[1]          <= cfg_zero_span ? sum_x_total[27:8] : record_sum;
-        end
+        charge_weight_product <= k_charge * record_weight;
+        square_low            <= record_sum * record_sum[9:0];
+        square_high           <= record_sum * record_sum[19:10];
+        avg_input[1]          <= cfg_zero_span ? sum_x_total[27:8] : record_sum;
     end
 
     always_ff @(posedge stage_clk[2]) begin
-        if (stage_load[2]) begin
-            avg_input[2] <= avg_input[1];
-        end
+        avg_input[2] <= avg_input[1];
     end
 
     always_ff @(posedge stage_clk[3]) begin
-        if (stage_load[3]) begin
-            avg_input[3] <= avg_input[2];
-        end
+        avg_input[3] <= avg_input[2];
     end
 
     logic [32:0] square_rounded;
@@ -549,10 +528,8 @@ module det_engine (
 
     // The weight is at most 1.0, so the charge weight needs no clamp
     always_ff @(posedge stage_clk[2]) begin
-        if (stage_load[2]) begin
-            charge_weight <= 32'((charge_weight_product + 41'd128) >> 8);
-            square        <= square_rounded[32] ? 32'hffff_ffff : square_rounded[31:0];
-        end
+        charge_weight <= 32'((charge_weight_product + 41'd128) >> 8);
+        square        <= square_rounded[32] ? 32'hffff_ffff : square_rounded[31:0];
     end
 
     // -------------------------------------------------------------------------
@@ -631,72 +608,56 @@ module det_engine (
     logic [7:3]         peak_step;
 
     always_ff @(posedge stage_clk[3]) begin
-        if (stage_load[3]) begin
-            charge_difference  <= charge_difference_next;
-            charge_coefficient <= charge_rise ? charge_weight : cfg_k_discharge;
-            charge_old[3]      <= charge_read;
-            qp_input           <= cfg_zero_span ? sum_charge_total[39:8] : charge_read;
-            rms_input          <= cfg_zero_span ? sum_square_total[39:8] : square;
-            meter_carried      <= {base_word[AVG_METER +: 32], base_word[RMS_METER +: 32], base_word[QP_METER +: 32]};
-        end
+        charge_difference  <= charge_difference_next;
+        charge_coefficient <= charge_rise ? charge_weight : cfg_k_discharge;
+        charge_old[3]      <= charge_read;
+        qp_input           <= cfg_zero_span ? sum_charge_total[39:8] : charge_read;
+        rms_input          <= cfg_zero_span ? sum_square_total[39:8] : square;
+        meter_carried      <= {base_word[AVG_METER +: 32], base_word[RMS_METER +: 32], base_word[QP_METER +: 32]};
     end
 
     for (genvar k = 4; k <= 5; k++) begin : g_charge_old
         always_ff @(posedge stage_clk[k]) begin
-            if (stage_load[k]) begin
-                charge_old[k] <= charge_old[k - 1];
-            end
+            charge_old[k] <= charge_old[k - 1];
         end
     end
 
     // Flags and held readings along the pipeline
     always_ff @(posedge stage_clk[1]) begin
-        if (stage_load[1]) begin
-            peak_code[1] <= peak_word(record_peak[0]);
-        end
+        peak_code[1] <= peak_word(record_peak[0]);
     end
 
     always_ff @(posedge stage_clk[2]) begin
-        if (stage_load[2]) begin
-            peak_code[2] <= peak_code[1];
-        end
+        peak_code[2] <= peak_code[1];
     end
 
     always_ff @(posedge stage_clk[3]) begin
-        if (stage_load[3]) begin
-            peak_code[3] <= peak_code[2];
-            held[3]      <= base_word[HELD +: 64];
-            qp_step[3]   <= meter_step && cfg_det_enable[1];
-            avg_step[3]  <= meter_step && cfg_det_enable[2];
-            rms_step[3]  <= meter_step && cfg_det_enable[3];
-            peak_step[3] <= update && cfg_det_enable[0];
-        end
+        peak_code[3] <= peak_code[2];
+        held[3]      <= base_word[HELD +: 64];
+        qp_step[3]   <= meter_step && cfg_det_enable[1];
+        avg_step[3]  <= meter_step && cfg_det_enable[2];
+        rms_step[3]  <= meter_step && cfg_det_enable[3];
+        peak_step[3] <= update && cfg_det_enable[0];
     end
 
     for (genvar k = 4; k <= 7; k++) begin : g_flags
         always_ff @(posedge stage_clk[k]) begin
-            if (stage_load[k]) begin
-                peak_code[k] <= peak_code[k - 1];
-                qp_step[k]   <= qp_step[k - 1];
-                avg_step[k]  <= avg_step[k - 1];
-                rms_step[k]  <= rms_step[k - 1];
-                peak_step[k] <= peak_step[k - 1];
-            end
+            peak_code[k] <= peak_code[k - 1];
+            qp_step[k]   <= qp_step[k - 1];
+            avg_step[k]  <= avg_step[k - 1];
+            rms_step[k]  <= rms_step[k - 1];
+            peak_step[k] <= peak_step[k - 1];
         end
     end
 
     for (genvar k = 4; k <= 6; k++) begin : g_held
         always_ff @(posedge stage_clk[k]) begin
-            if (stage_load[k]) begin
-                held[k] <= held_hit[k] ? final_word[HELD +: 64] : held[k - 1];
-            end
+            held[k] <= held_hit[k] ? final_word[HELD +: 64] : held[k - 1];
         end
     end
 
     always_ff @(posedge stage_clk[7]) begin
-        if (stage_load[7]) begin
-            held[7] <= held[6];
-        end
+        held[7] <= held[6];
     end
 
     // -------------------------------------------------------------------------
@@ -707,9 +668,7 @@ module det_engine (
 
     det_engine_mult u_charge_mult (
         .partial_clk  (stage_clk[4]),
-        .partial_load (stage_load[4]),
         .step_clk     (stage_clk[5]),
-        .step_load    (stage_load[5]),
         .difference   (charge_difference),
         .coefficient (charge_coefficient),
         .step        (charge_increment)
@@ -736,23 +695,19 @@ module det_engine (
     logic [6:4][31:0]   rms_meter_old;
 
     always_ff @(posedge stage_clk[4]) begin
-        if (stage_load[4]) begin
-            qp_difference    <= qp_step[3] ? {1'b0, qp_input} - {1'b0, qp_meter_read} : 33'd0;
-            avg_difference   <= avg_step[3] ? {1'b0, avg_input[3], 12'd0} - {1'b0, avg_meter_read} : 33'd0;
-            rms_difference   <= rms_step[3] ? {1'b0, rms_input} - {1'b0, rms_meter_read} : 33'd0;
-            qp_meter_old[4]  <= qp_meter_read;
-            avg_meter_old[4] <= avg_meter_read;
-            rms_meter_old[4] <= rms_meter_read;
-        end
+        qp_difference    <= qp_step[3] ? {1'b0, qp_input} - {1'b0, qp_meter_read} : 33'd0;
+        avg_difference   <= avg_step[3] ? {1'b0, avg_input[3], 12'd0} - {1'b0, avg_meter_read} : 33'd0;
+        rms_difference   <= rms_step[3] ? {1'b0, rms_input} - {1'b0, rms_meter_read} : 33'd0;
+        qp_meter_old[4]  <= qp_meter_read;
+        avg_meter_old[4] <= avg_meter_read;
+        rms_meter_old[4] <= rms_meter_read;
     end
 
     for (genvar k = 5; k <= 6; k++) begin : g_meter_old
         always_ff @(posedge stage_clk[k]) begin
-            if (stage_load[k]) begin
-                qp_meter_old[k]  <= qp_meter_old[k - 1];
-                avg_meter_old[k] <= avg_meter_old[k - 1];
-                rms_meter_old[k] <= rms_meter_old[k - 1];
-            end
+            qp_meter_old[k]  <= qp_meter_old[k - 1];
+            avg_meter_old[k] <= avg_meter_old[k - 1];
+            rms_meter_old[k] <= rms_meter_old[k - 1];
         end
     end
 
@@ -766,9 +721,7 @@ module det_engine (
 
     det_engine_mult u_qp_mult (
         .partial_clk  (stage_clk[5]),
-        .partial_load (stage_load[5]),
         .step_clk     (stage_clk[6]),
-        .step_load    (stage_load[6]),
         .difference   (qp_difference),
         .coefficient (k_qp_meter),
         .step        (qp_increment)
@@ -776,9 +729,7 @@ module det_engine (
 
     det_engine_mult u_avg_mult (
         .partial_clk  (stage_clk[5]),
-        .partial_load (stage_load[5]),
         .step_clk     (stage_clk[6]),
-        .step_load    (stage_load[6]),
         .difference   (avg_difference),
         .coefficient (k_avg),
         .step        (avg_increment)
@@ -786,27 +737,21 @@ module det_engine (
 
     det_engine_mult u_rms_mult (
         .partial_clk  (stage_clk[5]),
-        .partial_load (stage_load[5]),
         .step_clk     (stage_clk[6]),
-        .step_load    (stage_load[6]),
         .difference   (rms_difference),
         .coefficient (k_rms),
         .step        (rms_increment)
     );
 
     always_ff @(posedge stage_clk[6]) begin
-        if (stage_load[6]) begin
-            qp_charge_new[6] <= saturate($signed({2'b00, charge_old[5]}) + 34'(charge_increment));
-        end
+        qp_charge_new[6] <= saturate($signed({2'b00, charge_old[5]}) + 34'(charge_increment));
     end
 
     always_ff @(posedge stage_clk[7]) begin
-        if (stage_load[7]) begin
-            qp_charge_new[7] <= qp_charge_new[6];
-            qp_meter_new     <= saturate($signed({2'b00, qp_meter_old[6]}) + 34'(qp_increment));
-            avg_meter_new    <= saturate($signed({2'b00, avg_meter_old[6]}) + 34'(avg_increment));
-            rms_meter_new    <= saturate($signed({2'b00, rms_meter_old[6]}) + 34'(rms_increment));
-        end
+        qp_charge_new[7] <= qp_charge_new[6];
+        qp_meter_new     <= saturate($signed({2'b00, qp_meter_old[6]}) + 34'(qp_increment));
+        avg_meter_new    <= saturate($signed({2'b00, avg_meter_old[6]}) + 34'(avg_increment));
+        rms_meter_new    <= saturate($signed({2'b00, rms_meter_old[6]}) + 34'(rms_increment));
     end
 
     // -------------------------------------------------------------------------
@@ -842,14 +787,12 @@ module det_engine (
 
     // A readout leaves a zero word behind, which clears the bin
     always_ff @(posedge stage_clk[8]) begin
-        if (stage_load[8]) begin
-            if (stage_readout[7]) begin
-                final_word <= '0;
-            end else begin
-                final_word <= {peak_hold_new, qp_max_new, avg_max_new, rms_max_new,
-                               avg_meter_new, rms_meter_new,
-                               qp_charge_new[7], qp_meter_new};
-            end
+        if (stage_readout[7]) begin
+            final_word <= '0;
+        end else begin
+            final_word <= {peak_hold_new, qp_max_new, avg_max_new, rms_max_new,
+                           avg_meter_new, rms_meter_new,
+                           qp_charge_new[7], qp_meter_new};
         end
     end
 
@@ -862,12 +805,10 @@ module det_engine (
     end
 
     always_ff @(posedge stage_clk[8]) begin
-        if (stage_load[8]) begin
-            rd_word <= {held_read[RMS_MAX +: 16], held_read[AVG_MAX +: 16],
-                        held_read[QP_MAX +: 16], held_read[PEAK_HOLD +: 16]};
-            rd_bin  <= stage_bin[7];
-            rd_last <= stage_last[7];
-        end
+        rd_word <= {held_read[RMS_MAX +: 16], held_read[AVG_MAX +: 16],
+                    held_read[QP_MAX +: 16], held_read[PEAK_HOLD +: 16]};
+        rd_bin  <= stage_bin[7];
+        rd_last <= stage_last[7];
     end
 
     // -------------------------------------------------------------------------

@@ -4,9 +4,7 @@
 // -----------------------------------------------------------------------------
 module det_engine_mult (
     input  logic               partial_clk,
-    input  logic               partial_load,
     input  logic               step_clk,
-    input  logic               step_load,
     input  logic signed [32:0] difference,
     input  logic        [31:0] coefficient,
     output logic signed [32:0] step
@@ -16,19 +14,15 @@ module det_engine_mult (
 
     // Partial products on the coefficient bytes
     always_ff @(posedge partial_clk) begin
-        if (partial_load) begin
-            for (int i = 0; i < 4; i++) begin
-                partial[i] <= difference * $signed({1'b0, coefficient[8 * i +: 8]});
-            end
+        for (int i = 0; i < 4; i++) begin
+            partial[i] <= difference * $signed({1'b0, coefficient[8 * i +: 8]});
         end
     end
 
     // Sum with the rounding half, then floor by 2^32
     always_ff @(posedge step_clk) begin
-        if (step_load) begin
-            step <= 33'((66'(partial[0]) + (66'(partial[1]) <<< 8) + (66'(partial[2]) <<< 16)
-                       + (66'(partial[3]) <<< 24) + 66'sd2147483648) >>> 32);
-        end
+        step <= 33'((66'(partial[0]) + (66'(partial[1]) <<< 8) + (66'(partial[2]) <<< 16)
+                   + (66'(partial[3]) <<< 24) + 66'sd2147483648) >>> 32);
     end
 
 endmodule

@@ -18,9 +18,7 @@ module engine_mult_tb;
 
     det_engine_mult dut (
         .partial_clk  (clk),
-        .partial_load (1'b1),
         .step_clk     (clk),
-        .step_load    (1'b1),
         .difference   (difference),
         .coefficient  (coefficient),
         .step         (step)
