@@ -283,7 +283,7 @@ bench: signoff-rtl
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails gate-duty gate-duty-fails engine-mult engine-mult-fails synth equivalence floorplan \
+ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails gates-open gates-open-fails gate-duty gate-duty-fails engine-mult engine-mult-fails synth equivalence floorplan \
     place early check-floorplan check-floorplan-fails route gds check-clock check-clock-fails \
     check-spare-cells check-spare-cells-fails \
     equivalence-final equivalence-final-fails scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
@@ -293,7 +293,7 @@ ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails gate-duty gate-duty-fai
 # measure, on the layout rebuilt from the committed files. SIGNOFF_FLAGS
 # passes --release or --record to the sign-off command.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    := reset-xcheck lane-rules gate-duty engine-mult check-clock equivalence-final scan-shift \
+OWN_CHECKS    := reset-xcheck lane-rules gates-open gate-duty engine-mult check-clock equivalence-final scan-shift \
                  check-top-metal2 check-feed-points check-idle-power check-views \
                  check-spare-cells check-drop-in
 
@@ -383,6 +383,60 @@ lane-rules-fails:
 	    grep -qF "$$expected" $$folder/runs/*.log \
 	        || { echo "lane rules missed '$$expected' in the $$case case"; exit 1; }; \
 	    echo "lane rules caught the $$case case: $$expected"; \
+	done
+
+# -----------------------------------------------------------------------------
+# Engine gates held open
+# -----------------------------------------------------------------------------
+
+GATES_OPEN         ?= build/gates_open
+GATES_OPEN_RTL     ?= $(RTL_FILES)
+GATES_OPEN_HARNESS ?= tests/gates_open.sv
+OPEN_CASES         := read_without_valid
+
+.PHONY: gates-open gates-open-fails
+
+# Every run of the testbench, unchanged, with the enable of every engine
+# stage gate forced high. Each engine must print one forced pulse count per
+# gate, and every count must be above zero, or the force did not act.
+gates-open:
+	rm -rf $(GATES_OPEN) && mkdir -p $(GATES_OPEN)
+	python3 -c 'import json; [print("_".join(word.strip("+").replace("test=", "").replace("=", "") \
+	    for word in args.split() if not word.startswith("+verilator")), args) \
+	    for args in json.load(open("design.json"))["bench"]["plusargs"]]' > $(GATES_OPEN)/runs.txt
+	$(call run_bench_list,$(GATES_OPEN),$(GATES_OPEN_RTL) $(BENCH_FILES) $(GATES_OPEN_HARNESS),$(SIM_MODELS),gimpo_det_tb,$(GATES_OPEN)/runs.txt)
+	@status=0; \
+	while read -r name args; do \
+	    log=$(GATES_OPEN)/$$name.log; \
+	    verdict=$$(grep -o '^BENCH PASS\|^BENCH FAIL' $$log | tail -1); \
+	    code=$$(sed -n 's/^SIM EXIT //p' $$log); \
+	    engines=$$(grep -c '^GATES OPEN .*: forced pulses by gate\( [0-9]*\)\{10\}$$' $$log); \
+	    closed=$$(grep '^GATES OPEN ' $$log | sed 's/.*by gate//' | tr ' ' '\n' | grep -cx '0'); \
+	    least=$$(grep '^GATES OPEN ' $$log | sed 's/.*by gate//' | tr ' ' '\n' | grep . | sort -n | head -1); \
+	    printf 'gates-open %-14s %-12s exit %-3s %d engines, %d gates never forced, fewest forced pulses %s\n' \
+	        $$name "$${verdict:-no verdict}" "$${code:-0}" $$engines $$closed "$${least:-none}"; \
+	    if [ "$$verdict" != "BENCH PASS" ] || [ -n "$$code" ] || [ $$engines -ne 2 ] || [ $$closed -ne 0 ]; then status=1; fi; \
+	done < $(GATES_OPEN)/runs.txt; \
+	exit $$status
+
+# Each case reads a stage element of lane 0 without its stage valid. It
+# must pass the lane rules with the gates as designed, and fail with the
+# gates held open, with the message named in its patch.
+gates-open-fails:
+	@for case in $(OPEN_CASES); do \
+	    folder=build/gates_open_fails/$$case; \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ && \
+	    patch -s -p1 -d $$folder < tests/cases/$$case.patch || exit 1; \
+	    expected=$$(sed -n 's/^# expect: //p' tests/cases/$$case.patch); \
+	    $(MAKE) --no-print-directory lane-rules LANE_RULES=$$folder/normal \
+	        LANE_RULES_RTL="$(addprefix $$folder/,$(RTL_FILES))" \
+	        || { echo "the $$case case fails with the gates as designed"; exit 1; }; \
+	    if $(MAKE) --no-print-directory gates-open GATES_OPEN=$$folder/open \
+	        GATES_OPEN_RTL="$(addprefix $$folder/,$(RTL_FILES))"; then \
+	        echo "gates held open passed the $$case case"; exit 1; fi; \
+	    grep -qF "$$expected" $$folder/open/*.log \
+	        || { echo "gates held open missed '$$expected' in the $$case case"; exit 1; }; \
+	    echo "gates held open caught the $$case case: $$expected"; \
 	done
 
 # -----------------------------------------------------------------------------

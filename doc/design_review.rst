@@ -295,7 +295,7 @@ J3    The estimate counted the registers' clock     medium    The power of relea
       needed was not known against the design.                each candidate's saving computed before the RTL   ``make bank-duty``)
                                                               changed.
 J4    The plan let a fine gate replace a load       medium    Every fine gate saves power only. The registers   Lane rules ``[gate
-      enable on registers that are read while               keep their load enable, and the gate's enable is  cover]`` on all 12
+      enable on registers that are read while                 keep their load enable, and the gate's enable is  cover]`` on all 12
       their enable is low, so an enable stuck high            high in every cycle in which one of them loads.   runs, failing the
       could change the function, and such a mutant            A stuck-high enable then changes power alone.     ``narrow_gate_enable``
       could not be called equivalent.                                                                           case; ``make
@@ -306,4 +306,42 @@ J4    The plan let a fine gate replace a load       medium    Every fine gate sa
                                                                                                                 stage enable stuck at 1
                                                                                                                 survives and is listed
                                                                                                                 as equivalent
+====  ============================================  ========  ================================================  ========================
+
+8 Area recovery review
+======================
+
+Release 2.4 takes the load enables off the engine elements and recovers
+cell area in the layout flow, so that the standard-cell area returns to at
+most release 2.2's (specification, section 17). For the engine elements
+this replaces the fix of J4 (specification, section 12.3). The section of
+the plan on the change was reviewed, and its findings are listed below with
+the fix and the test or run that covers each.
+
+====  ============================================  ========  ================================================  ========================
+Case  Failing case                                  Severity  Fix                                               Covered by
+====  ============================================  ========  ================================================  ========================
+Y1    The area split contradicted the plan's own    medium    The synthesized area is taken from the synthesis  Split table of the area
+      cell counts. The plan charged one                       runs (about 1.70 to 1.84 mm2, about two cells     record (section 1), the
+      multiplexer (18.1 um2) to each of the 7,448             and 19 um2 a register for the enables). About     goal on
+      engine element registers, 0.135 mm2, and the            2.19 mm2 is expected once the enables go, so      ``cell_area_um2`` in the
+      rest of the 0.189 mm2 growth to the tree,               about 0.05 mm2 (2.3%) must come from the layout   release run
+      balance stages and repair. Synthesis alone              flow. The split by cell type and unit comes
+      grew by 15,589 cells, 8,141 more than the               first.
+      multiplexers and none of them tree or repair
+      cells, so at least 0.044 mm2 was neither
+      named nor removed, and the goal was not
+      shown reachable.
+Y2    The recovery stage held its hold floor only   medium    The recovery stage (flow/area_recovery.tcl)       Hold at both corners in
+      at the fast corner. The SRAM inputs need up             keeps its hold floor on the worst hold slack      both modes in the
+      to 1.38 ns of hold at the slow corner less a            over every scene (slow and fast, both modes) on   release run, the clock
+      lead of 0.45 to 0.60 ns, about 0.98 ns of               the pins of each cell and of the drivers of its   check's lane skew and
+      data delay, against about 0.27 ns at the                inputs. It keeps the slew, capacitance and        SRAM leads on the routed
+      fast corner. A path repaired just to the                fanout limits on its nets, and leaves out clock   layout
+      slow corner's need has about 0.12 ns of                 cells, lead and balance stages, hold-repair
+      fast-corner slack, so a downsizing after                cells, registers and the SRAM input cones.
+      routing that takes 0.1 ns out at the fast
+      corner (about 0.25 ns at the slow one)
+      passes a fast-corner floor and breaks
+      slow-corner hold at the macro pins.
 ====  ============================================  ========  ================================================  ========================

@@ -691,6 +691,9 @@ registered activity (samples in flight, FIFO not empty, pipeline busy,
 readout pending, clear sweep). From release 2.3, fine gates below the
 scheduler gate clock each engine stage element, the engine's block sums and
 the record FIFO entries only in cycles in which they load (section 12.3).
+From release 2.4 the engine elements have no load enable and load on every
+edge of their own gated clock, while the block sums and the FIFO entries
+keep theirs.
 Only the input valid registers, the activity logic and the status flags run
 free. The input data registers load only when ``lane_valid`` is high. Each
 SRAM and the registers that capture its read data are clocked from the same
@@ -775,52 +778,71 @@ synchronizers run on ``core_clk`` without a gate. The ring node runs on
 
 Release 2.3 adds the fine gates below, each lane's own, under its scheduler
 gate. Element k of the engine pipeline (section 11.4) holds the operation
-that the k-th edge after its issue loaded, so it loads exactly when
-``stage_valid[k-1]`` is set (``op_valid`` for element 0), and it is read only
-while ``stage_valid[k]`` is set. The write-back element also loads for each
-clear write, and the block sums at ``clear_start`` and on each record that
-adds to them. Register counts are those of the synthesized netlist, duties
-are the share of core cycles with the gate open in the workload and idle
-windows of the testbench (``make gate-duty``), and the saving is that of the
-registers' clock pins and leaf clock wires estimated from release 2.2's
-measurement (runs/power.rst section 1), 9.62 uW a register at full duty, less
+that the k-th edge after its issue loaded, so its gate opens when
+``stage_valid[k-1]`` is set (``op_valid`` for element 0), and the element is
+read only while ``stage_valid[k]`` is set. The write-back element's gate also
+opens while the clear sweep runs, and the block sums' gate at
+``clear_start`` and on each record that adds to them. Register counts are
+those of the synthesized netlist, and duties are the share of core cycles
+with the gate open in the workload and idle windows of the testbench
+(``make gate-duty``). The hold column gives what keeps a register's value in
+a cycle in which it does not load. The saving is that of the registers'
+clock pins and leaf clock wires estimated from release 2.2's measurement
+(full-load power record, section 1), 9.62 uW a register at full duty, less
 5 uW for the gate.
 
-==============  ====================================  =========  ==================================  ========  ======  =======  ===========
-Gate            Registers                             Count      Enable (from)                       Workload  Idle    Bound    Saving
-==============  ====================================  =========  ==================================  ========  ======  =======  ===========
-stage 0         operation fields, record fields,      251        ``op_valid`` (scheduler register)   7.81 %    0 %     10 %     2.22 mW
-                pending word 0
-stage 1         products and squares, pending         344        ``stage_valid[0]``                  7.81 %    0 %     10 %     3.05 mW
-                word 1, peak code
-stage 2         transport, pending word 2, weights    514        ``stage_valid[1]``                  7.81 %    0 %     10 %     4.55 mW
-stage 3         charge subtract, inputs, carried      371        ``stage_valid[2]``                  7.81 %    0 %     10 %     3.29 mW
-                meters, held readings, step flags
-stage 4         charge partial products, meter        480        ``stage_valid[3]``                  7.81 %    0 %     10 %     4.25 mW
-                differences
-stage 5         meter partial products, charge step   732        ``stage_valid[4]``                  7.81 %    0 %     10 %     6.49 mW
-stage 6         meter steps, new charge               321        ``stage_valid[5]``                  7.81 %    0 %     10 %     2.84 mW
-stage 7         new meters, held readings             222        ``stage_valid[6]``                  7.81 %    0 %     10 %     1.96 mW
-stage 8         final word, readout word              273        ``stage_valid[7]``                  7.81 %    0 %     10 %     2.42 mW
-stage 9         write-back bins and data              216        ``stage_valid[8] | clearing``       7.81 %    0 %     10 %     1.91 mW
-block sums      sum_x, sum_square, sum_charge         108        ``clear_start | stage_valid[0] |    15.62 %   0 %     20 %     0.87 mW
-                                                                 stage_valid[2]``
-record FIFO     fifo_entry[0..7]                      440        ``rec_valid`` (decimator            6.25 %    0 %     10 %     3.96 mW
-                                                                 registers, one AND)
-==============  ====================================  =========  ==================================  ========  ======  =======  ===========
+===========  ====================================  =====  ==================================  =============  ========  ====  =====  =======
+Gate         Registers                             Count  Enable (from)                       Hold           Workload  Idle  Bound  Saving
+===========  ====================================  =====  ==================================  =============  ========  ====  =====  =======
+stage 0      operation fields, record fields,      251    ``op_valid`` (scheduler register)   gate           7.81 %    0 %   10 %   2.22 mW
+             pending word 0
+stage 1      products and squares, pending         344    ``stage_valid[0]``                  gate           7.81 %    0 %   10 %   3.05 mW
+             word 1, peak code
+stage 2      transport, pending word 2, weights    514    ``stage_valid[1]``                  gate           7.81 %    0 %   10 %   4.55 mW
+stage 3      charge subtract, inputs, carried      371    ``stage_valid[2]``                  gate           7.81 %    0 %   10 %   3.29 mW
+             meters, held readings, step flags
+stage 4      charge partial products, meter        480    ``stage_valid[3]``                  gate           7.81 %    0 %   10 %   4.25 mW
+             differences
+stage 5      meter partial products, charge step   732    ``stage_valid[4]``                  gate           7.81 %    0 %   10 %   6.49 mW
+stage 6      meter steps, new charge               321    ``stage_valid[5]``                  gate           7.81 %    0 %   10 %   2.84 mW
+stage 7      new meters, held readings             222    ``stage_valid[6]``                  gate           7.81 %    0 %   10 %   1.96 mW
+stage 8      final word, readout word              273    ``stage_valid[7]``                  gate           7.81 %    0 %   10 %   2.42 mW
+stage 9      write-back bins and data              216    ``stage_valid[8] | clearing``       gate           7.81 %    0 %   10 %   1.91 mW
+block sums   sum_x, sum_square, sum_charge         108    ``clear_start | stage_valid[0] |    gate and load  15.62 %   0 %   20 %   0.87 mW
+                                                          stage_valid[2]``                    enable
+record FIFO  fifo_entry[0..7]                      440    ``rec_valid`` (decimator            gate and load  6.25 %    0 %   10 %   3.96 mW
+                                                          registers, one AND)                 enable
+===========  ====================================  =====  ==================================  =============  ========  ====  =====  =======
 
 The estimate comes to 37.8 mW a lane and 75.6 mW for the block, against the
 35 mW by which release 2.2's full-load figure must fall. The engine elements
 also stop loading new operands while they are empty, which saves the data
 power behind them on top of the estimate.
 
-Every fine gate saves power only. The registers below it keep their load
-enable in the RTL, and the gate's enable is high in every cycle in which one
-of them loads, so an enable held high changes power and not function. The
-lane rules check this cover at every gate (``[gate cover]``), and the duty
-report checks that each gate closes within its bound. The engine elements
-loaded on every cycle up to release 2.2, and each now takes the load enable
-given above. After reset an element that has not yet loaded holds an unknown
+From release 2.4 the engine elements, the product registers of
+``det_engine_mult`` included, have no load enable. Each loads on every edge
+of its own gated clock, so its fine gate alone holds it. Because the
+element is read only while its stage valid is set, an enable held high
+makes it load on every cycle, as up to release 2.2, which changes power and
+not function. A testbench run with the enable of every engine gate forced
+high (``make gates-open``) shows this, and its failure case reads one
+element without its stage valid.
+
+The write-back element (stage 9) still selects between a clear write and an
+update's result. In the cycle after the clear sweep's last write its gate
+is still open but neither a clear write nor an update is due, so it takes
+a word that no write uses.
+
+The block sums and the record FIFO keep their load enables, because one
+gate covers registers with different load conditions there. The enable of
+each of their gates is high in every cycle in which one of its registers
+loads, and the lane rules check this cover (``[gate cover]``). At each
+engine gate the lane rules check instead that the gate is open whenever an
+operation enters its element. The duty report checks that each gate closes
+within its bound. A mutant that holds an engine gate's enable high is
+equivalent in function, and the duty report catches it.
+
+After reset an engine element that has not yet loaded holds an unknown
 value. Every read of such a value is qualified by its stage valid, which is
 reset, and no control output depends on it otherwise, which the four-state
 reset check decides.
@@ -1263,6 +1285,21 @@ runs/speed175.rst, commit 3f12f4c) gave 112,417 cells and 16,336 registers,
 engine (section 16.3). With the 3,984 spare cells of section 17.1 the
 routed layout stands at 67% utilization after clock tree and repair (run
 C17), inside the floorplan check's limits on the same outline.
+
+Release 2.3 grew the synthesized netlist to 128,055 cells and
+2,786,578 um2 with the macros, because every engine element register took
+a load-enable multiplexer, and its floorplan stop on the starting
+utilization was raised from 66% to 67%. Release 2.4 gives that area back
+and keeps release 2.3's function, speed grade, footprint and fine gates.
+Its standard-cell area (the sign-off figure ``cell_area_um2``) must be at
+most release 2.2's 2,142,090 um2, against 2,331,136 um2 in release 2.3,
+and its full-load power at most 146 mW, against release 2.3's 143.20 mW.
+The engine elements lose their load enables (section 12.3), which brings
+synthesis to 115,269 cells, 16,348 of them registers, and 2,667,861 um2
+with the macros (run A1). Release 2.2 had 112,417 cells at synthesis. The
+enables alone are not expected to meet the goal, and a recovery stage of
+the layout flow takes out the rest (design review, section 8). The
+floorplan's utilization stop returns to 66%.
 
 17.1 Spare cells
 ----------------

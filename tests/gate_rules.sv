@@ -59,10 +59,11 @@ endmodule
 // Binding into every engine and scheduler
 // -----------------------------------------------------------------------------
 
-// Gates 0 to 9 are the engine's stage elements and gate 10 its block sums.
-// Element k loads when an operation enters it, the write-back element also
-// for each clear write, and the block sums at a clear and on each record
-// that adds to them.
+// Gates 0 to 9 clock the engine's stage elements, which have no load enable
+// and take an operation only through their gate, so gate k must be open
+// whenever an operation enters element k, the write-back gate also for each
+// clear write. Gate 10 covers the block sums, which keep their load enable
+// and load at a clear and on each record that adds to them.
 bind det_engine gate_rules #(.GATES(11)) u_gate_rules (
     .clk    (clk),
     .rst_n  (rst_n),
