@@ -39,11 +39,11 @@ endef
 SYNTH_INPUTS     := design.json $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/constraints/$(DESIGN).sdc
 FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/drop_in_1.1.toml \
                     flow/spare_cells.tcl flow/constraints/$(DESIGN).sdc
-PLACE_INPUTS     := flow/settings.tcl flow/place.tcl flow/clock_groups.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS     := flow/settings.tcl flow/place.tcl flow/clock_groups.tcl flow/scan_stitch.tcl flow/tie_share.tcl \
                     flow/constraints/$(DESIGN).sdc
 LAYOUT_INPUTS    := flow/settings.tcl flow/corners.tcl flow/constraints/$(DESIGN).sdc \
                     flow/constraints/$(DESIGN)_shift.sdc
-CTS_INPUTS       := $(LAYOUT_INPUTS) flow/clock_groups.tcl flow/cts.tcl $(LAYOUT_HOOKS)
+CTS_INPUTS       := $(LAYOUT_INPUTS) flow/clock_groups.tcl flow/area_recovery.tcl flow/cts.tcl $(LAYOUT_HOOKS)
 ROUTE_INPUTS     := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/clock_groups.tcl flow/route.tcl $(LAYOUT_HOOKS) \
                     $(wildcard signoff/pending)
 LEAD_INPUTS      := $(LAYOUT_INPUTS) flow/layout_checks.tcl flow/clock_groups.tcl flow/clock_branches.tcl \
@@ -275,7 +275,7 @@ path-classes: $(FINAL)/6_final.def
 	    $(FINAL)/logs/path_classes.log
 
 signoff-rtl:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_rtl
 
 bench: signoff-rtl
 
@@ -283,11 +283,31 @@ bench: signoff-rtl
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: signoff-rtl reset-xcheck lane-rules lane-rules-fails gates-open gates-open-fails gate-duty gate-duty-fails engine-mult engine-mult-fails synth equivalence floorplan \
-    place early check-floorplan check-floorplan-fails route gds check-clock check-clock-fails \
-    check-spare-cells check-spare-cells-fails \
-    equivalence-final equivalence-final-fails scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
-    check-feed-points check-feed-points-fails check-drop-in check-drop-in-fails
+CI_RTL    := signoff-rtl reset-xcheck lane-rules lane-rules-fails gates-open gates-open-fails gate-duty gate-duty-fails \
+             engine-mult engine-mult-fails
+CI_LAYOUT := synth equivalence floorplan place early check-floorplan check-floorplan-fails route gds \
+             check-clock check-clock-fails check-spare-cells check-spare-cells-fails \
+             equivalence-final equivalence-final-fails scan-shift check-top-metal2 check-top-metal2-fails check-views-fails \
+             check-feed-points check-feed-points-fails check-drop-in check-drop-in-fails
+
+.PHONY: ci-rtl ci-layout
+ci-rtl: $(CI_RTL)
+ci-layout: $(CI_LAYOUT)
+
+# The RTL checks and the layout with its checks share no file, so they run
+# side by side, each part in order. Each part's log is printed when both
+# have ended, with its time.
+ci:
+	mkdir -p build
+	@start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory ci-rtl > build/ci_rtl.log 2>&1; echo "$$? $$(( $$(date +%s) - start ))" > build/ci_rtl.status; } & \
+	$(MAKE) --no-print-directory ci-layout > build/ci_layout.log 2>&1; layout=$$?; \
+	layout_time=$$(( $$(date +%s) - start )); \
+	wait; \
+	read rtl rtl_time < build/ci_rtl.status; \
+	cat build/ci_rtl.log build/ci_layout.log; \
+	echo "ci: RTL checks exit $$rtl in $$rtl_time s, layout and its checks exit $$layout in $$layout_time s"; \
+	test $$rtl -eq 0 && test $$layout -eq 0
 
 # The whole sign-off run and the project's own checks of what it does not
 # measure, on the layout rebuilt from the committed files. SIGNOFF_FLAGS
@@ -521,6 +541,74 @@ check-idle-power-fails:
 	grep '^FAIL' $(POWER)/low_bound.log
 	grep -q '^FAIL idle standard-cell power is above its bound' $(POWER)/low_bound.log
 	echo "idle power check caught the low bound"
+
+# -----------------------------------------------------------------------------
+# Workload power of a placed layout
+# -----------------------------------------------------------------------------
+
+PLACED_DEF      ?= $(BUILD)/4_cts.def
+PLACED_POWER    ?= build/power_placed
+PLACED_SCOPE    ?= $(BENCH_TOP)/dut
+PLACED_SEGMENTS ?= 8
+PLACED_CYCLES   ?= 500
+MIN_ANNOTATED   ?= 90
+PLACED_TOOL     := POWER_DEF=$(PLACED_DEF) POWER_OUT=$(PLACED_POWER) POWER_MIN_ANNOTATED=$(MIN_ANNOTATED)
+
+.PHONY: power-placed power-placed-fails
+
+# The sign-off power check needs routed nets, so this estimate of its figure
+# takes the netlist of a placed DEF, simulates the workload run on it and
+# prices the activity with placement parasitics at the typical corner. The
+# steady window that the RTL run prints is cut into PLACED_SEGMENTS equal
+# parts, and a dump of PLACED_CYCLES core cycles is taken from the middle of
+# each. The activity comes in bursts of some thousand cycles, which one
+# short dump would either hit or miss.
+power-placed: $(PLACED_DEF)
+	rm -rf $(PLACED_POWER) && mkdir -p $(PLACED_POWER)/window $(PLACED_POWER)/dump
+	POWER_STEP=netlist POWER_NETLIST=$(PLACED_POWER)/placed.v $(PLACED_TOOL) \
+	    $(call run_openroad,scripts/power_placed.tcl,$(PLACED_POWER)/netlist.log) \
+	    || { tail -20 $(PLACED_POWER)/netlist.log; exit 1; }
+	echo "workload +test=workload +period_ns=$(CORE_PERIOD_NS)" > $(PLACED_POWER)/window/runs.txt
+	$(call run_bench_list,$(PLACED_POWER)/window,$(RTL_FILES) $(BENCH_FILES),$(SIM_MODELS),$(BENCH_TOP),$(PLACED_POWER)/window/runs.txt)
+	grep -E '^(FIGURE workload_|WINDOW )' $(PLACED_POWER)/window/workload.log
+	from=$$(sed -n 's/^FIGURE workload_from_ns //p' $(PLACED_POWER)/window/workload.log); \
+	to=$$(sed -n 's/^FIGURE workload_to_ns //p' $(PLACED_POWER)/window/workload.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "no workload window in $(PLACED_POWER)/window/workload.log"; exit 1; }; \
+	awk -v from=$$from -v to=$$to -v period=$(CORE_PERIOD_NS) -v parts=$(PLACED_SEGMENTS) -v cycles=$(PLACED_CYCLES) \
+	    -v folder=$(PLACED_POWER)/dump 'BEGIN { \
+	        part = (to - from) / period / parts; \
+	        if (cycles > part) { print "segments of " cycles " cycles overlap" > "/dev/stderr"; exit 1 } \
+	        for (k = 0; k < parts; k++) { \
+	            start = from + (k * part + (part - cycles) / 2) * period; \
+	            printf "segment%d +test=workload +period_ns=%s +power_vcd=%s/segment%d.vcd +power_from_ns=%.3f +power_to_ns=%.3f\n", \
+	                k + 1, period, folder, k + 1, start, start + cycles * period } }' > $(PLACED_POWER)/dump/runs.txt
+	$(call run_bench_list,$(PLACED_POWER)/dump,$(filter %_pkg.sv,$(RTL_FILES)) $(PLACED_POWER)/placed.v $(BENCH_FILES) \
+	    tests/power_window.sv,$(SIM_MODELS),$(BENCH_TOP),$(PLACED_POWER)/dump/runs.txt)
+	@status=0; \
+	while read -r name args; do \
+	    log=$(PLACED_POWER)/dump/$$name.log; \
+	    grep -H '^POWER WINDOW .* inside' $$log || status=1; \
+	    ! grep -H -E '^(ERROR|SIM EXIT)|POWER WINDOW .*outside' $$log || status=1; \
+	done < $(PLACED_POWER)/dump/runs.txt; \
+	exit $$status
+	POWER_STEP=power POWER_SCOPE=$(PLACED_SCOPE) $(PLACED_TOOL) \
+	    POWER_VCD="$$(awk '{ print "$(PLACED_POWER)/dump/" $$1 ".vcd" }' $(PLACED_POWER)/dump/runs.txt)" \
+	    $(call run_openroad,scripts/power_placed.tcl,$(PLACED_POWER)/power.log) \
+	    || { grep -E '^(segment|power|activity|FAIL)|ERROR' $(PLACED_POWER)/power.log; exit 1; }
+	grep -E '^(segment|power|activity) ' $(PLACED_POWER)/power.log
+
+# On the dumps of power-placed, a scope that holds no net of the netlist
+# must fail the share of annotated nets
+power-placed-fails:
+	test -s $(PLACED_POWER)/dump/segment1.vcd || { echo "power-placed-fails needs make power-placed first"; exit 1; }
+	mkdir -p $(PLACED_POWER)/wrong_scope
+	if POWER_STEP=power POWER_VCD=$(PLACED_POWER)/dump/segment1.vcd POWER_SCOPE=$(BENCH_TOP)/no_such_unit \
+	    POWER_DEF=$(PLACED_DEF) POWER_OUT=$(PLACED_POWER)/wrong_scope POWER_MIN_ANNOTATED=$(MIN_ANNOTATED) \
+	    $(call run_openroad,scripts/power_placed.tcl,$(PLACED_POWER)/wrong_scope/power.log); then \
+	    echo "placed power passed a dump whose scope matches no net"; exit 1; fi
+	grep '^FAIL' $(PLACED_POWER)/wrong_scope/power.log
+	grep -q '^FAIL segment 1: only 0.00% of the driven nets took their activity from ' $(PLACED_POWER)/wrong_scope/power.log
+	echo "placed power caught the dump with the wrong scope"
 
 # -----------------------------------------------------------------------------
 # Equivalence of the routed netlist
@@ -763,6 +851,47 @@ check-spare-cells-fails: $(FINAL)/6_final.def
 	    grep -q "$${change#*:}" $(FINAL)/spare_cases/$$case.log \
 	        || { echo "spare-cell check missed the $$case spare cell"; exit 1; }; \
 	    echo "spare-cell check caught the $$case spare cell"; \
+	done
+
+# -----------------------------------------------------------------------------
+# Area split
+# -----------------------------------------------------------------------------
+
+# Standard-cell area of each build by unit, cell type and layout class, with
+# the differences between neighbouring builds. An entry of AREA_BUILDS is a
+# build folder or LABEL=FOLDER, such as 2.3=../release_2.3/build/flow. A
+# build that has not reached its final layout is split up to placement. The
+# builds are read as they stand, so the target never starts a layout step.
+AREA_BUILDS ?= $(BUILD)
+AREA_CASES  ?= $(BUILD)/area_cases
+
+area_label  = $(if $(findstring =,$(1)),$(firstword $(subst =, ,$(1))),$(1))
+area_folder = $(if $(findstring =,$(1)),$(lastword $(subst =, ,$(1))),$(1))
+area_final  = $(if $(wildcard $(call area_folder,$(1))/6_final.def),$(call area_folder,$(1))/6_final.def,-)
+area_build  = --build $(call area_label,$(1)) $(call area_folder,$(1))/1_synth.v \
+              $(call area_folder,$(1))/3_place.def $(call area_final,$(1))
+
+.PHONY: area-split area-split-fails
+
+area-split:
+	python3 scripts/area_split.py --lef $(CELL_LEF) $(foreach entry,$(AREA_BUILDS),$(call area_build,$(entry)))
+
+# The split must fail on a placed layout with one cell of a master that the
+# kit does not have, and on one with a cell that no class takes
+area-split-fails:
+	rm -rf $(AREA_CASES) && mkdir -p $(AREA_CASES)
+	sed '0,/ sg13g2_nand2_1 + /s// sg13g2_nand2_3 + /' $(BUILD)/3_place.def > $(AREA_CASES)/unknown_master.def
+	sed '0,/- rebuffer\([0-9]*\) /s//- extra\1 /' $(BUILD)/3_place.def > $(AREA_CASES)/unknown_name.def
+	for change in unknown_master:'no size in the LEF for sg13g2_nand2_3' unknown_name:'no class for 1 of'; do \
+	    case=$${change%%:*}; \
+	    ! cmp -s $(BUILD)/3_place.def $(AREA_CASES)/$$case.def || exit 1; \
+	    if python3 scripts/area_split.py --lef $(CELL_LEF) \
+	        --build $$case $(BUILD)/1_synth.v $(AREA_CASES)/$$case.def - > $(AREA_CASES)/$$case.log 2>&1; then \
+	        echo "area split passed the $$case case"; exit 1; fi; \
+	    grep -E '^(FAIL|area_split:)' $(AREA_CASES)/$$case.log; \
+	    grep -q "$${change#*:}" $(AREA_CASES)/$$case.log \
+	        || { echo "area split missed the $$case case"; exit 1; }; \
+	    echo "area split caught the $$case case"; \
 	done
 
 # -----------------------------------------------------------------------------

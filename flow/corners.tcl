@@ -54,3 +54,19 @@ proc report_corner_timing {} {
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Hold into the SRAMs needs more in hand than elsewhere, because routing
+# and extraction take up to 0.07 ns of it at the fast corner. During hold
+# repair the SRAM clock pins carry that much more hold uncertainty than
+# the constraints give, so that one repair margin serves every other end.
+proc guard_sram_hold {extra} {
+    set pins {}
+    foreach group [sram_groups [ord::get_db_block]] {
+        lappend pins {*}[lindex $group 1]
+    }
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold [expr {0.05 + $extra}] [get_pins $pins]
+    }
+    set_mode func
+}

@@ -6,6 +6,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/clock_groups.tcl
+source flow/area_recovery.tcl
 
 read_db $build_dir/3_place.odb
 read_corner_views
@@ -101,10 +102,13 @@ detailed_placement
 # skew estimate falls short of what routing adds, so it aims at 60 ps to
 # keep each lane within 150 ps once routed. Buffers alone keep every tree
 # net in the clock's own polarity, so that any of them can feed an SRAM.
+# A leaf drives at most eight clock pins, which drive 2 or 4 carries, so
+# the larger buffers stay in the levels above.
 estimate_parasitics -placement
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 \
+    -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4} \
     -max_skew 0.06
 
 report_cts
@@ -292,11 +296,18 @@ estimate_parasitics -placement
 report_corner_timing
 
 # Hold into the SRAMs needs 0.1 ns in hand at the fast corner, or sign-off
-# extraction takes it away. Setup is repaired to 0.2 ns, because detailed
-# routing and extraction take about 0.1 ns from the global-route figure.
+# extraction takes it away, and other ends 0.05 ns. Setup is repaired to
+# 0.2 ns, because detailed routing and extraction take about 0.1 ns from the
+# global-route figure.
 layout_hook repair
 repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.1
+guard_sram_hold 0.05
+repair_timing -hold -hold_margin 0.05
+
+# Repair sizes up on the worst paths and leaves the larger cells where
+# slack has since come back. The floors are the repair margins.
+recover_area 0.2 0.05 0.5 3
+guard_sram_hold 0.0
 
 detailed_placement
 check_placement -verbose

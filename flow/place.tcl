@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/tie_share.tcl
 
 read_db $build_dir/2_4_spares.odb
 read_timing_views $slow_libs
@@ -66,6 +67,7 @@ foreach port {scan_en test_mode} {
 }
 
 repair_design -case_ports
+share_macro_ties 8 40.0
 
 write_db $build_dir/3_2_repair.odb
 

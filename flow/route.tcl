@@ -43,7 +43,8 @@ report_corner_timing
 # -----------------------------------------------------------------------------
 
 # Routing and extraction take some 0.07 ns of hold from the SRAM inputs at
-# the fast corner, so hold is repaired to 0.15 ns here. Setup is repaired to
+# the fast corner, so hold there is repaired to 0.15 ns here, and to
+# 0.05 ns at every other end, the scan inputs among them. Setup is repaired to
 # 0.3 ns, so that the margin left after extraction stays near that of the
 # closed layout.
 global_route -start_incremental
@@ -57,7 +58,9 @@ repair_design -case_ports
 # is repaired once more behind them
 layout_hook repair
 repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.15
+guard_sram_hold 0.1
+repair_timing -hold -hold_margin 0.05
+guard_sram_hold 0.0
 repair_timing -setup -setup_margin 0.2
 
 # The placement estimate misses the SRAM clock lead by up to 0.08 ns once

@@ -86,16 +86,13 @@ set dont_use {
 
 # The outline is fixed at RTL freeze. The core margin is the channel in
 # front of the pins, 30.24 um so that the core corner stays on the site, row
-# and track grids. The netlist of release 2.3 starts at 66.1 % before the
-# spare cells, because the load enables below the fine clock gates add a
-# multiplexer to each gated register, and release 2.0 placed and routed at
-# 67 % with its spares.
+# and track grids. The floorplan check holds the placed cells to 66 %.
 set core_width         2619.36
 set core_height        1746.36
 set core_margin        30.24
 set die_width          2679.84
 set die_height         1806.84
-set max_utilization    0.67
+set max_utilization    0.66
 set macro_halo_x       10.0
 set macro_halo_y       20.0
 set macro_west_gap     20.0
@@ -139,13 +136,13 @@ set spare_high_pins {
     sg13g2_a21o_1  {A1 A2}
 }
 
-# Columns are three strap spaces apart (113.4 um), so every group stands
+# Columns are four strap spaces apart (151.2 um), so every group stands
 # in the same gap between TopMetal1 straps, clear of the via stacks down
-# to the rails. Rows are 22 cell rows apart (83.16 um). A group keeps
-# 10 um clear of the macro halos, which leaves the capture registers their
-# place in front of the read-data pins.
-set spare_strap_spaces 3
-set spare_row_pitch    22
+# to the rails. Rows are 28 cell rows apart (105.84 um), which gives about
+# 2 % of the cells. A group keeps 10 um clear of the macro halos, which
+# leaves the capture registers their place in front of the read-data pins.
+set spare_strap_spaces 4
+set spare_row_pitch    28
 set spare_margin       10.0
 
 # -----------------------------------------------------------------------------
