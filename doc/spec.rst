@@ -1251,6 +1251,41 @@ missed by more than could be repaired, and the decimator loop and the
 engine stages closed without a change to the RTL. Sign-off on the routed
 design replaces every figure here.
 
+16.4 Repair and recovery margins
+--------------------------------
+
+Timing repair aims past zero at each stage of the layout flow, because
+later stages take slack away, and from release 2.4 a recovery stage after
+the clock tree's timing repair gives back area where the repairs left more
+slack than that. It takes each cell up to three size steps down, one at a
+time, and keeps a step only while the worst setup slack on the cell's pins
+and on the outputs that drive it stays above 0.20 ns and the worst hold
+slack above 0.05 ns, in every scene (both modes at the slow and the fast
+corner), while its nets stay within the kit's slew, capacitance and fanout
+limits, and while its output slew stays under 0.5 ns or under its slew
+before. The floors are the margins of the repair that the stage follows,
+on placement estimates. The stage leaves out registers, clock gates and
+every cell on a clock net (tree buffers, lead and balance stages),
+hold-repair cells, spare and tie cells, port buffers, cells held by
+dont_touch, and the whole input cone of every SRAM, because the SRAM
+inputs need up to 1.38 ns of hold at the slow corner and their delay cells
+were sized for both corners (section 16.1).
+
+Hold repair keeps 0.05 ns in hand at every end but the SRAM inputs, which
+get 0.10 ns after the clock tree and 0.15 ns on global routes, because
+routing and extraction take up to 0.07 ns of their hold at the fast corner.
+During hold repair the SRAM clock pins carry that much more hold
+uncertainty than the constraints give.
+
+The same recovery on the routed layout, after the balance, was tried with
+setup floors of 0.07 and 0.25 ns, one size step, a slew ceiling and a
+setup repair to 0.2 ns behind it (runs A4 to A7 in the area record). Each
+time the flow's own timing kept at least +0.016 ns, and the sign-off
+command's slack check failed by 0.017 to 0.244 ns on logic paths from the
+configuration registers, because its extraction reads 6 to 11% more wire
+capacitance on those nets and routing the resized cells' nets again moved
+their paths. The flow therefore recovers area after the clock tree only.
+
 17 Area budget
 ==============
 
@@ -1410,6 +1445,22 @@ them in a spare cell. The sign-off checks equiv, structure and constrained
 passed with the spares in place, and found no unlisted constant output or
 unread input and no register without a clock. The scan-shift check passed
 17 chains of 16,336 flops, with the 332 spare flops counted apart.
+
+Release 2.4 halves the density toward the 2% of the plan, because the
+goal on cell area leaves no room for 3.5%. The columns stand four strap
+spaces apart (151.2 um) and the rows 28 cell rows apart (105.84 um), which
+gives 198 groups of the same twelve cells, 2,376 cells with 33,770 um2 of
+area, 2.1% of the 115,269 synthesized cells. The groups' content is
+unchanged. The largest change so far, release 2.2's status clear (run
+record "Release 2.2: clearable core status bits in metal alone",
+section 1), took 54 cells from 18 of the 332 groups: 12 flops from 12
+groups, never more than 9 cells of one group, and 1.4% of the spare cells.
+Measured on the placed layout of release 2.4, each of those 18 groups'
+places has a group of the new grid within 128.7 um and a second within
+184.8 um. The reach over the rows falls from 95.6% to 82.3% for one group
+within 100 um and from 83.7% to 28.3% for two, so a change of that size
+draws on groups up to about 190 um away, and its new paths get that much
+more wire.
 
 18 Port drive and load
 ======================
