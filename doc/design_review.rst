@@ -324,8 +324,8 @@ Case  Failing case                                  Severity  Fix               
 Y1    The area split contradicted the plan's own    medium    The synthesized area is taken from the synthesis  Split table of the area
       cell counts. The plan charged one                       runs (about 1.70 to 1.84 mm2, about two cells     record (section 1), the
       multiplexer (18.1 um2) to each of the 7,448             and 19 um2 a register for the enables). About     goal on
-      engine element registers, 0.135 mm2, and the            2.19 mm2 is expected once the enables go, so      ``cell_area_um2`` in the
-      rest of the 0.189 mm2 growth to the tree,               about 0.05 mm2 (2.3%) must come from the layout   release run
+      engine element registers, 0.135 mm2, and the            2.19 mm2 is expected once the enables go, so      ``cell_area_um2`` in
+      rest of the 0.189 mm2 growth to the tree,               about 0.05 mm2 (2.3%) must come from the layout   release run W13
       balance stages and repair. Synthesis alone              flow. The split by cell type and unit comes
       grew by 15,589 cells, 8,141 more than the               first.
       multiplexers and none of them tree or repair
@@ -333,15 +333,15 @@ Y1    The area split contradicted the plan's own    medium    The synthesized ar
       named nor removed, and the goal was not
       shown reachable.
 Y2    The recovery stage held its hold floor only   medium    The recovery stage (flow/area_recovery.tcl)       Hold at both corners in
-      at the fast corner. The SRAM inputs need up             keeps its hold floor on the worst hold slack      both modes in the
-      to 1.38 ns of hold at the slow corner less a            over every scene (slow and fast, both modes) on   release run, the clock
+      at the fast corner. The SRAM inputs need up             keeps its hold floor on the worst hold slack      both modes in release
+      to 1.38 ns of hold at the slow corner less a            over every scene (slow and fast, both modes) on   run W13, the clock
       lead of 0.45 to 0.60 ns, about 0.98 ns of               the pins of each cell and of the drivers of its   check's lane skew and
-      data delay, against about 0.27 ns at the                inputs. It keeps the slew, capacitance and        SRAM leads on the routed
-      fast corner. A path repaired just to the                fanout limits on its nets, and leaves out clock   layout
+      data delay, against about 0.27 ns at the                inputs. It keeps the slew, capacitance and        SRAM leads on layout A8
+      fast corner. A path repaired just to the                fanout limits on its nets, and leaves out clock
       slow corner's need has about 0.12 ns of                 cells, lead and balance stages, hold-repair
-      fast-corner slack, so a downsizing after                cells, registers and the SRAM input cones.
-      routing that takes 0.1 ns out at the fast
-      corner (about 0.25 ns at the slow one)
-      passes a fast-corner floor and breaks
+      fast-corner slack, so a downsizing after                cells, registers and the SRAM input cones. It
+      routing that takes 0.1 ns out at the fast               runs after the clock tree only, because after
+      corner (about 0.25 ns at the slow one)                  routing it broke sign-off setup (area record,
+      passes a fast-corner floor and breaks                   section 3).
       slow-corner hold at the macro pins.
 ====  ============================================  ========  ================================================  ========================

@@ -313,10 +313,10 @@ The points below are known and are not closed by the block.
   (release 2.1, run W7). Release 2.3 repairs setup after the lane balance,
   and its margin is +0.063 ns, on the read of lane 0's u_d0, with +0.267 ns
   on stream_tready (run R5 and ``make path-classes`` on layout L11).
-* The head builds the views of release 2.3 alone (``make views``). The
-  views of release 2.2 are built at commit 1003231, those of release 2.1 at
-  5606a43, and those of releases 2.0, 1.1 and 1.0 at 36d7642, 266e592 and
-  8d72b49.
+* The head builds the views of release 2.4 alone (``make views``). The
+  views of release 2.3 are built at commit 42f7d6d, those of release 2.2 at
+  1003231, those of release 2.1 at 5606a43, and those of releases 2.0, 1.1
+  and 1.0 at 36d7642, 266e592 and 8d72b49.
 
 11 Changes in release 1.1
 =========================
@@ -617,3 +617,80 @@ idle        8.52 mW (8.6%)   8.29 mW (4.6%)
 
 The static IR drop of release 2.3 from release 1.1's feed points is
 0.083% on VDD and 0.072% on VSS (release run W12, equal to run R5).
+
+16 Release 2.4, area recovery
+=============================
+
+Release 2.4 has the function of release 2.3 (ID 0x4744_0102) in the same
+footprint at 175 MHz, with the same 29 clock gates, and gives back the cell
+area that release 2.3 added. Its standard-cell area is 2,133,225 um2 against
+2,331,136 um2 in release 2.3 and 2,142,093 um2 in release 2.2. The engine
+elements below the fine gates no longer have load enables, so each fine
+gate is the only hold of its registers, and a gate held open would make
+its element load on every cycle, as up to release 2.2, with the same
+function at the ports (GIMPO-DET specification, section 12.3). The block
+sums and the record FIFO keep their load enables. Release 2.4 is a new
+netlist, placement, clock tree, routing and spare-cell grid, as release
+2.3 was, and ``make check-drop-in`` compares it with release 1.1's
+footprint.
+
+The items below differ from release 2.3, and the chip team must read them
+again.
+
+=====================  ==============================================================
+Item                   Change
+=====================  ==============================================================
+GDS                    new placement, clock tree and routing in the same outline
+netlists               new synthesized and routed netlists, with 115,269 synthesized
+                       cells (128,045 in release 2.3), to be read again for
+                       gate-level simulation and for the chip's netlist
+SPEF files             extracted from the new routing
+Liberty models         written again from the new layout. The register clock
+                       latencies are 2.30 to 2.44 ns slow and 0.99 to 1.06 ns fast
+                       (``make check-clock`` on layout A8).
+SDC files              written again with the views, from unchanged constraints
+LEF                    obstructions and antenna values of the new layout, with the
+                       outline, pins and supply pins kept
+power                  as listed below, within 2% of release 2.3's
+spare cells            198 groups of twelve cells on a grid of 151.2 x 105.84 um, in
+                       place of 332, and none used. The map ``doc/spare_cells.csv``
+                       is generated again from the new placement. A change of the
+                       size of release 2.2's status clear finds its groups up to
+                       about 190 um away (GIMPO-DET specification, section 17.1).
+scan chains            stitched again on the new netlist (``make scan-shift``), so the
+                       chip's scan patterns must be generated again
+=====================  ==============================================================
+
+``make views`` builds release 2.4's views, and their check passed with 84
+port checks and a largest difference of 30.3 ps against the flat timing
+(run R6).
+
+The outline, the 188 signal pins, the ten SRAMs and their places, the 69
+TopMetal1 supply straps, the empty TopMetal2, the function and ID, the port
+budgets, the clocks and the resets stay exactly as they are in release 2.3
+(section 15).
+
+The power of release 2.4 (release run W13), from testbench activity on the routed
+netlist with extracted parasitics at the typical corner, is listed below
+with release 2.3's (release run W12).
+
+==========  ===============  ===============
+Run         Release 2.4      Release 2.3
+==========  ===============  ===============
+full load   137.45 mW        143.20 mW
+idle        8.37 mW (8.9%)         8.52 mW (8.6%)
+==========  ===============  ===============
+
+The sign-off power check charges each register's clock pin with both
+internal-power tables of its CLK pin in the kit's Liberty: the table for
+the state in which D equals Q and the table with no condition, which has
+the same size. A scan flop (``sg13g2_sdfrbpq_1``) is therefore charged
+about 41 fJ a clock cycle at the typical corner, about 7.2 uW at 175 MHz,
+where a budget that reads one table counts about 22 fJ, 3.8 uW (GIMPO-DET
+full-load power record, section 1). The block's figures above keep the
+sign-off check's charge. A chip budget built from one table comes out
+about 3.4 uW lower for each register that is clocked on every cycle, and
+the fine gates clock most of the engine registers on few cycles.
+
+The static IR drop of release 2.4 from release 1.1's feed points is
+0.069% on VDD and 0.066% on VSS (release run W13).

@@ -1124,6 +1124,10 @@ open duty of each fine gate                  within its bound in section 12.3, a
                                              and idle
 ===========================================  ================================================
 
+Release 2.4 keeps the idle and duty targets and tightens the full-load
+figure to at most 146 mW, within 2% of release 2.3's 143.20 mW, with the
+standard-cell area at most 2,142,090 um2 (section 17).
+
 The figures of release 2.1 are listed below. They come from the sign-off
 power check on the routed layout B1 at 175 MHz and the typical corner
 (1.2 V, 25 C), counted over the window that each run prints (run W7 and its
@@ -1334,7 +1338,10 @@ synthesis to 115,269 cells, 16,348 of them registers, and 2,667,861 um2
 with the macros (run A1). Release 2.2 had 112,417 cells at synthesis. The
 enables alone are not expected to meet the goal, and a recovery stage of
 the layout flow takes out the rest (design review, section 8). The
-floorplan's utilization stop returns to 66%.
+floorplan's utilization stop returns to 66%. Layout A8 starts at 63.5%
+(64.3% with the spares), places 2,046,215 um2 of standard cells and ends
+at 2,133,225 um2 after the clock tree, routing and repair (run R6, and
+the area record, section 1).
 
 17.1 Spare cells
 ----------------

@@ -4,9 +4,11 @@ GIMPO-DET release record
 
 GIMPO-DET has been released at two speed grades: 160 MHz (core_clk 6.25 ns)
 in releases 1.0 and 1.1, and 175 MHz (core_clk 5.714 ns) in releases 2.0
-to 2.3. The head builds release 2.3, which adds fine clock gating to
-release 2.2 and was signed off on commit 42f7d6d. Every earlier release is
-built from a clean checkout of its own commit. Commit 1003231 builds
+to 2.4. The head builds release 2.4, which gives back the cell area of
+release 2.3's fine clock gating and was signed off on commit 4b63101.
+Every earlier release is
+built from a clean checkout of its own commit. Commit 42f7d6d builds
+release 2.3 with ``make signoff``. Commit 1003231 builds
 release 2.2 with ``make signoff`` and release 2.1 with ``make
 signoff-2.1``. Release 2.1 is
 also commit 5606a43, whose ``make signoff`` built it in release run W8.
@@ -18,6 +20,7 @@ each was judged on, newest first.
 =======  =======  =======  ===========  =======================  ==========  ================
 Release  Grade    Commit   Release run  Sign-off command         Signed off  Record
 =======  =======  =======  ===========  =======================  ==========  ================
+2.4      175 MHz  4b63101  W13          SIGNOFF PASS, 29 checks  yes         area.rst
 2.3      175 MHz  42f7d6d  W12          SIGNOFF PASS, 30 checks  yes         power.rst
 2.2      175 MHz  1003231  W11          SIGNOFF PASS, 31 checks  yes         eco2.rst
 2.1      175 MHz  5606a43  W8           SIGNOFF PASS, 30 checks  yes         lane_balance.rst
@@ -30,7 +33,71 @@ Every release run passed the sign-off command with the release bars. Each
 figure in the tables below names the run that made it, and the run table
 lists every run with its record.
 
-1 Release 2.3 (175 MHz)
+1 Release 2.4 (175 MHz)
+=======================
+
+Release 2.4 is commit 4b63101 and is signed off: SIGNOFF PASS, with every
+own check passing and nothing pending. It has release 2.3's function (ID
+0x4744_0102), speed grade, footprint and fine clock gates, and brings the
+standard-cell area from 2,331,136 to 2,133,225 um2 (layout A8) with the
+engine elements' load enables taken out and the layout flow's recovery.
+Release run W13 was ``make signoff SIGNOFF_FLAGS="--release -j 6"`` on a
+clean clone of 4b63101 with an empty build folder. It rebuilt A8 byte for
+byte and ended SIGNOFF PASS gimpo_det_175_area with the release bars in 67
+min 40 s: 29 checks passed, record 22 of 22 against R6 and goals 5 of 5. Its
+lock check had nothing to compare, because the clone stood outside the
+project's folder, and R6 passed it (3 of 3). The own checks then ran. Three
+of them (``check-idle-power``, ``check-views`` and ``check-drop-in``)
+stopped when the machine's disk filled up, and passed when run again on the
+same build, and every other own check passed at once. The record of release
+2.4 is runs/area.rst.
+
+Release 2.4's targets are listed below, with the figures of W13. Timing
+is that of the flat routed netlist.
+
+======================================  ==========================  ============================================  ======
+Target (specification)                  Limit                       Release 2.4 (W13)                             State
+======================================  ==========================  ============================================  ======
+Standard-cell area                      at most 2,142,090 um2       2,133,225 um2 (cell_area_um2, goals 5 of 5);  met
+                                                                    release 2.3: 2,331,136 um2
+Full-load power, workload run, typical  at most 146 mW              137.45 mW (power_mw); release 2.3: 143.20     met
+corner                                                              mW
+Idle standard-cell power                15% of full load and at     8.365 mW, 8.9% of 93.64 mW (``make            met
+                                        most 8.69 mW                check-idle-power``)
+Open duty of each fine gate             its row's bound             engine stages 7.81%, block sums 15.62%, FIFO  met
+                                                                    6.25%, 0% in idle; 29 of 29 (``make
+                                                                    gate-duty``)
+Gate cover and engine gates held open   no miss, bit-exact          12 runs, 4 gate checkers each, no message     met
+                                                                    (``make lane-rules``); 12 of 12 runs pass
+                                                                    with every engine gate open (``make
+                                                                    gates-open``)
+Core clock, setup at the slow corner    175 MHz (5.714 ns)          +0.078 ns                                     met
+Hold at the slow and fast corners       positive                    +0.093 ns fast, +0.287 ns slow, both modes    met
+Ring clock, scan shift, port budgets    as stated                   slack 39 of 39, sdc 21 of 21, constrained 19  met
+                                                                    of 19
+Clock skew within a lane                150 ps at both corners      137 and 113 ps slow, 68 and 44 ps fast, both  met
+                                                                    modes (``make check-clock``)
+SRAM clock lead                         0.45 to 0.60 ns slow, 0 to  0.458 to 0.569 ns slow, 0.198 to 0.258 ns     met
+                                        0.60 ns fast                fast
+Static IR drop                          3% per rail                 0.069% VDD, 0.066% VSS at release 1.1's feed  met
+                                                                    points
+Drop-in                                 release 1.1's outline,      188 pins, 10 macros, 69 straps match (``make  met
+                                        pins, macros and TopMetal1  check-drop-in``)
+                                        straps
+Cells                                   about 105,000 (limit        115,259 by the size check; 2,376 spare cells  met
+                                        210,000)                    in 198 groups
+DRC and LVS                             clean                       DRC 3 of 3, LVS 11 of 11                      met
+RTL equivalence                         proved                      rtl 7 of 7 (1,761 points on random runs),     met
+                                                                    equiv 6 of 6; routed netlist EQUIVALENT
+Testbench on RTL and routed netlist     every run passes            bench 16 of 16, gatesim 24 of 24              met
+Coverage and mutants                    90%; 85% and 70%            99.3% lines, 98.4% branches; 96.7% and 95%    met
+Scan                                    full scan, every chain      17 chains, 16,348 flops, no wrong bit         met
+                                        shifts                      (``make scan-shift``)
+Sign-off                                SIGNOFF PASS                SIGNOFF PASS with ``--release``, 29 checks    met
+                                                                    (W13)
+======================================  ==========================  ============================================  ======
+
+2 Release 2.3 (175 MHz)
 =======================
 
 Release 2.3 is commit 42f7d6d and is signed off: SIGNOFF PASS, with every
@@ -86,7 +153,7 @@ Sign-off                                SIGNOFF PASS                SIGNOFF PASS
                                                                     (W12)
 ======================================  ==========================  ============================================  ======
 
-2 Release 2.2 (175 MHz)
+3 Release 2.2 (175 MHz)
 =======================
 
 Release 2.2 is commit 1003231 and is signed off: SIGNOFF PASS, with every
@@ -180,7 +247,7 @@ power check's instance table) draws 54.73 mW at full load, against 54.71 mW
 in release 2.1. The full-load figure is split by class, unit and register
 bank in runs/power.rst, section 1.
 
-3 Release 2.1 (175 MHz)
+4 Release 2.1 (175 MHz)
 =======================
 
 Release 2.1 is commit 5606a43 and is signed off: SIGNOFF PASS, with every
@@ -279,7 +346,7 @@ table) draws 54.71 mW at full load and 3.74 mW idle, against 54.57 and
 3.60 mW in release 2.0. The eight balance stages draw 0.15 mW and run at
 idle.
 
-4 Release 2.0 (175 MHz)
+5 Release 2.0 (175 MHz)
 =======================
 
 Release 2.0 is commit 36d7642 and is not signed off. It has the function
@@ -348,7 +415,7 @@ Power was measured as for release 2.1, at the typical corner (1.2 V, 25 C)
 and 175 MHz. Runs W5 and W6 gave 224.66 mW in total with test=workload and
 8.09 mW with test=idle, of which the clock tree drew 54.57 mW and 3.60 mW.
 
-5 Release 1.1 (160 MHz)
+6 Release 1.1 (160 MHz)
 =======================
 
 Release 1.1 is commit 266e592 and is signed off: SIGNOFF PASS. It adds the
@@ -410,7 +477,7 @@ Sign-off                                                           SIGNOFF PASS 
                                                                                              checks
 =================================================================  ========================  ====================================  =============
 
-6 Release 1.0 (160 MHz)
+7 Release 1.0 (160 MHz)
 =======================
 
 Release 1.0 is commit 8d72b49 and is signed off: SIGNOFF PASS. Run W2,

@@ -53,6 +53,12 @@ S8     5d05750   synthesis       128,055     -         -       -         -      
 L11    ee4bca3   routed, GDS     128,055     +0.039    0       +0.108    0         0      -           power.rst
 R5     ee4bca3   record, 2.3     128,045     +0.063    0       +0.088    0         0      2.33        this page
 W12    42f7d6d   release 2.3     128,045     +0.063    0       +0.088    0         0      2.33        power.rst
+S9     2023eca   synthesis       115,269     -         -       -         -         -      1.72        area.rst
+A4     2b5a2e6   routed          115,269     +0.019    0       +0.111    0         0      2.12        area.rst
+A7     b6158a1   routed          115,269     +0.052    0       +0.111    0         0      2.12        area.rst
+A8     15da76a   routed, GDS     115,269     +0.051    0       +0.110    0         0      2.13        area.rst
+R6     15da76a   record, 2.4     115,259     +0.078    0       +0.093    0         0      2.13        this page
+W13    4b63101   release 2.4     115,259     +0.078    0       +0.093    0         0      2.13        area.rst
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
 
 F1 and F2 are release 2.2's metal change on layout B1. F1 ran the stage as
@@ -122,3 +128,18 @@ run with ``--record`` on L11 in the development build, and it wrote the
 gimpo_det_175_lp rows of runs/signoff.csv. W12 is the release run of 2.3,
 which rebuilt L11 byte for byte from a clean clone of 42f7d6d, compared its
 figures with R5's and passed 22 of 22.
+
+From S9 on, the runs are those of release 2.4, the area recovery on a new
+layout in the same footprint (runs/area.rst). S9 is the synthesis of the
+RTL without the engine elements' load enables, with the area of its
+standard cells. A1 to A8 are the layout runs of runs/area.rst, section 3,
+of which A4, A7 and A8 are listed here, with the layout flow's own slacks
+and the final standard-cell area. A4 to A7 failed the sign-off command's
+slack check (-0.244 to -0.017 ns), and A8 passed it. A4 and A7 ran with
+layout scripts that were not committed, which differ from those of 15da76a
+in the recovery after routing of runs/area.rst, section 3, and A8's
+layout is that of 15da76a. R6 is the whole run with
+``--record`` on A8 in the development build, and it wrote the
+gimpo_det_175_area rows of runs/signoff.csv. W13 is the release run of
+2.4, which rebuilt A8 byte for byte from a clean clone of 4b63101,
+compared its figures with R6's and passed 22 of 22.
