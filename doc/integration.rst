@@ -198,9 +198,9 @@ outside must keep (GIMPO-DET interface, section 2.2).
 =================  =====================================  ========  =================  =================  ==============
 Group              Ports                                  Clock     Outside (max)      Inside             Outside (min)
 =================  =====================================  ========  =================  =================  ==============
-lane inputs        lane_valid, lane_bin, lane_sample      core_clk  2.8 ns             3.26 ns            0 ns
-stream input       stream_tready                          core_clk  3.1 ns             2.96 ns            0 ns
-stream outputs     stream_tdata, tvalid, tlast, tid,      core_clk  3.1 ns             2.96 ns            0 ns
+lane inputs        lane_valid, lane_bin, lane_sample      core_clk  2.8 ns             2.72 ns            0 ns
+stream input       stream_tready                          core_clk  3.1 ns             2.42 ns            0 ns
+stream outputs     stream_tdata, tvalid, tlast, tid,      core_clk  3.1 ns             2.42 ns            0 ns
                    tuser
 ring inputs        ring_in_data, ring_in_valid            ring_clk  8.0 ns             11.81 ns           0 ns
 ring outputs       ring_out_data, ring_out_valid          ring_clk  8.0 ns             11.81 ns           0 ns
@@ -220,9 +220,10 @@ registers.
 ========
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and the
-block synchronizes their release. Each must be held for at least four
-cycles of its own clock with that clock running (25 ns and 80 ns). They need
-no order, and either can be asserted alone, with the effects below.
+block synchronizes their release. ``core_rst_n`` must be held for at least
+25 ns (4.4 ``core_clk`` cycles) and ``ring_rst_n`` for at least 80 ns (four
+``ring_clk`` cycles), each with its own clock running. They need no order,
+and either can be asserted alone, with the effects below.
 
 ==========  ==========================================================================
 Reset       Effect when asserted alone

@@ -68,9 +68,9 @@ the clock edge and 0.05 ns of hold uncertainty. The budgets are listed below.
 =================  =====================================  =====  ========  ========  ========
 Group              Ports                                  Mode   Clock     External  Internal
 =================  =====================================  =====  ========  ========  ========
-lane inputs        lane_valid, lane_bin, lane_sample      func   core_clk  2.8 ns    3.26 ns
-stream input       stream_tready                          func   core_clk  3.1 ns    2.96 ns
-stream outputs     stream_tdata, tvalid, tlast, tid,      func   core_clk  3.1 ns    2.96 ns
+lane inputs        lane_valid, lane_bin, lane_sample      func   core_clk  2.8 ns    2.72 ns
+stream input       stream_tready                          func   core_clk  3.1 ns    2.42 ns
+stream outputs     stream_tdata, tvalid, tlast, tid,      func   core_clk  3.1 ns    2.42 ns
                    tuser
 ring inputs        ring_in_data, ring_in_valid            func   ring_clk  8.0 ns    11.81 ns
 ring outputs       ring_out_data, ring_out_valid          func   ring_clk  8.0 ns    11.81 ns
@@ -105,8 +105,10 @@ all of the following hold, and otherwise ignores it and sets its dropped bit
 * in sweep, the lane has already accepted a sample of bin 0 since the last
   apply, or this sample is of bin 0.
 
-A disabled lane ignores every sample and sets no bit. A lane sustains one
-accepted sample on every cycle.
+A disabled lane ignores every sample and sets no bit. Both lanes count as
+enabled from a core reset until the first capture after it. During the core
+reset itself every sample is ignored and the sticky bits are held clear. A
+lane sustains one accepted sample on every cycle.
 
 From version 1.1 an accepted sample at full scale (all 18 bits set, 262,143)
 sets the lane's overload bit (section 6.3). An ignored sample never sets it.
@@ -182,7 +184,9 @@ between lanes.
 --------------------------
 
 A lane issues at most one readout every four cycles, so the stream carries
-at most one word every two cycles. The readout buffers 8 words for each lane.
+on average at most one word every two cycles, and words can leave on
+consecutive cycles. The readout buffers 8 words for each lane, besides the
+word offered on the stream.
 When a lane's buffer is full its readouts wait, but its samples, records and
 updates go on. Section 9 gives what a long stall does to the readings.
 
@@ -361,8 +365,8 @@ in zero span N is a non-zero multiple of ``256 * R``.
 The STATUS bits are listed below. Bits 0 to 2 belong to the ring domain. The
 other bits come from the core through synchronizers, so a change in the core
 shows in STATUS within three ``ring_clk`` cycles. The core's sticky bits are
-cleared by a core reset, at the capture of each apply and, from version 1.2,
-by a write to STATUS.
+cleared by a core reset, when the capture of each apply commits and, from
+version 1.2, by a write to STATUS.
 
 =====  ===============  ======  ====================================================================
 Bit    Name             Kind    Set when
@@ -381,11 +385,12 @@ Bit    Name             Kind    Set when
 11     overload 1       sticky  enabled lane 1 accepted a full-scale sample, from version 1.1
 =====  ===============  ======  ====================================================================
 
-Bits 10 and 11 read as zero in version 1.0. An overload bit changes in the
-core two ``core_clk`` cycles after the rising edge that transfers the
-full-scale sample (section 3.1). A STATUS read whose address byte arrives at
-the third rising edge of ``ring_clk`` after that change, or later, returns
-the bit set.
+Bits 10 and 11 read as zero in version 1.0. A full-scale sample (section
+3.1) sets the lane's sticky overload bit at the edge after the one that
+transfers it, which is the event of the clear table below, and the core's
+copy that STATUS shows changes one edge later. A STATUS read whose address
+byte arrives at the third rising edge of ``ring_clk`` after that change, or
+later, returns the bit set.
 
 From version 1.2 a write to STATUS clears each of bits 2 and 4 to 11 whose
 data bit is 1, as a write of 1 to bit 2 does in every version. A bit whose
@@ -459,12 +464,13 @@ Step  Seen at the ports
 ====  =====================================================================================
 1     apply_pending is set. Configuration writes are refused from here to step 5.
 2     Every enabled lane ignores its samples. Readouts of dwells that have ended are
-      issued, then every open dwell ends at once and its bins are read out: in sweep all
-      bins not yet sent in the lane's current packet (once the lane has started), in
-      zero span the active bin if its dwell holds a record. The last of these words
-      carries tlast. readout_busy is set meanwhile.
-3     The core captures the registers. The core's sticky status bits clear and
-      core_configured is set.
+      issued, then every open dwell ends at once and its bins are read out: in sweep
+      every bin whose readout has not been issued in the lane's current packet, which
+      is the next packet once the last readout of one has been issued (once the lane
+      has started), in zero span the active bin if its dwell holds a record. The last
+      of these words carries tlast. readout_busy is set meanwhile.
+3     The core captures the registers. The core's sticky status bits are cleared when
+      the capture commits, and core_configured is set.
 4     Each lane clears its memories in 256 core_clk cycles and ignores samples, setting
       its dropped bit.
 5     apply_pending clears. Each enabled lane takes its first sample (of bin 0 in sweep)
@@ -483,9 +489,9 @@ those of its records up to step 2.
 -----------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock. Its minimum length is given in the
-specification, section 9 (4 ``core_clk`` cycles for ``core_rst_n``,
-4 ``ring_clk`` cycles for ``ring_rst_n``, with the clock running). The
+synchronizer on its own clock. Its minimum length, with the clock running,
+is given in the specification, section 9. It is 25 ns (4.4 ``core_clk``
+cycles) for ``core_rst_n`` and 4 ``ring_clk`` cycles for ``ring_rst_n``. The
 effect of each reset is listed below.
 
 ======================  ==================================================================  ======
@@ -497,7 +503,11 @@ core reset alone        stream_tvalid falls at once, and a packet in progress en
                         STATUS shows the core's bits cleared. After the release the core
                         requests the configuration, which runs an apply of the ring's
                         current registers (apply_pending is set and writes are refused
-                        until it completes). Samples are accepted after its clear sweep.
+                        until it completes). With the ring idle, apply_pending is set
+                        within 8 ring_clk cycles of the release. A packet then on the
+                        ring delays it to the first cycle that is neither in a packet
+                        nor the idle cycle of a write. Samples are accepted after the
+                        apply's clear sweep.
 core reset in an apply  The pending request is served by the apply that the core requests   resets
                         after its reset, and apply_pending clears once that apply
                         completes.
@@ -513,8 +523,11 @@ ring reset alone        ring_out_valid is low and ring bytes are ignored. The re
                         version 1.1 the overload bits are kept as well.
 ring reset in an apply  No capture commits. If the lanes had begun to flush, the flushed    resets
                         packets stand, and the lanes clear their memories and restart on
-                        the configuration that the core holds. No apply follows the ring
-                        reset, whichever core cycle of the apply it hits.
+                        the configuration that the core holds. The core's sticky bits are
+                        kept. A core that has had no capture since its own reset asks
+                        again once the ring is out of reset, and an apply of the ring's
+                        reset values follows. Otherwise no apply follows the ring reset,
+                        whichever core cycle of the apply it hits.
 both resets             As a core reset, with the ring registers at their reset values.     resets
 ======================  ==================================================================  ======
 
@@ -533,11 +546,14 @@ sample after core reset  A sample in the first core_clk cycle after core_rst_n r
                          is ignored, since the core has no configuration until the
                          apply that follows the reset has run.
 tready after core reset  Ignored, and stream_tvalid is low.                            resets
-byte after ring reset    A byte in the first ring_clk cycle after ring_rst_n rises is  resets
-                         ignored and not passed on. A packet that starts there loses
-                         its header, and the rest passes on as a short run with no
-                         action. A packet whose header arrives at the fourth rising
-                         edge or later is always taken.
+byte after ring reset    Bytes at the first two ring_clk edges after ring_rst_n rises  resets
+                         are ignored and not passed on. At the third edge the node
+                         passes the run then on ring_in on unchanged with no action,
+                         because it cannot tell a header from a byte of a run that
+                         began in the reset. A packet whose header arrives at the
+                         fourth edge or later is taken. When the release falls
+                         within the synchronizer's recovery window, each of these
+                         edges comes one later.
 read after core reset    Served at once, with the core's bits of STATUS at zero, and   resets,
                          from version 1.1 the overload bits too.                       overload
 =======================  ============================================================  ======
@@ -587,8 +603,8 @@ long tready stall        The lane's 8 buffered words wait and its readouts stop.
                          holds 256 words with tlast.
 sample in clear sweep    The sample is ignored and dropped is set (section 7, step 4).   apply
 sample in apply          A sample in steps 1 to 3 of an apply is ignored. dropped is     apply,
-                         set, and cleared again at the capture. From version 1.1 a       overload
-                         full-scale sample in steps 1 to 4 sets no overload bit.
+                         set, and cleared again when the capture commits. From version   overload
+                         1.1 a full-scale sample in steps 1 to 4 sets no overload bit.
 two lanes' words         Words of both lanes are served in turn. The order between       workload,
                          lanes is free, and the order within a lane is the order of      backpressure
                          issue.

@@ -198,6 +198,7 @@ from record 1, so the first dwell is one window longer than N. Block j holds
 records ``256j + 1`` to ``256j + 256``. At the end of each block the lane
 counts the block in the dwell. Once the dwell holds ``N / (256R)`` blocks and
 the previous readout has been issued, the block's last record ends the dwell.
+The check is made when the lane accepts the sample that completes that record.
 If that readout is still pending the overlap bit is set, and the dwell is
 extended by whole blocks until it has been issued.
 
@@ -389,9 +390,9 @@ refused write sets the write_refused status bit.
 ----------
 
 The status register holds the bits below. The core's bits are synchronized
-into the ring clock. They are cleared by a core reset, at the capture of
-each apply and, from version 1.2, by a write to STATUS (section 7.6), and
-are otherwise sticky.
+into the ring clock. They are cleared by a core reset, when the capture of
+each apply commits and, from version 1.2, by a write to STATUS (section
+7.6), and are otherwise sticky.
 
 =====  =================  =======================================================================
 Bit    Name               Set when
@@ -418,17 +419,19 @@ An apply moves the ring node's registers into the core. The sequence is:
    synchronized into core_clk.
 2. The core stops accepting samples in every lane. Each lane ends every open
    dwell at once: the decimator and FIFO drain, every bin that has not ended
-   its current dwell is read out (in sweep, once the lane has started, all
-   bins not yet read in the current packet; in zero span the active bin if
-   the dwell holds a record),
-   and the last of these words carries ``stream_tlast``. Samples of windows
-   that have not ended are discarded. readout_busy is set meanwhile.
+   its current dwell is read out (in sweep, once the lane has started, every
+   bin whose readout has not been issued in the current packet, which is the
+   next packet once the last readout of one has been issued; in zero span the
+   active bin if the dwell holds a record), and the last of these words
+   carries ``stream_tlast``. Samples of windows that have not ended are
+   discarded. readout_busy is set meanwhile.
 3. Once every lane's readouts are issued and its pipeline has drained, the
    core captures the registers. The capture commits one core cycle later, and
    only if no ring reset arrived in between.
 4. Each lane clears its decimator and state memories and loads the
    coefficients of the new ratio in a 256-cycle sweep. Sticky status bits are
-   cleared at the capture, so samples dropped in the sweep are counted.
+   cleared when the capture commits, so samples dropped in the sweep are
+   counted.
 5. The core toggles its acknowledge, which clears apply_pending, and every
    enabled lane waits for its first sample (of bin 0 in sweep) to start.
 
@@ -439,9 +442,9 @@ writes while apply_pending is set.
 -------------------
 
 An enabled lane ignores a valid sample, and sets its dropped bit, while the
-core is in reset or has no configuration, during the apply sequence, and in
-sweep before the first sample of bin 0. A disabled lane ignores every sample
-and sets no bit.
+core has no configuration after its reset (both lanes count as enabled until
+the first capture), during the apply sequence, and in sweep before the first
+sample of bin 0. A disabled lane ignores every sample and sets no bit.
 
 7.5 Overload
 ------------
@@ -450,14 +453,17 @@ From version 1.1 each lane has an overload bit in STATUS (bit 10 for lane 0,
 bit 11 for lane 1). It is set when the lane accepts a sample at full scale,
 with all 18 bits set (262,143). A sample that the lane ignores, whether it is
 disabled or drops the sample as in section 7.4, never sets the bit. The bit is
-sticky like the dropped bit. It is cleared by a core reset and at the capture
-of each apply. Neither a write to STATUS nor a ring reset clears it.
+sticky like the dropped bit. It is cleared by a core reset, when the capture
+of each apply commits and, from version 1.2, by a write to STATUS (section
+7.6). A ring reset does not clear it.
 
 The bit reaches STATUS through a two-stage synchronizer, as bits 3 to 9 do.
-It changes in the core two core_clk cycles after the rising edge that
-transfers the sample, and a change shows in STATUS within three ring_clk
-cycles. A STATUS read whose address byte arrives at the third rising edge of
-ring_clk after the change, or later, therefore returns the bit set.
+A full-scale sample sets the lane's sticky bit at the edge after the one that
+transfers it, which is the event of the clear table (interface, section 6.3),
+and the core's copy that STATUS shows changes one edge later. A change of the
+copy shows in STATUS within three ring_clk cycles. A STATUS read whose
+address byte arrives at the third rising edge of ring_clk after the copy's
+change, or later, therefore returns the bit set.
 
 7.6 Status clear
 ----------------
@@ -465,8 +471,8 @@ ring_clk after the change, or later, therefore returns the bit set.
 From release 2.2 (version 1.2) a write to STATUS clears each of the core's
 sticky bits 4 to 11 whose data bit is 1, as it clears write_refused with
 bit 2. Bits with a data bit of 0 keep their value, and the level bits 0, 1
-and 3 ignore the write. The apply capture and the core reset clear the bits
-as before.
+and 3 ignore the write. The commit of an apply's capture and the core reset
+clear the bits too.
 
 At the commit of a STATUS write the ring node loads data bits 11:4 into an
 8-bit clear mask and raises clear_request for exactly one ring_clk cycle.
@@ -548,7 +554,7 @@ domain's clock running.
 ==========  ============================  ============================================
 Reset       Minimum length                Effect
 ==========  ============================  ============================================
-core_rst_n  4 core_clk cycles (25 ns)     lanes, engine pipelines, readout buffers,
+core_rst_n  25 ns (4.4 core_clk cycles)   lanes, engine pipelines, readout buffers,
                                           the core's configuration and status, and the
                                           core half of the apply handshake
 ring_rst_n  4 ring_clk cycles (80 ns)     ring node registers to their reset values,
@@ -567,9 +573,12 @@ sent, then clear their memories and restart on the configuration that the
 core holds. A ring reset alone resets the ring registers and leaves the core
 running on its captured configuration. The core half of the handshake is
 reset by either reset and released through a core_clk synchronizer, so a ring
-reset alone never starts an apply. No port accepts or sends a transfer while
-the logic behind it is in reset or clearing: ``stream_tvalid`` is low and
-lane samples are dropped.
+reset alone starts no apply in a core that has captured a configuration. A
+core that has had no capture since its own reset asks again once the ring is
+out of reset, and an apply of the ring's reset values follows. No port
+accepts a transfer while the logic behind it is in reset or clearing, so lane
+samples are dropped, and ``stream_tvalid`` is low while the core is in reset.
+Words buffered before an apply's capture leave during its clear sweep.
 
 From version 1.1 the overload bits (section 7.5) follow the same reset rules
 as the other core status bits. A core reset clears them, and a ring reset
@@ -1474,7 +1483,7 @@ more wire.
 
 Every input, the clock ports included, is driven by an ``sg13g2_buf_4`` in
 both modes, and every output drives 20 fF. In mode ``func`` the budgets of
-section 16.2 apply. In mode ``shift`` every data port, ``scan_in`` and
+section 16.3 apply. In mode ``shift`` every data port, ``scan_in`` and
 ``scan_out`` included, is given 25% of the 40 ns period (10 ns) outside the
 block. In mode ``func`` the scan ports are static, and their paths are only
 limited to one core period, without a hold check. ``scan_en`` and
@@ -1508,5 +1517,6 @@ reset tree comes out slower than budgeted. A ring reset also resets the core
 half of the handshake, whose release needs two ``core_clk`` edges, so
 ``core_clk`` must run too. After release the domain's logic takes its first
 transfer at the third rising edge of its clock, or at the fourth when the
-release falls within the synchronizer's recovery window. The testbench
+release falls within the synchronizer's recovery window. The ring node acts
+on the first packet whose header arrives after that edge. The testbench
 applies each reset at exactly its minimum length.
