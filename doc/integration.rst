@@ -228,14 +228,14 @@ and either can be asserted alone, with the effects below.
 ==========  ==========================================================================
 Reset       Effect when asserted alone
 ==========  ==========================================================================
-core_rst_n  clears the lanes, the readout and the core half of the configuration
-            handshake. After its release the block asks the ring node for its
+core_rst_n  clears the lanes, the readout and the apply sequence. An apply pending
+            at the reset stays pending and is served after it. After its release the block asks the ring node for its
             configuration, so it accepts no sample until ``ring_clk`` runs,
             ``ring_rst_n`` is released and the apply that follows has finished.
 ring_rst_n  returns the ring node's registers to their reset values and cancels a
             pending apply. The core keeps its captured configuration, and samples,
-            readings and stream go on. It also resets the core half of the
-            handshake, so ``core_clk`` must run too.
+            readings and stream go on. It also clears the core's acknowledge
+            through ``core_clk`` synchronizer stages, so ``core_clk`` must run too.
 ==========  ==========================================================================
 
 The effects of each reset are given in full in the GIMPO-DET interface,

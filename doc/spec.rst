@@ -426,8 +426,9 @@ An apply moves the ring node's registers into the core. The sequence is:
    carries ``stream_tlast``. Samples of windows that have not ended are
    discarded. readout_busy is set meanwhile.
 3. Once every lane's readouts are issued and its pipeline has drained, the
-   core captures the registers. The capture commits one core cycle later, and
-   only if no ring reset arrived in between.
+   core captures the registers. The capture commits three core cycles later,
+   and only if no ring reset has reached the apply sequence by then
+   (section 9).
 4. Each lane clears its decimator and state memories and loads the
    coefficients of the new ratio in a 256-cycle sweep. Sticky status bits are
    cleared when the capture commits, so samples dropped in the sweep are
@@ -483,9 +484,10 @@ and ``core_status_clear`` is the one-cycle pulse of the synchronized
 request with the edge flop still low. Each lane takes the pulse with its
 four mask bits, and every sticky flop follows
 
-    st <= (st & ~clear_start & ~(status_clear & mask)) | event
+    st <= (st & ~sticky_clear & ~(status_clear & mask)) | event
 
-so an event in the pulse's cycle wins, and a clear in the capture's cycle
+where ``sticky_clear`` is the one-cycle pulse that follows a commit, so an
+event in the pulse's cycle wins, and a clear in the commit's pulse cycle
 leaves the bit clear. The mask is held data. It is loaded at the ring edge
 that raises the request, two core stages ahead of its use, and the next
 STATUS write, which alone changes it, commits eight ring cycles later. The
@@ -556,10 +558,11 @@ Reset       Minimum length                Effect
 ==========  ============================  ============================================
 core_rst_n  25 ns (4.4 core_clk cycles)   lanes, engine pipelines, readout buffers,
                                           the core's configuration and status, and the
-                                          core half of the apply handshake
+                                          apply sequence
 ring_rst_n  4 ring_clk cycles (80 ns)     ring node registers to their reset values,
-                                          the ring half of the handshake, and the core
-                                          half of the handshake
+                                          the ring half of the handshake, and, through
+                                          core_clk synchronizer stages, the core's
+                                          acknowledge
 ==========  ============================  ============================================
 
 After a core reset the core requests the ring's current configuration, which
@@ -567,13 +570,26 @@ runs an apply (section 7.3), so the memories are cleared before any sample is
 accepted. If the ring's registers hold an invalid configuration at that time,
 the request waits for the next accepted write to APPLY, and the lanes drop
 their samples meanwhile. A core reset while an apply is pending is served by
-the apply that follows the reset. A ring reset during an apply cancels it: no
-capture commits, and lanes that had begun to flush keep the packets already
-sent, then clear their memories and restart on the configuration that the
-core holds. A ring reset alone resets the ring registers and leaves the core
-running on its captured configuration. The core half of the handshake is
-reset by either reset and released through a core_clk synchronizer, so a ring
-reset alone starts no apply in a core that has captured a configuration. A
+the apply that follows the reset, because the core's acknowledge toggle
+keeps its value through a core reset. The request stays pending, and
+apply_pending stays set until that apply completes. A ring reset during an
+apply cancels it: no capture commits, the core's sticky bits are kept, and
+lanes that had begun to flush keep the packets already sent, then clear
+their memories and restart on the configuration that the core holds. A ring
+reset alone resets the ring registers and leaves the core running on its
+captured configuration.
+
+The ring reset reaches the core half of the handshake through a core_clk
+reset synchronizer whose output passes two more core_clk stages as data, so
+its assertion is synchronized too. The apply sequence, which only the core
+reset resets, therefore takes no data from a flop that the ring reset clears
+asynchronously. The synchronized ring reset clears the acknowledge and
+cancels an apply that has not committed. The commit comes three core cycles
+after the capture, so that a ring reset that changed the ring's registers
+inside the capture's window has been seen before it. The request toggle
+passes three core stages, one more than the ring reset, so that a request
+that the ring reset cleared is never seen as a new one. A ring reset alone
+therefore starts no apply in a core that has captured a configuration. A
 core that has had no capture since its own reset asks again once the ring is
 out of reset, and an apply of the ring's reset values follows. No port
 accepts a transfer while the logic behind it is in reset or clearing, so lane
@@ -639,7 +655,8 @@ cfg_*                                     in   -         captured configuration 
                                                          dwell, five k values), static between captures
 configured                                in   1         the core holds a captured configuration
 apply_hold                                in   1         an apply is pending: stop accepting samples and flush
-clear_start                               in   1         one-cycle pulse at the capture: clear sticky bits, start the sweep
+clear_start                               in   1         one-cycle pulse after a commit or a cancelled apply: start the sweep
+sticky_clear                              in   1         one-cycle pulse after a commit: clear the sticky bits
 flushed                                   out  1         samples stopped, readouts issued, pipelines drained
 clearing                                  out  1         the clear sweep is running
 st_fifo_overflow, st_overlap, st_dropped  out  1         sticky status bits
@@ -740,19 +757,22 @@ over all of its registers, and the registers at the ports must lie within
 
 Only the signals below cross between ``core_clk`` and ``ring_clk``.
 
-* The apply request toggle, ring to core, through a two-stage synchronizer.
+* The apply request toggle, ring to core, through a three-stage synchronizer.
 * The configuration registers, captured by the core once the synchronized
   request is seen. They are stable from the ring edge that toggles the
   request, because the ring refuses writes while apply_pending is set, and the
-  request passes two core stages before the capture.
+  request passes three core stages before the capture. A ring reset clears
+  them asynchronously, and reaches the apply sequence before the commit
+  (section 9).
 * The acknowledge toggle, the configuration request after a core reset and
   the core's status bits, core to ring, each through a two-stage
   synchronizer.
 * From release 2.2, the status clear request, ring to core, through a
   two-stage synchronizer, and the clear mask, held data qualified by the
   synchronized request (section 7.6).
-* The reset of the core half of the handshake, asserted by either reset and
-  released through a ``core_clk`` reset synchronizer.
+* The ring reset, through a ``core_clk`` reset synchronizer whose output
+  passes two more ``core_clk`` stages as data before the apply handshake
+  uses it.
 
 Every crossing path is limited to one core period (5.714 ns) without clock
 latency, and has no hold check. The limit keeps the captured configuration
@@ -1513,8 +1533,8 @@ specified minimum        25 ns (4.4 cycles)  80 ns (4 cycles)
 =======================  ==================  ================
 
 The specified minimums leave more than twice the sum, so they hold when the
-reset tree comes out slower than budgeted. A ring reset also resets the core
-half of the handshake, whose release needs two ``core_clk`` edges, so
+reset tree comes out slower than budgeted. A ring reset also reaches the core
+half of the handshake through a ``core_clk`` reset synchronizer, so
 ``core_clk`` must run too. After release the domain's logic takes its first
 transfer at the third rising edge of its clock, or at the fourth when the
 release falls within the synchronizer's recovery window. The ring node acts

@@ -5,10 +5,10 @@
 module config_sync #(
     parameter int LANES = 2
 ) (
-    // Core clock, with the handshake reset from either domain
+    // Core clock, and the ring reset as core_clk sees it
     input  logic             core_clk,
     input  logic             core_rst_n,
-    input  logic             handshake_rst_n,
+    input  logic             core_ring_reset_n,
 
     // Ring clock
     input  logic             ring_clk,
@@ -55,6 +55,7 @@ module config_sync #(
     output logic             core_configured,
     output logic             core_apply_hold,
     output logic             core_clear_start,
+    output logic             core_sticky_clear,
     output logic             core_status_clear,
     output logic [7:0]       core_status_clear_mask,
     input  logic [LANES-1:0] core_flushed,
@@ -66,17 +67,35 @@ module config_sync #(
 );
 
     // =========================================================================
-    // Core half of the handshake, reset by either reset
+    // Core half of the handshake
     // =========================================================================
 
-    logic req_sync;
+    // The ring reset reaches the handshake only as data through two core_clk
+    // stages, its assertion too, so that it never changes the apply sequence
+    // inside a setup window. The request takes one stage more, so that a
+    // request cleared by the ring reset is never seen before the reset.
+    logic [1:0] ring_reset_stage;
+    logic       core_ring_reset;
+    logic [1:0] meta_request;
+    logic       req_sync;
 
-    bit_sync u_req_sync (
-        .clk   (core_clk),
-        .rst_n (handshake_rst_n),
-        .d     (ring_request),
-        .q     (req_sync)
-    );
+    always_ff @(posedge core_clk) begin
+        ring_reset_stage <= {ring_reset_stage[0], !core_ring_reset_n};
+    end
+
+    assign core_ring_reset = ring_reset_stage[1];
+
+    // The first two stages keep the name of a synchronizer's first stage,
+    // which the scan stitch never puts at the end of a chain
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            meta_request <= 2'b00;
+            req_sync     <= 1'b0;
+        end else begin
+            meta_request <= {meta_request[0], ring_request};
+            req_sync     <= meta_request[1];
+        end
+    end
 
     typedef enum logic [2:0] {
         STATE_IDLE,
@@ -96,36 +115,47 @@ module config_sync #(
 
     // The acknowledge is the last request taken, so a new request shows as a
     // difference between the two
-    assign core_request        = core_primed && (req_sync != core_acknowledge);
+    assign core_request        = core_primed && !core_ring_reset && (req_sync != core_acknowledge);
     assign core_capture_enable = core_state == STATE_CAPTURE && core_request;
 
-    // After the handshake reset the acknowledge takes the ring's request
-    // once the synchronizer has filled. A request from before the reset is
-    // so taken as answered, and a core without a configuration asks anew.
-    always_ff @(posedge core_clk or negedge handshake_rst_n) begin
-        if (!handshake_rst_n) begin
-            core_fill        <= 2'b00;
-            core_primed      <= 1'b0;
-            core_acknowledge <= 1'b0;
-            core_ack_owed    <= 1'b0;
+    // The request stages fill after a core reset before the core acts on them
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            core_fill   <= 2'b00;
+            core_primed <= 1'b0;
         end else begin
             core_fill <= {core_fill[0], 1'b1};
-            if (!core_primed) begin
-                if (core_fill[1]) begin
-                    core_primed      <= 1'b1;
-                    core_acknowledge <= req_sync;
-                end
-            end else if (core_state == STATE_ACKNOWLEDGE && core_ack_owed) begin
-                core_acknowledge <= !core_acknowledge;
-                core_ack_owed    <= 1'b0;
-            end else if (core_capture_enable) begin
-                core_ack_owed <= 1'b1;
+            if (core_fill[1]) begin
+                core_primed <= 1'b1;
             end
         end
     end
 
-    always_ff @(posedge core_clk or negedge handshake_rst_n) begin
-        if (!handshake_rst_n) begin
+    // The acknowledge keeps its value through a core reset, so that a request
+    // pending at the reset stays pending and is served by the apply after it.
+    // Only the ring reset clears it, together with the ring's request.
+    always_ff @(posedge core_clk) begin
+        if (core_ring_reset) begin
+            core_acknowledge <= 1'b0;
+        end else if (core_state == STATE_ACKNOWLEDGE && core_ack_owed) begin
+            core_acknowledge <= !core_acknowledge;
+        end
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            core_ack_owed <= 1'b0;
+        end else if (core_ring_reset) begin
+            core_ack_owed <= 1'b0;
+        end else if (core_state == STATE_ACKNOWLEDGE) begin
+            core_ack_owed <= 1'b0;
+        end else if (core_capture_enable) begin
+            core_ack_owed <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             core_config_request <= 1'b0;
         end else begin
             core_config_request <= core_primed && !core_configured;
@@ -172,9 +202,10 @@ module config_sync #(
     logic       core_abort;
     logic [1:0] core_settle;
 
-    // A ring reset between capture and commit clears core_ack_owed, and the
-    // capture is then dropped
-    assign core_commit = core_state == STATE_COMMIT && core_ack_owed;
+    // The commit waits two cycles after the capture, so that a ring reset
+    // that changed the ring's registers inside the capture window has reached
+    // core_ring_reset and cancels it
+    assign core_commit = core_state == STATE_COMMIT && core_settle == 2'd0 && !core_ring_reset;
 
     // A ring reset before the commit withdraws the request. Lanes that were
     // already stopped finish their flush, then restart through a clear on
@@ -183,20 +214,23 @@ module config_sync #(
         case (core_state)
             STATE_HOLD:    core_abort = !core_request && (&core_flushed);
             STATE_CAPTURE: core_abort = !core_request;
-            STATE_COMMIT:  core_abort = !core_ack_owed;
+            STATE_COMMIT:  core_abort = core_ring_reset;
             default:       core_abort = 1'b0;
         endcase
     end
 
+    // Only a commit clears the lanes' sticky bits
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             core_state        <= STATE_IDLE;
             core_apply_hold   <= 1'b0;
             core_clear_start  <= 1'b0;
+            core_sticky_clear <= 1'b0;
             core_settle       <= 2'd0;
             core_configured   <= 1'b0;
         end else begin
-            core_clear_start <= 1'b0;
+            core_clear_start  <= 1'b0;
+            core_sticky_clear <= 1'b0;
 
             if (core_abort) begin
                 if (core_configured) begin
@@ -223,14 +257,20 @@ module config_sync #(
                     end
 
                     STATE_CAPTURE: begin
-                        core_state <= STATE_COMMIT;
+                        core_state  <= STATE_COMMIT;
+                        core_settle <= 2'd2;
                     end
 
                     STATE_COMMIT: begin
-                        core_state       <= STATE_CLEAR;
-                        core_configured  <= 1'b1;
-                        core_clear_start <= 1'b1;
-                        core_settle      <= 2'd2;
+                        if (core_settle != 2'd0) begin
+                            core_settle <= core_settle - 2'd1;
+                        end else begin
+                            core_state        <= STATE_CLEAR;
+                            core_configured   <= 1'b1;
+                            core_clear_start  <= 1'b1;
+                            core_sticky_clear <= 1'b1;
+                            core_settle       <= 2'd2;
+                        end
                     end
 
                     // Lanes raise clearing within two cycles of clear_start

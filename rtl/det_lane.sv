@@ -28,6 +28,7 @@ module det_lane (
     input  logic        configured,
     input  logic        apply_hold,
     input  logic        clear_start,
+    input  logic        sticky_clear,
     input  logic        status_clear,
     input  logic [3:0]  status_clear_mask,
     output logic        flushed,
@@ -221,8 +222,8 @@ module det_lane (
     // Sticky status
     // -------------------------------------------------------------------------
 
-    // A flag raised in the capture cycle itself is kept, so that nothing
-    // dropped at the capture goes uncounted
+    // A flag raised in the commit cycle itself is kept, so that nothing
+    // dropped at the commit goes uncounted
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             st_fifo_overflow <= 1'b0;
@@ -230,13 +231,13 @@ module det_lane (
             st_dropped       <= 1'b0;
             st_overload      <= 1'b0;
         end else begin
-            st_fifo_overflow <= (st_fifo_overflow & ~clear_start & ~(status_clear & status_clear_mask[0]))
+            st_fifo_overflow <= (st_fifo_overflow & ~sticky_clear & ~(status_clear & status_clear_mask[0]))
                               | overflow_event;
-            st_overlap       <= (st_overlap & ~clear_start & ~(status_clear & status_clear_mask[1]))
+            st_overlap       <= (st_overlap & ~sticky_clear & ~(status_clear & status_clear_mask[1]))
                               | dwell_overlap_event | record_overlap_event;
-            st_dropped       <= (st_dropped & ~clear_start & ~(status_clear & status_clear_mask[2]))
+            st_dropped       <= (st_dropped & ~sticky_clear & ~(status_clear & status_clear_mask[2]))
                               | dropped_event;
-            st_overload      <= (st_overload & ~clear_start & ~(status_clear & status_clear_mask[3]))
+            st_overload      <= (st_overload & ~sticky_clear & ~(status_clear & status_clear_mask[3]))
                               | overload_event;
         end
     end

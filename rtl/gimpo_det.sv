@@ -44,7 +44,7 @@ module gimpo_det #(
 
     logic core_reset_n;
     logic ring_reset_n;
-    logic handshake_reset_n;
+    logic core_ring_reset_n;
 
     reset_sync u_core_reset_sync (
         .clk       (core_clk),
@@ -60,14 +60,13 @@ module gimpo_det #(
         .rst_n     (ring_reset_n)
     );
 
-    // The core half of the apply handshake is reset by either reset and
-    // released in core_clk, so that a ring reset alone never reads as a new
-    // request
-    reset_sync u_handshake_reset_sync (
+    // The ring reset in core_clk, for the core half of the apply handshake,
+    // which takes it as data through synchronizer stages
+    reset_sync u_core_ring_reset_sync (
         .clk       (core_clk),
-        .arst_n    (core_rst_n & ring_rst_n),
+        .arst_n    (ring_rst_n),
         .test_mode (test_mode),
-        .rst_n     (handshake_reset_n)
+        .rst_n     (core_ring_reset_n)
     );
 
     // =========================================================================
@@ -143,6 +142,7 @@ module gimpo_det #(
     logic             core_configured;
     logic             core_apply_hold;
     logic             core_clear_start;
+    logic             core_sticky_clear;
     logic             core_status_clear;
     logic [7:0]       core_status_clear_mask;
     logic [LANES-1:0] lane_flushed;
@@ -157,7 +157,7 @@ module gimpo_det #(
     ) u_config (
         .core_clk                    (core_clk),
         .core_rst_n                  (core_reset_n),
-        .handshake_rst_n             (handshake_reset_n),
+        .core_ring_reset_n           (core_ring_reset_n),
         .ring_clk                    (ring_clk),
         .ring_rst_n                  (ring_reset_n),
         .ring_request                (ring_request),
@@ -194,6 +194,7 @@ module gimpo_det #(
         .core_configured             (core_configured),
         .core_apply_hold             (core_apply_hold),
         .core_clear_start            (core_clear_start),
+        .core_sticky_clear           (core_sticky_clear),
         .core_status_clear           (core_status_clear),
         .core_status_clear_mask      (core_status_clear_mask),
         .core_flushed                (lane_flushed),
@@ -235,6 +236,7 @@ module gimpo_det #(
             .configured       (core_configured),
             .apply_hold       (core_apply_hold),
             .clear_start      (core_clear_start),
+            .sticky_clear     (core_sticky_clear),
             .status_clear     (core_status_clear),
             .status_clear_mask ({core_status_clear_mask[6 + i], core_status_clear_mask[4 + i],
                                  core_status_clear_mask[2 + i], core_status_clear_mask[i]}),

@@ -50,10 +50,19 @@ to_ns    = "${activity}_to_ns"
 # Crossings between ring_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.request", "u_config.core_acknowledge", "u_config.core_config_request",
+from   = ["u_config.core_acknowledge", "u_config.core_config_request",
           "u_config.core_configured", "u_config.core_dropped", "u_config.core_fifo_overflow", "u_config.core_overload",
           "u_config.core_overlap", "u_config.core_readout_busy"]
-reason = "apply request and acknowledge toggles, the configuration request and the status levels, each through a two-stage synchronizer"
+reason = "apply acknowledge toggle, the configuration request and the status levels, each through a two-stage synchronizer"
+
+# The request takes three stages, one more than the ring reset takes to reach
+# the apply sequence, so that the core never sees a request that the ring
+# reset cleared before it sees the reset
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request"]
+stages = 3
+reason = "apply request toggle, through a three-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -79,4 +88,4 @@ reason = "clear mask, loaded with the request at the STATUS write's commit and h
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "asynchronous resets with synchronized release; ring_rst_n also resets the core half of the apply handshake"
+reason = "asynchronous resets with synchronized release in their own clocks; ring_rst_n also has a reset synchronizer in core_clk, whose output reaches the apply handshake only as data through two further core_clk stages, and no register of the apply handshake is reset by it asynchronously"
