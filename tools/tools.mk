@@ -21,6 +21,14 @@ gatesyn tools/synth.tcl -units $(1) $(2) > $(1)/units.log 2>&1 \
     || { tail -30 $(1)/units.log; exit 1; }
 endef
 
+# Register-level netlist for the reset-domain crossing check: gatesyn runs
+# tools/elaborate.tcl with the output folder and the RTL, and writes the
+# generic gates as JSON
+define run_elaboration
+gatesyn tools/elaborate.tcl $(1) $(2) > $(1)/elaborate.log 2>&1 \
+    || { tail -30 $(1)/elaborate.log; exit 1; }
+endef
+
 # Layout: laypnr runs each OpenROAD script from the project root, with its
 # own settings in tools/layout_hooks.tcl
 LAYOUT_HOOKS := tools/layout_hooks.tcl
