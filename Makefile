@@ -283,7 +283,7 @@ bench: signoff-rtl
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_RTL    := signoff-rtl reset-xcheck lane-rules lane-rules-fails gates-open gates-open-fails gate-duty gate-duty-fails \
+CI_RTL    := signoff-rtl reset-xcheck reset-crossing reset-crossing-fails lane-rules lane-rules-fails gates-open gates-open-fails gate-duty gate-duty-fails \
              engine-mult engine-mult-fails
 CI_LAYOUT := synth equivalence floorplan place early check-floorplan check-floorplan-fails route gds \
              check-clock check-clock-fails check-spare-cells check-spare-cells-fails \
@@ -313,7 +313,7 @@ ci:
 # measure, on the layout rebuilt from the committed files. SIGNOFF_FLAGS
 # passes --release or --record to the sign-off command.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    := reset-xcheck lane-rules gates-open gate-duty engine-mult check-clock equivalence-final scan-shift \
+OWN_CHECKS    := reset-xcheck reset-crossing lane-rules gates-open gate-duty engine-mult check-clock equivalence-final scan-shift \
                  check-top-metal2 check-feed-points check-idle-power check-views \
                  check-spare-cells check-drop-in
 
@@ -349,6 +349,44 @@ reset-xcheck:
 	rm -rf $(XCHECK) && mkdir -p $(XCHECK)
 	$(call run_four_state,$(XCHECK),$(XCHECK_RTL) tests/reset_xcheck_tb.sv,$(SIM_MODELS),reset_xcheck_tb)
 	scripts/reset_xcheck $(XCHECK)/sim.log
+
+# -----------------------------------------------------------------------------
+# Reset-domain crossings
+# -----------------------------------------------------------------------------
+
+RESET_CROSSING     ?= build/reset_crossing
+RESET_CROSSING_RTL ?= $(RTL_FILES)
+CROSSING_CASES     := ring_cleared_acknowledge
+
+.PHONY: reset-crossing reset-crossing-fails
+
+# Every register that only core_rst_n resets, against the registers that
+# ring_rst_n resets in the logic of its inputs, in functional mode
+reset-crossing:
+	rm -rf $(RESET_CROSSING) && mkdir -p $(RESET_CROSSING)
+	$(call run_elaboration,$(RESET_CROSSING),$(RESET_CROSSING_RTL))
+	python3 scripts/reset_crossing.py --netlist $(RESET_CROSSING)/$(DESIGN).json --top $(DESIGN) \
+	    --core-reset core_rst_n --ring-reset ring_rst_n --tie test_mode=0 \
+	    --report $(RESET_CROSSING)/report.txt
+
+# Each case patches a scratch copy of the RTL so that a ring reset reaches
+# the apply sequence asynchronously, and must fail with the violation
+# named in its patch
+reset-crossing-fails:
+	@for case in $(CROSSING_CASES); do \
+	    folder=build/reset_crossing_fails/$$case; \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ && \
+	    patch -s -p1 -d $$folder < tests/cases/$$case.patch \
+	        || { echo "the $$case case does not apply to this RTL"; exit 1; }; \
+	    expected=$$(sed -n 's/^# expect: //p' tests/cases/$$case.patch); \
+	    if $(MAKE) --no-print-directory reset-crossing RESET_CROSSING=$$folder/run \
+	        RESET_CROSSING_RTL="$(addprefix $$folder/,$(RTL_FILES))" > $$folder/check.log 2>&1; then \
+	        echo "reset crossing check passed the $$case case"; exit 1; fi; \
+	    grep -qF "$$expected" $$folder/check.log \
+	        || { tail -5 $$folder/check.log; echo "reset crossing check missed '$$expected' in the $$case case"; exit 1; }; \
+	    grep '^reset-crossing: [0-9]* core-reset' $$folder/check.log; \
+	    echo "reset crossing check caught the $$case case: $$expected"; \
+	done
 
 # -----------------------------------------------------------------------------
 # Lane rules
