@@ -391,6 +391,15 @@ package det_model_pkg;
             clear_status();
         endfunction
 
+        // An apply cancelled by a ring reset before its commit. The flushed
+        // readouts stand, and the lane restarts on its own configuration
+        // with its sticky bits kept, since only a commit clears them.
+        function void restart();
+            while (waiting_count > 0)
+                issue(lowest_waiting());
+            clear_memories();
+        endfunction
+
         function void flush();
             if (!configured || !enabled)
                 return;

@@ -335,6 +335,12 @@ module gimpo_det_tb;
         cur_cfg = cfg;
     endfunction
 
+    function automatic void model_restart();
+        for (int lane = 0; lane < LANES; lane++)
+            for (int h = 0; h < hyp[lane].size(); h++)
+                hyp[lane][h].restart();
+    endfunction
+
     function automatic void model_status_write(bit [11:0] data);
         for (int lane = 0; lane < LANES; lane++)
             for (int h = 0; h < hyp[lane].size(); h++)
@@ -850,6 +856,14 @@ module gimpo_det_tb;
         end
     endfunction
 
+    // The model's apply_pending follows what STATUS shows
+    function automatic void status_seen(bit [31:0] value);
+        if (ring_model.apply_pending && !value[ST_APPLY_PENDING])
+            ring_model.apply_pending = 1'b0;
+        else if (!ring_model.apply_pending && value[ST_APPLY_PENDING] && !pending_tolerated)
+            fail("ring", "apply_pending set with no apply requested");
+    endfunction
+
     initial begin
         forever begin
             bit [7:0] packet[7];
@@ -885,12 +899,8 @@ module gimpo_det_tb;
                     ring_op_value   = '0;
                     ring_op_refused = 1'b1;
                 end
-                if (is_read && ring_op_address == ADDR_STATUS && got.size() == 7) begin
-                    if (ring_model.apply_pending && !ring_op_value[ST_APPLY_PENDING])
-                        ring_model.apply_pending = 1'b0;
-                    else if (!ring_model.apply_pending && ring_op_value[ST_APPLY_PENDING] && !pending_tolerated)
-                        fail("ring", "apply_pending set with no apply requested");
-                end
+                if (is_read && ring_op_address == ADDR_STATUS && got.size() == 7)
+                    status_seen(ring_op_value);
             end
             ring_op_got       = got;
             ring_op_got_valid = got_valid;
@@ -924,6 +934,85 @@ module gimpo_det_tb;
         ring_call(RING_RAW);
         got       = ring_op_got;
         got_valid = ring_op_got_valid;
+    endtask
+
+    // Packets back to back, one every 8 ring_clk cycles, outside the ring
+    // process: an optional CTRL write, then STATUS reads. The first header
+    // is taken at the second rising edge after start_ns. The responses are
+    // compared with the model afterwards, in packet order.
+    task automatic status_train(realtime start_ns, bit write_first, bit [31:0] ctrl, int reads,
+                                output bit [7:0] write_answer, output bit [31:0] values[$]);
+        bit [7:0] packets[$];
+        bit [7:0] got[$];
+        bit       got_valid[$];
+        int       count;
+        int       waited;
+
+        wait (!ring_op_busy);
+        while (ring_tx.size() > 0)
+            @(negedge ring_clk);
+        if ($realtime >= start_ns)
+            fail("bench", $sformatf("packet train asked for %0.3f ns at %0.3f ns", start_ns, $realtime));
+        while ($realtime <= start_ns)
+            @(posedge ring_clk);
+        ring_address_ns = $realtime + 2.0 * RING_PERIOD;
+
+        // Send
+        count = reads + (write_first ? 1 : 0);
+        for (int k = 0; k < count; k++) begin
+            bit is_write;
+            is_write = write_first && k == 0;
+            packets.push_back({is_write ? OP_WRITE : OP_READ, RING_NODE[5:0]});
+            packets.push_back(is_write ? ADDR_CTRL : ADDR_STATUS);
+            for (int b = 3; b >= 0; b--)
+                packets.push_back(is_write ? ctrl[8 * b +: 8] : 8'h00);
+            packets.push_back(8'h00);
+        end
+        ring_rx_data.delete();
+        ring_rx_valid.delete();
+        for (int i = 0; i < packets.size(); i++) begin
+            ring_tx.push_back('{valid: 1'b1, data: packets[i]});
+            if (i % 7 == 6)
+                ring_tx.push_back('{valid: 1'b0, data: 8'h00});
+        end
+        waited = 0;
+        while ((ring_rx_data.size() < packets.size() || ring_tx.size() > 0) && waited < 8 * count + 16) begin
+            @(negedge ring_clk);
+            waited++;
+        end
+        got       = ring_rx_data;
+        got_valid = ring_rx_valid;
+        ring_packets += count;
+
+        // Compare in order
+        values.delete();
+        write_answer = 8'h00;
+        for (int k = 0; k < count; k++) begin
+            bit [7:0] packet[7];
+            bit [7:0] want_q[$];
+            bit [7:0] care[$];
+            bit [7:0] got_packet[$];
+            bit       got_packet_valid[$];
+            bit       is_write;
+            is_write = write_first && k == 0;
+            for (int b = 0; b < 7; b++)
+                packet[b] = packets[7 * k + b];
+            ring_packet_expect(packet, packet[1], !is_write, want_q, care);
+            for (int b = 7 * k; b < 7 * k + 7 && b < got.size(); b++) begin
+                got_packet.push_back(got[b]);
+                got_packet_valid.push_back(got_valid[b]);
+            end
+            compare_ring($sformatf("%s 0x%02h in a train", is_write ? "write" : "read", packet[1]), got_packet,
+                         got_packet_valid, want_q, care);
+            if (got_packet.size() != 7)
+                break;
+            if (is_write) begin
+                write_answer = got_packet[6];
+            end else begin
+                values.push_back({got_packet[2], got_packet[3], got_packet[4], got_packet[5]});
+                status_seen(values[values.size() - 1]);
+            end
+        end
     endtask
 
     task automatic write_expect(bit [7:0] address, bit [31:0] data, bit want_refused, string group);
@@ -1179,6 +1268,104 @@ module gimpo_det_tb;
         wait_core(600);
         model_apply(ring_model.current());
         restart_traffic_position();
+    endtask
+
+    // Core reset 0 to 33 core cycles after an APPLY write commits, with the
+    // lanes idle. The request stays pending through the reset, so STATUS
+    // shows apply_pending in every read until the apply after the reset
+    // is done, and a CTRL write committed 160 to 180 ns after the release is
+    // refused. A timed packet is the first after the release: a STATUS read
+    // taken 40 to 60 ns after it, or the CTRL write. STATUS is then read
+    // every 160 ns.
+    localparam int PENDING_DELAYS[7] = '{0, 3, 6, 9, 12, 16, 33};
+
+    task automatic pending_core_reset(det_config_t base, int delay, int trial, bit write_first);
+        det_config_t applied;
+        det_config_t lane_off;
+        longint      commit_ps;
+        longint      reset_ps;
+        realtime     release_ns;
+        bit [7:0]    write_answer;
+        bit [31:0]   values[$];
+        bit          done;
+        string       step;
+
+        applied            = base;
+        applied.det_enable = trial % 2 ? 4'b1011 : 4'hF;
+        lane_off             = applied;
+        lane_off.lane_enable = 2'b01;
+        step = $sformatf("delay %0d, request toggle %0d, STATUS read first", delay, 1 - trial % 2);
+        if (write_first)
+            step = $sformatf("delay %0d, request toggle %0d, CTRL write first", delay, 1 - trial % 2);
+
+        // The ring reset clears the request toggle, and each apply below
+        // flips it
+        @(posedge ring_clk);
+        #(1.0);
+        ring_reset_pulse(4);
+        wait_core(20);
+        write_config(applied, "pending core reset");
+        if (trial % 2) begin
+            request_apply("pending core reset");
+            wait_apply_done("pending core reset");
+            model_apply(applied);
+        end
+        start_write(ADDR_APPLY, 32'd1, "pending core reset", commit_ps);
+        reset_ps = commit_ps + 1000;
+        if (delay > 0)
+            reset_ps = core_edge_after(commit_ps) + longint'(delay - 1) * core_period_ps() + 1000;
+        wait_until_ps(reset_ps);
+
+        // Reset for 25 ns
+        release_ns = $realtime + 25.0;
+        fork
+            begin
+                core_rst_n = 1'b0;
+                model_core_reset();
+                #(25.0);
+                core_rst_n = 1'b1;
+            end
+        join_none
+
+        // Packets from the release on, and STATUS until the apply is done
+        status_train(release_ns, write_first, ctrl_word(lane_off), 16, write_answer, values);
+        if (write_first) begin
+            if (write_answer != 8'h03)
+                fail("pending core reset", $sformatf("%s: CTRL write committed %0.1f ns after the release answered 0x%02h, expected 0x03",
+                                                     step, ring_address_ns + 6.0 * RING_PERIOD - release_ns, write_answer));
+            else
+                note("pending core reset");
+        end
+        done = 1'b0;
+        foreach (values[read]) begin
+            bit [31:0] value;
+            value = values[read];
+            if (write_first && !value[ST_WRITE_REFUSED]) begin
+                fail("pending core reset", $sformatf("%s: write_refused clear in read %0d after the refused CTRL write (STATUS 0x%03h)",
+                                                     step, read, value[11:0]));
+                break;
+            end
+            if (done && value[ST_APPLY_PENDING]) begin
+                fail("pending core reset", $sformatf("%s: apply_pending set again in read %0d after the apply was done (STATUS 0x%03h)",
+                                                     step, read, value[11:0]));
+                break;
+            end
+            if (!done && !value[ST_APPLY_PENDING]) begin
+                if (!value[ST_CORE_CONFIGURED] || value[ST_READOUT_BUSY]) begin
+                    fail("pending core reset", $sformatf("%s: apply_pending clear before the apply was done, STATUS 0x%03h in read %0d after the release",
+                                                         step, value[11:0], read));
+                    break;
+                end
+                done = 1'b1;
+                note("pending core reset");
+            end
+        end
+        wait_configured("pending core reset");
+        if (write_first)
+            write_expect(ADDR_STATUS, 32'h0000_0004, 1'b0, "pending core reset");
+        model_apply(applied);
+        restart_traffic_position();
+        check_model_errors();
     endtask
 
     // Both resets are asserted before the first clock edge, released for a
@@ -1516,6 +1703,39 @@ module gimpo_det_tb;
         start_traffic();
         wait_core(2400);
 
+        // The same at many delays, each after an odd and after an even
+        // number of applies since a ring reset. The sweep ends with traffic
+        // on the last configuration, which the refused CTRL writes must not
+        // have changed.
+        stop_traffic();
+        drain_stream(3000, "pending core reset");
+        for (int trial = 0; trial < 2 * $size(PENDING_DELAYS); trial++)
+            pending_core_reset(cfg, PENDING_DELAYS[trial % $size(PENDING_DELAYS)], trial,
+                               trial >= $size(PENDING_DELAYS));
+        start_traffic();
+        wait_core(2400);
+        stop_traffic();
+        drain_stream(3000, "pending core reset");
+        check_status("pending core reset");
+
+        // A core reset alone with the ring idle and no apply pending. The
+        // core's request for its configuration must set apply_pending within
+        // 8 ring_clk cycles of the release, so a CTRL write whose header
+        // arrives at the 8th rising edge is refused.
+        apply_config(cfg, "core reset fetch");
+        wait_ring_idle();
+        @(posedge core_clk);
+        #(1.0);
+        core_rst_n = 1'b0;
+        model_core_reset();
+        #(25.0);
+        core_rst_n = 1'b1;
+        ring_model.apply_pending = 1'b1;
+        ring_align_ns = $realtime + 6.0 * RING_PERIOD;
+        write_expect(ADDR_CTRL, ctrl_word(cfg) & ~32'h0000_0004, 1'b1, "core reset fetch");
+        core_reconfigured("core reset fetch");
+        write_expect(ADDR_STATUS, 32'h0000_0004, 1'b0, "core reset fetch");
+
         // A core reset while the registers hold an invalid configuration:
         // the request waits for the next accepted APPLY, and samples are
         // ignored meanwhile
@@ -1634,7 +1854,7 @@ module gimpo_det_tb;
         // words decide between: no apply, a flush followed by a restart on
         // the old configuration (with or without the flushed word), and a
         // flush followed by the new configuration.
-        for (int delay = 0; delay < 32; delay++) begin
+        for (int delay = 0; delay < 34; delay++) begin
             det_config_t running_cfg;
             det_config_t next_cfg;
             running_cfg = cur_cfg;
@@ -1656,11 +1876,11 @@ module gimpo_det_tb;
                 hyp[lane].push_back(model);
                 model = base.clone();
                 model.flush();
-                model.apply(running_cfg);
+                model.restart();
                 model.name = "flush, old configuration";
                 hyp[lane].push_back(model);
                 model = base.clone();
-                model.apply(running_cfg);
+                model.restart();
                 model.name = "no word, old configuration";
                 hyp[lane].push_back(model);
                 model = base.clone();
@@ -2648,6 +2868,34 @@ module gimpo_det_tb;
         check_status("overload core reset");
         pulse_map.delete();
 
+        // A ring reset that cancels an apply keeps both bits. Two frames of
+        // full-scale samples set them, and the flush of the apply then waits
+        // for the stalled stream until the ring reset withdraws the request.
+        for (int lane = 0; lane < LANES; lane++)
+            for (int b = 0; b < BINS; b++)
+                level[lane][b] = FULL_SCALE;
+        apply_config(sweep_cfg, "overload apply reset");
+        start_traffic();
+        wait_frame(1);
+        stop_after(255);
+        read_expect(ADDR_STATUS, 32'h0000_0C08, "overload apply reset");
+        ready_hold_low = 1'b1;
+        request_apply("overload apply reset");
+        wait_core(300);
+        read_expect(ADDR_STATUS, 32'h0000_0C0B, "overload apply reset");
+        @(posedge ring_clk);
+        #(1.0);
+        ring_reset_pulse(4);
+        model_restart();
+        ready_hold_low = 1'b0;
+        wait_core(3000);
+        read_expect(ADDR_STATUS, 32'h0000_0C08, "overload apply reset");
+        drain_stream(1000, "overload apply reset");
+        check_status("overload apply reset");
+        for (int lane = 0; lane < LANES; lane++)
+            for (int b = 0; b < BINS; b++)
+                level[lane][b] = 18'(1000 + 40 * b);
+
         // Latency: a read whose address byte is taken at the third rising
         // ring_clk edge after the core's bit changes shows the bit. The core's
         // bit changes two core_clk cycles after the edge at which the port
@@ -2733,17 +2981,21 @@ module gimpo_det_tb;
             @(negedge ring_clk);
     endtask
 
-    // Starts a STATUS write in the background and returns the rising
-    // ring_clk edge of its commit, the idle cycle after the status byte
-    task automatic start_status_write(bit [31:0] data, string group, output longint commit_ps);
+    // Starts a write in the background and returns the rising ring_clk
+    // edge of its commit, the idle cycle after the status byte
+    task automatic start_write(bit [7:0] address, bit [31:0] data, string group, output longint commit_ps);
         wait_ring_idle();
         @(posedge ring_clk);
         commit_ps     = now_ps() + 9 * RING_PS;
         ring_align_ns = $realtime + 5.0;
         fork
-            write_expect(ADDR_STATUS, data, 1'b0, group);
+            write_expect(address, data, 1'b0, group);
         join_none
         #(1.0);
+    endtask
+
+    task automatic start_status_write(bit [31:0] data, string group, output longint commit_ps);
+        start_write(ADDR_STATUS, data, group, commit_ps);
     endtask
 
     // First ring cycle after the done byte of a clear write in which a read's
