@@ -326,6 +326,29 @@ proc repaired_cells {before} {
     return [list [lsort -unique $touched] $movable]
 }
 
+# The port budgets count from the clock pin of the register nearest the
+# mean arrival, which the constraints choose when they are read. The finish
+# stage and the sign-off command read them before any wire is extracted,
+# and this stage reads them on extracted wires, so the two can choose pins
+# whose arrivals differ (0.046 ns later before extraction in layout H1, on
+# stream_tready). While setup is repaired here, the registers behind the
+# core_clk inputs carry this much more setup uncertainty, about twice that.
+set port_guard 0.1
+
+proc guard_port_setup {extra} {
+    set ports [get_ports {lane_valid* lane_bin* lane_sample* stream_tready}]
+    set pins {}
+    foreach endpoint [get_fanout -from $ports -endpoints_only -flat] {
+        set clock_pin [get_pins -quiet "[get_full_name [$endpoint instance]]/CLK"]
+        if {[llength $clock_pin]} {
+            lappend pins $clock_pin
+        }
+    }
+    set_mode func
+    set_clock_uncertainty -setup [expr {0.19 + $extra}] [lsort -unique $pins]
+    return [llength [lsort -unique $pins]]
+}
+
 # The port budgets count from the mean register clock arrival, which the
 # stages move, so a port path that met its budget before the balance can
 # miss it after (stream_tready in release 2.2). The constraints are read
@@ -336,10 +359,12 @@ extract_again $build_dir/5_3_balance.spef
 read_constraints_again
 report_worst_slack -max -digits 3
 set before [cell_masters]
+puts "registers behind the core_clk inputs, guarded by $port_guard ns: [guard_port_setup $port_guard]"
 # Buffers taken out, pin swaps and logic rebuilt would leave routed nets
 # open, so the repair only sizes and buffers, and the clock tree stays as
 # balanced.
 repair_timing -setup -setup_margin 0.05 -sequence {size buffer} -skip_last_gasp
+guard_port_setup 0.0
 lassign [repaired_cells $before] touched movable
 puts "cells added or resized by setup repair after the balance: [llength $movable]"
 reroute_changes $touched $movable $build_dir/5_3_setup_drc.rpt
