@@ -46,19 +46,19 @@ gimpo_det_175_area,bench_samples_per_cycle,1
 gimpo_det_175_area,bench_updates_per_cycle,0.25
 gimpo_det_175_area,bench_workload_from_ns,102629
 gimpo_det_175_area,bench_workload_to_ns,383484
-gimpo_det_175_area,cell_area_um2,2.13322e+06
+gimpo_det_175_area,cell_area_um2,2.1156e+06
 gimpo_det_175_area,core_area_um2,4.57435e+06
 gimpo_det_175_area,die_area_um2,4.84204e+06
 gimpo_det_175_area,excepted_endpoints,956
 gimpo_det_175_area,exceptions,20
-gimpo_det_175_area,hold_slack_ns,0.093423
+gimpo_det_175_area,hold_slack_ns,0.080498
 gimpo_det_175_area,max_delays_ns,45.714
 gimpo_det_175_area,period_ns,5.714
-gimpo_det_175_area,power_mw,137.451
-gimpo_det_175_area,setup_slack_ns,0.077783
-gimpo_det_175_area,synth_cells,115259
-gimpo_det_175_area,timed_endpoints,68898
-gimpo_det_175_area,wire_length_um,5.84848e+06
+gimpo_det_175_area,power_mw,135.715
+gimpo_det_175_area,setup_slack_ns,0.064152
+gimpo_det_175_area,synth_cells,112571
+gimpo_det_175_area,timed_endpoints,68914
+gimpo_det_175_area,wire_length_um,5.81251e+06
 gimpo_det_175_eco2,bench_cycles,72521
 gimpo_det_175_eco2,bench_idle_from_ns,9007
 gimpo_det_175_eco2,bench_idle_to_ns,228787
