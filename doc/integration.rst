@@ -695,3 +695,50 @@ the fine gates clock most of the engine registers on few cycles.
 
 The static IR drop of release 2.4 from release 1.1's feed points is
 0.069% on VDD and 0.066% on VSS (release run W13).
+
+17 Release 2.5, apply handshake at resets
+=========================================
+
+Release 2.5 has the function of release 2.4 (ID 0x4744_0102) in the same
+footprint at 175 MHz, and its apply handshake now meets the reset rules of
+the GIMPO-DET interface, section 8.1, in every core cycle of an apply. The
+changes that a chip team can see at the ports are listed below.
+
+=========================  =========================================================
+Case                       Behaviour from release 2.5
+=========================  =========================================================
+core reset in an apply     apply_pending stays set from the APPLY write until the
+                           apply after the reset completes, and writes to CTRL to
+                           APPLY are refused meanwhile
+ring reset in an apply     the core's sticky bits are kept, and no capture commits
+                           whichever core cycle of the apply the reset hits
+apply length               the commit comes three core_clk cycles after the
+                           capture, two cycles later than in release 2.4
+ring reset and core_clk    the ring reset reaches the apply handshake through
+                           ``core_clk`` synchronizer stages, so ``core_clk`` must
+                           run during a ring reset (section 7)
+=========================  =========================================================
+
+The layout was run again, so the items of section 16 (GDS, netlists, SPEF
+files, Liberty models, SDC files, LEF, spare-cell map and scan chains) are
+written again from the new layout and must be read again. Synthesis gives
+112,581 cells. The register clock latencies are 2.24 to 2.47 ns slow and
+0.96 to 1.07 ns fast (``make check-clock`` on layout H2). ``make views``
+builds release 2.5's views, and their check passed with 84 port checks and
+a largest difference of 40.1 ps against the flat timing (run R7). The outline, the 188 signal pins, the ten SRAMs and their
+places, the 69 TopMetal1 supply straps, the empty TopMetal2, the port
+budgets, the clocks and the resets stay exactly as they are in release 2.4.
+
+The power of release 2.5 (run R7), from testbench activity on the routed
+netlist with extracted parasitics at the typical corner, is listed below
+with release 2.4's (release run W13).
+
+==========  ===============  ===============
+Run         Release 2.5      Release 2.4
+==========  ===============  ===============
+full load   135.72 mW        137.45 mW
+idle        7.82 mW (8.5%)   8.37 mW (8.9%)
+==========  ===============  ===============
+
+The static IR drop of release 2.5 from release 1.1's feed points is
+0.100% on VDD and 0.061% on VSS (run R7).

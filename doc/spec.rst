@@ -1310,6 +1310,16 @@ routing and extraction take up to 0.07 ns of their hold at the fast corner.
 During hold repair the SRAM clock pins carry that much more hold
 uncertainty than the constraints give.
 
+Setup repair after the lane balance keeps 0.05 ns in hand, and 0.15 ns on
+the registers behind the core_clk inputs (lane_valid, lane_bin,
+lane_sample and stream_tready). The port budgets count from the clock pin
+of the register nearest the mean arrival, which is chosen when the
+constraints are read. The sign-off command chooses it before any wire is
+extracted and the routed stage on extracted wires, and on layout H1 the
+two choices put stream_tready 0.046 ns apart. During that repair those
+registers carry 0.1 ns more setup uncertainty than the constraints give,
+about twice the gap.
+
 The same recovery on the routed layout, after the balance, was tried with
 setup floors of 0.07 and 0.25 ns, one size step, a slew ceiling and a
 setup repair to 0.2 ns behind it (runs A4 to A7 in the area record). Each
@@ -1362,15 +1372,16 @@ and keeps release 2.3's function, speed grade, footprint and fine gates.
 Its standard-cell area (the sign-off figure ``cell_area_um2``) must be at
 most release 2.2's 2,142,090 um2, against 2,331,136 um2 in release 2.3,
 and its full-load power at most 146 mW, against release 2.3's 143.20 mW.
-The engine elements lose their load enables (section 12.3), which brings
+The engine elements lose their load enables (section 12.3), which brought
 synthesis to 115,269 cells, 16,348 of them registers, and 2,667,861 um2
-with the macros (run A1). Release 2.2 had 112,417 cells at synthesis. The
-enables alone are not expected to meet the goal, and a recovery stage of
-the layout flow takes out the rest (design review, section 8). The
-floorplan's utilization stop returns to 66%. Layout A8 starts at 63.5%
-(64.3% with the spares), places 2,046,215 um2 of standard cells and ends
-at 2,133,225 um2 after the clock tree, routing and repair (run R6, and
-the area record, section 1).
+with the macros in release 2.4 (run A1). Release 2.5 synthesizes to
+112,581 cells, 16,352 of them registers, and 2,640,932 um2 with the
+macros (run S10). Release 2.2 had 112,417 cells at synthesis. The enables
+alone are not expected to meet the goal, and a recovery stage of the
+layout flow takes out the rest (design review, section 8). The
+floorplan's utilization stop returns to 66%. Layout H2 starts at 62.9%
+and ends at 2,115,605 um2 of standard cells after the clock tree, routing
+and repair (run R7), against release 2.4's 2,133,225 um2 on layout A8.
 
 17.1 Spare cells
 ----------------
@@ -1486,7 +1497,7 @@ Release 2.4 halves the density toward the 2% of the plan, because the
 goal on cell area leaves no room for 3.5%. The columns stand four strap
 spaces apart (151.2 um) and the rows 28 cell rows apart (105.84 um), which
 gives 198 groups of the same twelve cells, 2,376 cells with 33,770 um2 of
-area, 2.1% of the 115,269 synthesized cells. The groups' content is
+area, 2.1% of the 112,581 synthesized cells. The groups' content is
 unchanged. The largest change so far, release 2.2's status clear (run
 record "Release 2.2: clearable core status bits in metal alone",
 section 1), took 54 cells from 18 of the 332 groups: 12 flops from 12

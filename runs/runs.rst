@@ -59,6 +59,10 @@ A7     b6158a1   routed          115,269     +0.052    0       +0.111    0      
 A8     15da76a   routed, GDS     115,269     +0.051    0       +0.110    0         0      2.13        area.rst
 R6     15da76a   record, 2.4     115,259     +0.078    0       +0.093    0         0      2.13        this page
 W13    4b63101   release 2.4     115,259     +0.078    0       +0.093    0         0      2.13        area.rst
+S10    4bf0be6   synthesis       112,581     -         -       -         -         -      1.70        handshake.rst
+H1     2ad4536   routed          112,581     -0.002    -0.002  +0.109    0         0      -           handshake.rst
+H2     28a408b   routed, GDS     112,581     +0.049    0       +0.109    0         0      2.12        handshake.rst
+R7     28a408b   record, 2.5     112,571     +0.064    0       +0.080    0         0      2.12        this page
 =====  ========  ==============  ==========  ========  ======  ========  ========  =====  ==========  ===============
 
 F1 and F2 are release 2.2's metal change on layout B1. F1 ran the stage as
@@ -143,3 +147,12 @@ layout is that of 15da76a. R6 is the whole run with
 gimpo_det_175_area rows of runs/signoff.csv. W13 is the release run of
 2.4, which rebuilt A8 byte for byte from a clean clone of 4b63101,
 compared its figures with R6's and passed 22 of 22.
+
+From S10 on, the runs are those of release 2.5, the apply handshake at
+resets (runs/handshake.rst). S10 is the synthesis of the mended RTL. H1 is
+the whole flow on it, whose finish stage stopped at -0.002 ns on
+stream_tready, and H2 ran the routed stage's balance and repair and the
+finish stage again from H1's routed database with the guard of 28a408b. R7
+is the whole run with ``--record`` on H2 in the development build, and it
+wrote the gimpo_det_175_area rows of runs/signoff.csv. No release run was
+made on release 2.5.
