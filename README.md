@@ -16,7 +16,8 @@ during an apply keeps apply_pending set until the apply after the reset
 completes, a ring reset that cancels an apply keeps the core's sticky bits,
 and the ring reset reaches the apply sequence only through core_clk
 synchronizer stages. It is a new netlist, placement, clock tree and
-routing, with release 2.4's flow and spare-cell grid.
+routing, with release 2.4's spare-cell grid and flow, whose setup repair
+after the lane balance now guards the registers behind the core_clk inputs.
 
 <img src="doc/layout_routed.png" alt="Routed layout" width="480">
 
