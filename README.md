@@ -128,9 +128,9 @@ own checks that `make signoff` ran after it.
 * The placed power estimate (`make power-placed`) samples 4,000 cycles of
   the workload window with placement parasitics, and reads 2.70 mW over
   sign-off on release 2.3's layout (tests/README.rst, section 24).
-* CI took 57 min 19 s on a clean clone of 28a408b while run R7 shared the
-  machine, over its 30-minute aim (release 2.4's CI trial on an otherwise
-  idle machine: 32 min 57 s).
+* CI took 50 min 20 s on a clean clone of 90b8f5c, over its 30-minute aim
+  (release 2.4's CI trial: 32 min 57 s), because the layout part runs the
+  whole flow to GDS and its checks in order.
 * Mutant "engine gate enable held high" is set aside by the sign-off draw
   without proof; gates-open and the gate duty report stand for it.
 * Carried over: the rtl check rests on random runs for 1,759 compare
@@ -157,9 +157,9 @@ the layout flow to GDS with `signoff run --early` on the placed DEF, the
 scan shift simulation, and the floorplan, clock, spare-cell, routed-netlist
 equivalence, TopMetal2, views, feed-point and drop-in checks. Each check
 runs with its failure cases.
-It took 57 min 19 s on a clean clone of 28a408b with an empty HOME, the RTL
-part 13 min 21 s and the layout part 57 min 19 s, while run R7 shared the
-machine, and rebuilt layout H2 byte for byte.
+It took 50 min 20 s on a clean clone of 90b8f5c with an empty HOME, the RTL
+part 9 min 19 s and the layout part 50 min 20 s, and rebuilt layout H2
+byte for byte.
 
 `make signoff` builds the layout from the committed files, runs the whole
 sign-off command on `signoff/gimpo_det_175_area.toml` and then the
